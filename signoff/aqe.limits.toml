@@ -1,0 +1,78 @@
+kind = "block"
+kit = "asap7"
+cells = 160000
+
+[limits]
+ir_drop_pct = 2
+
+[power]
+macro_mw.fakeram_256x64 = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "host_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = ["hw_*", "ack_*"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = ["db_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["cmd_*", "rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[goal]]
+figure = "bench_min_cmd_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_min_ack_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_max_idle_latency_cycles"
+max = 9
