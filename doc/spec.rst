@@ -1,0 +1,512 @@
+Khovsgol-AQE specification
+==========================
+
+Khovsgol-AQE runs remote enqueue and dequeue atomics on 2,048 ring buffers
+in host memory for the NIC. A command names a queue. An ``ENQ`` claims the
+next slot of the ring by a fetch-add of the reserved tail and sends its
+payload to that slot as a host write. A ``DEQ`` claims a slot by a fetch-add
+of the head, bounded by the committed tail. The committed tail advances only
+over a complete prefix of acknowledged writes, and local consumers move heads
+through a doorbell. The block is one flat hardened level, ``aqe``, with top
+module ``aqe_top``, built on ASAP7 for a 1.1 GHz core clock on the restricted
+cell list.
+
+We split the 2,048 queues over ``NUM_BANKS`` banks (8 planned, 4 accepted).
+Each bank keeps its queues in three ECC-protected 256x64 macros and caches
+the queues in use in flip-flops, so that a single-port macro never has to
+serve a read and a write for every command. Everything seen at the pins is
+given in the Khovsgol-AQE interface note, and this document refers to it for
+formats and rules.
+
+Units
+-----
+
+Every unit is one module in ``rtl/``. Shared sizes, codes and bus structs
+are in ``aqe_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - job
+   * - ``aqe_ingress``
+     - command port registers, header decode, payload entry allocation,
+       header store, dispatch to the banks, command credits
+   * - ``aqe_payload_buffer``
+     - 16 payload entries of 512 bits, each behind its own clock gate, a read
+       port for retire and a shared port for ``CFG_WR`` and ``ECC_INJ`` data
+   * - ``aqe_bank``
+     - input FIFO, queue state cache, macro ports, SECDED, the fetch-add
+       stage, output FIFO, init walker, cleaner, refetch path, injection
+       register, error flags and counters
+   * - ``aqe_retire``
+     - round robin over bank results, tags and host-write credits, response
+       buffer, host-write registers
+   * - ``aqe_ack_table``
+     - 64 tags of {queue, slot}, acknowledgment port, drain to the banks
+   * - ``aqe_doorbell``
+     - doorbell capture on ``host_clk``, the asynchronous FIFO, routing to
+       the banks
+   * - wrappers
+     - ``aqe_sram_256x64`` (the macro), ``aqe_clock_gate`` (ICG with test
+       enable on ``scan_en``), ``aqe_sync`` (synchronizer),
+       ``aqe_async_fifo``, ``aqe_secded_encode``, ``aqe_secded_decode``
+
+Every internal handshake is valid/ready, and no ready depends
+combinationally on its valid. Core units reset synchronously on
+``core_rst``, the output of the core reset synchronizer.
+
+Pipeline
+--------
+
+An uncontended command takes one stage a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - IN
+     - port registers at the left edge
+   * - 1
+     - DQ
+     - decode, payload entry allocation and write, header store, push into
+       the bank input FIFO
+   * - 2
+     - LK
+     - cache lookup and allocation, macro addresses and enables (the FIFO is
+       bypassed when empty)
+   * - 3
+     - RD
+     - macro outputs into registers beside the macro pins, nothing else
+   * - 4
+     - EC
+     - SECDED correct and detect, refill data staged
+   * - 5
+     - FA
+     - fetch-add, status checks, cache entry update, result into the bank
+       output FIFO
+   * - 6
+     - RT
+     - retire: one bank a cycle, tag, payload read, response and host-write
+       registers
+   * - 7
+     - 
+     - ``rsp_valid`` and ``hw_valid`` at the pins
+
+The status and host address are formed at FA from registered values (mask
+and OR), off the fetch-add loop. A command enters LK only when it has
+reserved a place in the bank output FIFO, so nothing that has passed LK ever
+waits on retire.
+
+An acknowledgment is at the pins in cycle 0, its tag is read in the tag
+table in cycle 1, it is in the bank's acknowledgment register for the cache
+lookup in cycle 2, and it takes effect at FA in cycle 3. A doorbell reaches
+the bank from the FIFO and takes effect at FA in the same way.
+
+The hot-queue loop (entry select, 16-bit subtract and compare, increment,
+write back) is the critical path of the design and stays in one cycle. It
+reads only registered pointers. For a command that follows another to the
+same queue, the loop forwards the updated pointer from the entry registers
+to the next FA.
+
+Memories and the queue state cache
+----------------------------------
+
+Each bank holds three ``fakeram_256x64`` macros (1RW, 16.72 x 42 um, pins on
+the left edge on M4, typical view only), one each for the descriptor, pointer
+and fill words. At 4 banks a bank holds two macros of each table, chosen by
+``queue[2]``, so the block always has 24 macros. After a core reset the init
+walker writes a zero codeword to every address of every macro in 256 cycles.
+
+The queue state cache (QSC) holds 64 entries for the block, 8 a bank at 8
+banks and 16 at 4. An entry holds the tag, valid, dirty, filling,
+commit-pending and error flags, an in-flight count, head, rtail, ctail and
+the fill bitmap. The rules are:
+
+- The descriptor macro is read for every command and written only by
+  ``CFG_WR`` and the init walker. The pointer and fill macros are read only
+  on a miss.
+- An entry is allocated at LK, not at FA, so a second command to a queue
+  hits the entry that is still filling.
+- A victim has no operation in flight and no commit pending. An entry with
+  pending reservations is evicted only when every entry has them, and its
+  bitmap then goes to the fill macro.
+- Only a clean entry is evicted at once. A dirty victim is written back
+  before its slot is refilled, on the same port, so a later refill of that
+  queue reads what was written.
+- Every write-back, by eviction or by the cleaner, writes the pointer word
+  and the current bitmap together, a zero bitmap included.
+- The cleaner writes dirty, least recently used entries back on idle port
+  cycles, so an uncontended miss finds a clean victim.
+- An acknowledgment or doorbell whose queue is not resident, or is still
+  filling, becomes a refetch. It enters LK ahead of waiting commands,
+  carries its own data through RD and EC, takes effect at FA and needs no
+  output FIFO place.
+- ``CFG_WR`` and ``ECC_INJ`` hold their bank: no younger command of the bank
+  enters LK until their words or their mask are in place. Their payload
+  comes over the shared port of the payload buffer.
+- An entry gets the error flag when its pointer or fill word is read
+  uncorrectable. A write-back of a flagged entry inverts the check bits, so
+  the stored word stays uncorrectable. Only an accepted ``CFG_WR`` clears the
+  flag.
+
+The SECDED code is a Hsiao (64,56) code. A corrected word is used corrected,
+but the descriptor macro is not scrubbed.
+
+Fetch-add sub-slots
+-------------------
+
+FA has four sub-slots, each a single-cycle loop on the entry registers.
+
+- Command: ``ENQ`` adds one to rtail and ``DEQ`` adds one to head, with the
+  checks read from the registered pointers.
+- Acknowledgment: sets the fill bit, counts the leading filled slots (0 to
+  4), shifts the bitmap and advances ctail. When bit 0 is still set after the
+  advance, or after a refill, the entry becomes commit-pending.
+- Commit: advances one commit-pending entry by up to four slots every cycle,
+  choosing an entry that the acknowledgment sub-slot does not touch in that
+  cycle. A run of any length therefore completes, and a hot queue that takes
+  an acknowledgment every cycle cannot hold back another queue's commit.
+- Doorbell: writes head after the range check.
+
+The command and acknowledgment sub-slots read the registered ctail and head,
+never the result of another sub-slot in the same cycle, so no path runs from
+one loop into another. A ``DEQ`` and a doorbell on one entry in one cycle both
+write head, so the ``DEQ`` goes first and the doorbell waits a cycle.
+
+Acknowledgment path
+-------------------
+
+The tag table is the only buffer for acknowledgments, and it cannot
+overflow. An acknowledgment goes from the port register straight to its bank
+when nothing waits for that bank and the bank is ready. Otherwise its tag is
+marked filled and the drain delivers up to two filled tags a cycle, to
+different banks, so the table catches up after any lost cycle. A bank takes
+at most one acknowledgment a cycle and never hands one back. The tag is freed
+when the acknowledgment takes effect, or at once for a flagged entry. So the
+acknowledgment path never waits on retire, tags, credits or ``rsp_ready``.
+
+Each bank counts its accepted ``ENQ`` commands less the acknowledgments it
+has applied or freed. ``CFG_WR`` uses that count to clear an error flag
+only when no host write of the bank is outstanding.
+
+Clocking
+--------
+
+- ``clk``, 909 ps (1.1 GHz), runs every unit but the host side of the
+  doorbell. Its pin is at the middle of the left edge.
+- ``host_clk``, 1.0 ns, asynchronous to ``clk``, runs only the doorbell
+  capture and the write side of the doorbell FIFO.
+- The only crossing is the doorbell FIFO (Gray-coded pointers through
+  two-stage ``aqe_sync`` synchronizers) and its flush handshakes after a
+  reset. The two clocks are asynchronous groups in the constraints, and the
+  Gray pointer buses carry a maximum delay of one period of the receiving
+  clock, so that no bus skews by more than one code step.
+- Modes are ``func`` and ``shift``. In ``shift`` both clocks come from the
+  tester at 10 ns with ``scan_en`` high.
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock, with 5%
+OCV. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
+
+Resets
+------
+
+``rst_n`` and ``host_rst_n`` are the only asynchronous inputs, and only
+their synchronizers see them. Each synchronizer is two plain flops in its
+own domain whose D is the raw pin, so both assertion and release take two
+edges of that clock. No ASAP7 scan flop has an asynchronous reset, so all
+logic resets synchronously, and both clocks run during reset. The core reset
+also starts the init walk, and ``walk_done`` (the AND of every bank's walker)
+gates the command and acknowledgment ports, the command credits and the core
+side of the doorbell. The outcome of each reset at the pins is given in the
+interface note, section Resets.
+
+Clock gating and scan
+---------------------
+
+Every pipeline stage register of a bank, every QSC entry and every payload
+entry sits behind an ``aqe_clock_gate``, enabled by its valid or write
+enable. The gate's test enable is ``scan_en``, so every gate passes the
+clock in ``shift``.
+
+Scan has 16 chains through every flop of both domains, of equal length
+within one flop, stitched by location after global placement. The flops of
+the ``host_clk`` domain sit at the head of one chain, and a lockup latch,
+transparent while ``host_clk`` is low, sits at the junction with the ``clk``
+flops that follow. The scan flop ``SDFHx*`` has only the QN output, so every
+stage inverts, and the scan shift simulation expects each chain's output
+inverted when its flop count is odd. ``rst_n`` and ``host_rst_n`` are held
+high while shifting.
+
+Floorplan
+---------
+
+The die is an L: a bounding box of 1.4:1, wide side horizontal, with the
+top-right 40% of the width and 35% of the height cut out for the NIC's host
+bridge controller. The outline is fixed at RTL freeze from trial synthesis,
+and the figures below are the first estimate (see `Main sizes and margins`_).
+
+::
+
+   y=220 +------+-----------------------+
+         | rsp  | bank logic above the  |  notch (host bridge)
+         | scan | columns, dispatch and |  db pins on inner edges
+         | pins | response registers    |
+   y=143 |      |              db host  +-------------------------+
+         | cmd  | b0  b1 | b2  b3 | b4  b5 | b6       b7          |
+         | pins | column | column | column | column, wide channel |
+         | pay- | pairs  | pairs  | pairs  | column               |
+         | load |        |        |        |                      |
+   y=13  | tags +--------+--------+--------+----------------------+
+   y=0   +--hw and ack pins (x < 154)-----------------------------+
+         x=0   x=44     x=105    x=167    x=228                  x=308
+                                      (notch edge x=185)
+
+- Pins go by interface: command on the lower two thirds of the left edge,
+  response above it, scan at the top end, ``clk`` and ``rst_n`` at the
+  middle. The host write and acknowledgment sit on the left half of the
+  bottom edge, and the doorbell with ``host_clk`` and ``host_rst_n`` on the
+  notch's inner edges and corner.
+- The payload buffer sits in the lower-left corner between the command pins
+  and the host-write pins, so the 512-bit payload never crosses the banks.
+  Banks see only headers (about 50 bits) and return results (about 100
+  bits). Retire and the tag table sit beside it at the bottom, close to the
+  acknowledgment pins, to keep the reservation loop short. Dispatch and the
+  response registers sit in the upper left, and the host side of the
+  doorbell at the notch's inner corner.
+- Each bank is a column of three macros stacked (126 um), standing in the
+  band below the notch line on a strip about 13 um high that holds the
+  host-write registers next to their pins. Two banks share a logic channel
+  between their columns. The first three pairs (banks 0 to 5) are strips of
+  about 61 um with a 20 um channel and more logic above their columns. The
+  far pair (banks 6 and 7) fills the band under the notch, about 80 um, with
+  a 39 um channel.
+- Macros keep the kit's orientation (R0, pins on the left) in the right
+  column of a pair and are mirrored about the vertical axis (MY) in the left
+  column, so every macro faces its channel. A halo of 2 um surrounds each
+  macro.
+- The channel width follows the bank's cells at about 60% local density plus
+  room for five hold buffers on each macro input. Each macro output
+  register is placed within 20 um of the macro pins.
+- The power grid has M1 and M2 rails, M5 straps 0.12 um wide at a 2.16 um
+  pitch, M6 straps 0.288 um wide at a 4.32 um pitch, and M7 straps 0.544 um
+  wide, a VDD and VSS pair over every macro column and at most 30 um apart
+  elsewhere, with four via cuts at each M6 to M7 crossing. The M7 straps are
+  the block's supply pins, on which the NIC's M8 and M9 grid lands. M5 straps
+  continue over the macros and reach their M4 supply rails.
+- Signals route on M1 to M7. M8 and M9 carry only the NIC's power.
+- Macro clock pins hang on the register clock tree, not on a tree of their
+  own.
+
+Restricted library
+------------------
+
+A script run at build time reads the kit's Liberty and writes restricted
+copies and the approved cell list, by removal only.
+
+- Removed: every cell whose drive is fractional (``xp33``, ``xp5``,
+  ``x1p5`` and the like), every AND-OR compound gate of five or more inputs
+  (``AO221``, ``AOI222``, ``OA33``, ``A2O1A1O1I`` and the like), and the SLVT
+  flops, latches and clock gates.
+- Kept: plain ``AND5`` and ``OR5`` gates, which are not compound, and the
+  fillers, taps and decaps, which drive nothing (``FILLERxp5`` among them).
+
+No netlist from synthesis to routing may hold an unapproved cell. SLVT may
+be at most 35% of the instances, and LVT is free. A script of the project
+counts both in every netlist.
+
+Main sizes and margins
+----------------------
+
+The figures here are estimates made before trial synthesis. The macro
+figures rest on the kit's typical-only macro model.
+
+Flops
+~~~~~
+
+We count the flops of each unit from the formats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - unit
+     - content
+     - flops
+   * - bank, QSC
+     - 8 entries x (8 tag + 5 flags + 3 in flight + 48 pointers + 56
+       bitmap), LRU order
+     - 984
+   * - bank, input FIFO
+     - 16 x 26-bit command
+     - 416
+   * - bank, output FIFO
+     - 6 x 114-bit result
+     - 684
+   * - bank, RD and EC registers
+     - 3 x 64 read, 3 x 56 corrected
+     - 360
+   * - bank, stage control and inputs
+     - command and refetch fields of four stages, acknowledgment, doorbell
+       and payload-port registers
+     - 337
+   * - bank, other
+     - injection register, three counters, walker
+     - 155
+   * - **one bank**
+     - 
+     - **2,936**
+   * - ingress
+     - port registers 577, header store 16 x 30, free list
+     - 1,137
+   * - payload buffer
+     - 16 x 512, shared-port register
+     - 8,282
+   * - retire
+     - response buffer 2 x 128, host-write registers 583, credits
+     - 854
+   * - tag table
+     - 64 x 29, port register, counter
+     - 1,899
+   * - doorbell and reset synchronizers
+     - capture, FIFO 8 x 27, Gray pointers, synchronizers
+     - 310
+
+Eight banks give 23,488 flops and the rest 12,482, about 36,000 in all.
+
+Area and die size
+~~~~~~~~~~~~~~~~~
+
+- Flops: 36,000 x 0.3645 um2 (``SDFHx1``) = 13,100 um2.
+- Other cells: about 60,000 (SECDED trees, FIFO and buffer read
+  multiplexers, the fetch-add adders, the drain) at 0.1 um2 = 6,000 um2.
+- Hold buffers: 24 macros x 74 inputs x 5 = 8,880 ``BUFx2`` at 0.0729 um2 =
+  650 um2.
+- Macros: 24 x 16.72 x 42 um = 16,850 um2.
+
+The sum is 36,600 um2, so at 63% utilization the L core is 58,100 um2. The L
+keeps 1 - 0.40 x 0.35 = 0.86 of its box, so the box is 67,600 um2, that is
+308 x 220 um with a notch of 123 x 77 um. This is about 105,000 placed cells,
+some 96,000 of them from synthesis, inside what sign-off handles in one
+level.
+
+The band below the notch line is 0.65 x 220 = 143 um high, which holds a
+macro column with its halos (130 um) on the 13 um host-write strip. A
+smaller die would need the host-write registers moved out from under the
+columns.
+
+Pins per edge, at one pin per track of the pin layer:
+
+- Left edge: 743 pins, the 578 command pins in the lower two thirds (146 um),
+  0.25 um a pin, 5.3 M4 tracks.
+- Bottom edge, left half (154 um): 591 host-write and acknowledgment pins,
+  0.26 um a pin, 5.4 M5 tracks.
+- Notch inner edges: 68 pins on about 200 um.
+
+The bank strips come from the bank's cells (2,936 flops, about 5,600 other
+cells and 1,110 hold buffers, 1,710 um2) at 60% density, 2,850 um2 a bank,
+and from its columns with halos (20.7 x 130 um). A pair needs about
+11,100 um2. The three near pairs have the full 220 um height, and the far
+pair has 143 um, which gives the strip widths of the floorplan.
+
+Tags
+~~~~
+
+A tag is allocated at RT (cycle 6) and its host write is at the pins in cycle
+7. The acknowledgment is at the pins by cycle 55 at the latest, takes effect
+in cycle 58, and the freed tag is usable at RT in cycle 60. A tag is thus held
+for 54 cycles, and one write a cycle keeps 54 of the 64 tags in use. The 10
+spare tags cover acknowledgments that wait in the table behind another of
+their bank, or that reload their queue (about four cycles more).
+
+Payload entries and the credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry is allocated at DQ (cycle 1) and freed at RT (cycle 6), and its
+credit is at the pins in cycle 8. A sender that answers a credit in the next
+cycle sends the next command in cycle 9, so one command a cycle needs 9
+entries. The other 7 of the 16 cover the sender's own turnaround and results
+that wait at retire. Because the block never holds more than 16 commands,
+the 16-entry bank input FIFO cannot overflow. An output FIFO place is held
+from LK (cycle 2) until retire pops the result (cycle 6), five cycles, so 6
+places keep one command a cycle with one to spare.
+
+Reservation loop
+~~~~~~~~~~~~~~~~
+
+Take a hot queue with one ``ENQ`` a cycle and every acknowledgment at the
+full 48 cycles. A slot reserved at FA in cycle 5 is at the pins in cycle 7
+(2 cycles), acknowledged in cycle 55, takes effect at FA in cycle 58 (3
+cycles) and is seen by the command sub-slot from cycle 59. The loop is thus 54
+cycles from the reserving FA to the first FA that sees the commit. In steady
+state an ``ENQ`` finds the 53 slots of the last 53 cycles pending, and the
+window refuses only at 56. The loop may therefore grow to 56 cycles. We hold
+FA to ``hw_valid`` at the pins to at most 3 cycles for every bank and the
+acknowledgment pins to the FA sub-slot to at most 3, so the far banks' result
+register still fits, and the acknowledgment path has no cycle to spare at
+any bank.
+
+An acknowledgment that comes early never makes the loop longer. A late slot
+commits at the same time as in the in-order case, and the slots behind it
+then commit at four a cycle, faster than they were reserved.
+
+Latency
+~~~~~~~
+
+The base pipeline gives a response 7 cycles after the command is at the pins,
+against the specification's 9. The 2 spare cycles are held for the far pair,
+whose dispatch path and result path may each need one more register.
+
+Macro read path
+~~~~~~~~~~~~~~~
+
+The RD stage does nothing but register the macro outputs.
+
+- Access 218 ps, with the 5% late derate 229 ps.
+- Wire to the RD register, at most 20 um on M4 and one buffer, about 11 ps.
+- Setup of ``SDFHx1`` at SS about 37 ps, and uncertainty 27 ps.
+
+The path needs about 304 ps of the 909 ps cycle, so it keeps some 600 ps
+for a real macro slower than its typical model.
+
+The macro inputs need 50 ps of hold. At FF a register's clock-to-output is
+about 33 ps, or 31 ps with the early derate, so with the 8 ps uncertainty and
+10 ps of skew about 37 ps must be added. A ``BUFx2`` gives about 12 ps at FF,
+so three buffers are needed and five are reserved. At SS five buffers cost
+about 128 ps of the LK stage.
+
+IR budget
+~~~~~~~~~
+
+Static drop is judged at the typical corner (0.70 V), where 2% is 14 mV per
+rail. The drops of the block and of the NIC's grid above it add, so we keep
+the block to 7 mV (1%) measured from its M7 pins and leave the other 7 mV to
+the NIC (see the Khovsgol-AQE integration notes).
+
+- Power: 24 macros x 2.0 mW = 48 mW, and about 40 mW of logic (some 15,000
+  flops clocked in an average cycle at about 1 fJ, the clock tree and the
+  data switching). In all 88 mW, or 126 mA per rail.
+- Logic current density: 57 mA over the 41,300 um2 outside the macros is
+  1.4 uA/um2, and we take twice that, 2.8 uA/um2, for the dense channels.
+- Drop in a strap fed from both ends is J x band x r x span^2 / 8. With the
+  platform's layer resistances this gives 0.03 mV in the M1 and M2 rails,
+  0.06 mV in M5 and 1.8 mV in M6 at a 30 um M7 pitch. The via stacks add
+  about 1.0 mV (four cuts at each M6 to M7 crossing), so the logic sees
+  about 2.9 mV.
+- A macro draws 2.9 mA. With an M7 pair over its column the current runs at
+  most 8.4 um along M6 (0.8 mV), and through the vias (0.6 mV) and M5
+  (0.1 mV), about 1.5 mV.
+
+The block's worst drop is about 3 mV, well inside its 7 mV, which leaves room
+for a power figure twice the estimate.
+
+Scan chains
+~~~~~~~~~~~
+
+About 36,000 flops over 16 chains gives about 2,250 flops a chain. At the
+100 MHz shift clock one load takes about 22.5 us.
