@@ -1,0 +1,158 @@
+Khovsgol-AQE design review
+==========================
+
+Before any design work, the design was reviewed by readers who had only the
+requirements and the design description. They worked concrete cases through
+it cycle by cycle, recomputed its budgets and reported only faults they could
+show with a failing case. Every fault below was fixed in the design before
+the RTL, and no requirement was eased. The covering runs are the testbench
+runs and the two Murphi models (the messages model and the bank pipeline
+model).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The bridge shares the core reset and returns its host-write credits a
+       few cycles after ``rst_n`` rises. The init walk ignored them, so the
+       first ``ENQ`` waited at retire for ever, the payload entries filled
+       and command credits stopped. Every core reset hung the block.
+     - serious
+     - ``hw_credit`` is counted from the release of the core reset
+       synchronizer, through the walk. Only commands, acknowledgments and
+       command credits wait for the walk, and the bridge returns no credit
+       before four cycles after ``rst_n`` rises.
+     - ``reset_core``, with credits in the first legal cycle after power-up
+       and after a reset in mid-traffic
+   * - R2
+     - Spread traffic at one ``ENQ`` a cycle keeps most cache entries of a
+       bank pending. A bank refused the acknowledgment of an evicted queue,
+       the retry was refused again after its own refetch was evicted, and
+       tags never came free. Throughput fell well below one command a cycle
+       or the block deadlocked, also when ``ENQ`` results waited for tags
+       ahead of the refetches.
+     - serious
+     - A bank never refuses an acknowledgment. A miss becomes a refetch that
+       carries it and applies it at FA, where the tag is freed. Refetches go
+       ahead of commands, a command enters LK only with an output place, and
+       the tag table drains two a cycle. A pending entry is evicted only
+       when all are pending. Pinning pending entries was not taken, because
+       it blocks resident queues behind a new one, and a larger cache would
+       cost about 30,000 cells.
+     - bank pipeline model (deadlock), ``workload`` with every
+       acknowledgment at 48 cycles, ``skew``, ``backpressure``
+   * - R3
+     - Five ``ENQ`` commands reserve slots 0 to 4 and are acknowledged 1, 2,
+       3, 4, 0. The last acknowledgment completes a run of five, the
+       four-slot cap stops ctail at 4, and nothing further comes for the
+       queue. Slot 4 stays hidden, so ``DEQ`` answers ``EMPTY`` and
+       ``CFG_WR`` answers ``BUSY`` for ever.
+     - serious
+     - A commit-pending flag on the entry, set when bit 0 is still set after
+       an advance or a refill, and a sub-slot that advances flagged entries
+       without an acknowledgment.
+     - messages model with five outstanding reservations, ``mixed``
+       (reverse-order acknowledgments followed by idle cycles)
+   * - R4
+     - A hot queue with every acknowledgment at 48 cycles filled the 56-slot
+       window exactly, so one more cycle anywhere on the loop (a payload
+       read, a far-bank register) cut the rate below one command a cycle.
+     - serious
+     - The extra stage after FA was folded into FA, and the loop got its own
+       budget: at most 3 cycles from FA to ``hw_valid`` and 3 from the
+       acknowledgment pins to the FA sub-slot, with retire and the tag table
+       beside the acknowledgment pins.
+     - ``hot`` with every acknowledgment at exactly 48 cycles
+   * - R5
+     - A queue in a bank beside the notch, with one register on its dispatch
+       path and one on its result path, took 10 cycles from command to
+       response against a limit of 9.
+     - serious
+     - With the stage folded into FA the pipeline gives 7 cycles, which
+       leaves room for both registers.
+     - ``latency``, one command to a queue of every bank
+   * - R6
+     - A one-slot ring at a 64-byte aligned 64-bit address needs 58 base bits,
+       so the descriptor needed 71 bits against the 56 of a word.
+     - serious
+     - Host addresses are 52 bits and the base is aligned to the larger of
+       4 KiB and the ring, so the descriptor stores base[51:12] in 53 bits
+       in all. ``CFG_WR`` refuses any other base.
+     - ``config``: highest legal base, a base above 2^52, a misaligned base,
+       rings of 1 and 2^15 slots
+   * - R7
+     - ``CFG_WR`` of a queue followed one cycle later by an ``ENQ`` of it:
+       the ``ENQ`` read the old descriptor, then took the cleared rtail, and
+       wrote into the old ring, which no order of the two allows.
+     - serious
+     - ``CFG_WR`` and ``ECC_INJ`` hold their bank until their words are in
+       place.
+     - bank pipeline model, ``config`` with ``ENQ`` and ``DEQ`` after
+       ``CFG_WR`` at gaps of 1 to 6 cycles
+
+The readers also checked and found sound the area and notch arithmetic, the
+macro column under the notch line, the pins per edge, the tag count, the
+payload entries against the credit loop, the macro read path, SECDED on 56
+bits, the separate FA sub-slots, ``DEQ`` going ahead of a doorbell, the
+16-bit window arithmetic for every ring size, ``db_ready`` through each reset
+and the scan chain length. The specification recomputes these figures in its
+section Main sizes and margins.
+
+Second review
+-------------
+
+The fixed design had a second review of the same kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A
+     - A queue is evicted with set fill bits, which go to the fill macro. It
+       is refilled, its run completes and the bitmap becomes zero, but a
+       later write-back stored only the pointer word. The next refill read
+       the old bitmap and advanced ctail over slots that were never
+       acknowledged.
+     - serious
+     - Every write-back, by eviction or by the cleaner, writes the pointer
+       word and the current bitmap together, a zero bitmap included.
+     - bank pipeline model, ``skew``
+   * - B
+     - The commit of a long run was done in the acknowledgment sub-slot, in
+       a cycle without an acknowledgment for the bank. A hot queue that is
+       acknowledged every cycle held back the commit of another queue of its
+       bank for as long as it ran, and that queue's ``DEQ`` answered
+       ``EMPTY`` and its ``CFG_WR`` ``BUSY``.
+     - serious
+     - A fourth FA sub-slot, commit, advances one commit-pending entry by up
+       to four slots every cycle, choosing one that the acknowledgment
+       sub-slot does not touch. A commit-pending entry is never evicted.
+     - messages model, ``mixed`` (a hot queue beside a queue with a long
+       run in one bank)
+   * - C
+     - A double-bit error in a pointer word was reported once, but the bad
+       pointers stayed in the cache. ``ENQ`` then wrote to wrong host
+       addresses, and the next write-back stored them with fresh check bits,
+       so the error became silent.
+     - serious
+     - Every cache entry has an error flag, set when its pointer or fill
+       word is read uncorrectable. While it is set, ``ENQ``, ``DEQ`` and
+       ``CFG_RD`` answer ``ECC``, acknowledgments only free their tags,
+       doorbells are dropped and counted, and a write-back inverts the check
+       bits. ``CFG_WR`` clears the flag only when no host write of the bank
+       is outstanding.
+     - ``ecc``
