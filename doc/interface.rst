@@ -595,11 +595,9 @@ uncorrectable one. Other masks give whatever the code makes of them.
   inverted, so it stays uncorrectable when it is read again. A ``CFG_WR``
   clears the flag once no host write of the bank is outstanding.
 
-Every command reads the descriptor word of the queue in its header, so every
-opcode counts the descriptor errors it meets. A ``STAT_RD`` counts the
-errors of every earlier command of its bank, but whether it includes its own
-read is not specified, so a testbench reads the counters through a queue
-whose descriptor is clean.
+Only ``ENQ``, ``DEQ`` and ``CFG_RD`` read the descriptor word, so only
+they count descriptor errors and set the corrected bit for one. A
+``STAT_RD`` reports the counts of every earlier command of its bank.
 
 A write-back of a cached queue can come at any idle cycle of the bank, and
 it would take an injection meant for a later ``CFG_WR``. A deterministic

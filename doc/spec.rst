@@ -128,8 +128,8 @@ banks and 16 at 4. An entry holds the tag, valid, dirty, filling,
 commit-pending and error flags, an in-flight count, head, rtail, ctail and
 the fill bitmap. The rules are:
 
-- The descriptor macro is read for every command and written only by
-  ``CFG_WR`` and the init walker. The pointer and fill macros are read only
+- The descriptor macro is read for every ``ENQ``, ``DEQ`` and ``CFG_RD``
+  and written only by ``CFG_WR`` and the init walker. The pointer and fill macros are read only
   on a miss.
 - An entry is allocated at LK, not at FA, so a second command to a queue
   hits the entry that is still filling.
