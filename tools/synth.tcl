@@ -6,6 +6,7 @@ array set setting {
   SDC constraints/aqe_func.sdc
   FILE_LIST rtl/files.f
   THREADS 8
+  EFFORT high
   STAGES 0
 }
 foreach word $argv {
@@ -92,7 +93,7 @@ set gates [get_cells -hierarchical -quiet -filter "ref_name == ICGx1_ASAP7_75t_R
 if {[llength $gates]} { set_dont_touch $gates }
 
 # SYNTHESIS
-set arguments {}
+set arguments [list -effort $setting(EFFORT)]
 if {$setting(STAGES)} { lappend arguments -stages $out/stages }
 synthesize {*}$arguments
 

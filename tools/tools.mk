@@ -16,6 +16,7 @@ NUM_BANKS ?= 8
 SYNTH_DIR ?= build/synth
 SYNTH_VT ?= LVT RVT SLVT
 SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= high
 SYNTH_STAGES ?= 0
 SYNTH_SDC ?= constraints/aqe_func.sdc
 SYNTH_FILES ?= rtl/files.f
@@ -28,12 +29,12 @@ synth: $(SYNTH_DIR)/synth_audit.txt
 # A changed setting remakes the netlist
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "NUM_BANKS=$(NUM_BANKS) VT_LIST=$(SYNTH_VT) SDC=$(SYNTH_SDC) FILES=$(SYNTH_FILES) STAGES=$(SYNTH_STAGES)" > $@.new
+	@echo "NUM_BANKS=$(NUM_BANKS) VT_LIST=$(SYNTH_VT) SDC=$(SYNTH_SDC) FILES=$(SYNTH_FILES) EFFORT=$(SYNTH_EFFORT) STAGES=$(SYNTH_STAGES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(RTL_SOURCES) $(SYNTH_SDC) tools/synth.tcl $(LIB_STAMP) $(SYNTH_DIR)/settings.txt
 	$(GATESYN) tools/synth.tcl NUM_BANKS=$(NUM_BANKS) SYNTH_DIR=$(SYNTH_DIR) LIB_DIR=$(LIB_DIR) \
-	  "VT_LIST=$(SYNTH_VT)" SDC=$(SYNTH_SDC) FILE_LIST=$(SYNTH_FILES) THREADS=$(SYNTH_THREADS) STAGES=$(SYNTH_STAGES) \
+	  "VT_LIST=$(SYNTH_VT)" SDC=$(SYNTH_SDC) FILE_LIST=$(SYNTH_FILES) THREADS=$(SYNTH_THREADS) EFFORT=$(SYNTH_EFFORT) STAGES=$(SYNTH_STAGES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|^cells\|^registers\|^worst slack" $(SYNTH_DIR)/synth.log
 
