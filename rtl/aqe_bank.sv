@@ -152,7 +152,6 @@ module aqe_bank
   logic command_present;
   logic command_needs_aux;
   logic command_needs_entry;
-  logic command_needs_descriptor;
   logic command_serializes;
 
   assign command = input_empty ? cmd : input_head;
@@ -160,7 +159,6 @@ module aqe_bank
   assign command_serializes = (command.op == OP_CFG_WR) || (command.op == OP_ECC_INJ);
   assign command_needs_aux = (command.op == OP_CFG_WR) || ((command.op == OP_ECC_INJ) && (command.table_sel != 2'd3));
   assign command_needs_entry = (command.op == OP_ENQ) || (command.op == OP_DEQ) || (command.op == OP_CFG_WR) || (command.op == OP_CFG_RD);
-  assign command_needs_descriptor = (command.op == OP_ENQ) || (command.op == OP_DEQ) || (command.op == OP_CFG_RD);
 
   // AUXILIARY FETCH
   logic aux_have_q;
@@ -445,7 +443,13 @@ module aqe_bank
   entry_index_t lookup_entry;
   entry_vector_t lookup_touch_vector;
 
-  assign lookup_take = lookup_attempt && (!lookup_uses_entry || lookup_hit || (victim_found && victim_clean));
+  // A doorbell that has already yielded to a DEQ holds back further DEQs of its entry, so a DEQ
+  // stream cannot starve it.
+  logic db_waited_q;
+  logic hold_dequeue;
+
+  assign hold_dequeue = db_waited_q && pick_command && (command.op == OP_DEQ) && lookup_hit_vector[db_apply_entry_q];
+  assign lookup_take = lookup_attempt && !hold_dequeue && (!lookup_uses_entry || lookup_hit || (victim_found && victim_clean));
   assign lookup_allocate = lookup_take && lookup_uses_entry && !lookup_hit;
   assign lookup_evict = lookup_attempt && lookup_uses_entry && !lookup_hit && victim_found && !victim_clean;
   assign lookup_entry = lookup_hit ? first_index(lookup_hit_vector) : victim_entry;
@@ -567,7 +571,7 @@ module aqe_bank
     end
   end
 
-  assign descriptor_read = pick_command && command_needs_descriptor;
+  assign descriptor_read = pick_command;
   assign pointer_read = lookup_allocate;
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : macros
@@ -635,7 +639,7 @@ module aqe_bank
       lookup_stage.owner = command.owner;
       lookup_stage.table_sel = command.table_sel;
       lookup_stage.idx = command.idx;
-      lookup_stage.descriptor_read = command_needs_descriptor;
+      lookup_stage.descriptor_read = 1'b1;
     end
   end
 
@@ -792,6 +796,7 @@ module aqe_bank
   logic [PTR_BITS-1:0] fa_refill_ctail_q;
   logic [WINDOW_SLOTS-1:0] fa_refill_bitmap_q;
   logic fa_refill_error_q;
+  logic fa_refill_corrected_q;
   logic [1:0] fa_corrected_count_q;
   logic [1:0] fa_uncorrectable_count_q;
   logic fa_clk;
@@ -814,6 +819,7 @@ module aqe_bank
     fa_refill_ctail_q <= ec_pointer[PTR_CTAIL_LSB +: PTR_BITS];
     fa_refill_bitmap_q <= ec_fill;
     fa_refill_error_q <= ec_pointer_bad;
+    fa_refill_corrected_q <= ec_q.refill && (ec_pointer_corrected || ec_fill_corrected);
     fa_corrected_count_q <= ec_corrected_count;
     fa_uncorrectable_count_q <= ec_uncorrectable_count;
   end
@@ -1086,6 +1092,7 @@ module aqe_bank
       .refill_ctail(fa_refill_ctail_q),
       .refill_bitmap(fa_refill_bitmap_q),
       .refill_error(fa_refill_error_q),
+      .refill_corrected(fa_refill_corrected_q),
       .enqueue(enqueue_accept && fa_vector[index]),
       .enqueue_rtail(next_rtail),
       .dequeue(dequeue_accept && fa_vector[index]),
@@ -1205,6 +1212,7 @@ module aqe_bank
       ack_look_valid_q <= 1'b0;
       ack_apply_valid_q <= 1'b0;
       db_ready_q <= 1'b0;
+      db_waited_q <= 1'b0;
       db_look_valid_q <= 1'b0;
       db_apply_valid_q <= 1'b0;
       db_refetch_valid_q <= 1'b0;
@@ -1218,6 +1226,7 @@ module aqe_bank
       db_ready_q <= walk_done_q && !db_look_next_valid;
       db_look_valid_q <= db_look_next_valid;
       db_apply_valid_q <= db_look_to_apply || (db_apply_valid_q && !db_apply_fire);
+      db_waited_q <= db_apply_valid_q && !db_apply_fire;
       db_refetch_valid_q <= db_look_to_refetch || (db_refetch_valid_q && !(pick_doorbell && lookup_take));
     end
   end

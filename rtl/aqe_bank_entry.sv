@@ -23,6 +23,7 @@ module aqe_bank_entry
   input  logic [PTR_BITS-1:0]       refill_ctail,
   input  logic [WINDOW_SLOTS-1:0]   refill_bitmap,
   input  logic                      refill_error,
+  input  logic                      refill_corrected,
   input  logic                      enqueue,
   input  logic [PTR_BITS-1:0]       enqueue_rtail,
   input  logic                      dequeue,
@@ -70,7 +71,8 @@ module aqe_bank_entry
   logic modified;
 
   assign in_flight_base = allocate ? 3'd0 : in_flight;
-  assign modified = enqueue || dequeue || doorbell || acknowledge || commit;
+  // A refill that needed correction is written back later with fresh check bits.
+  assign modified = enqueue || dequeue || doorbell || acknowledge || commit || (refill && refill_corrected);
   assign busy = in_flight != '0;
 
   always_ff @(posedge gated_clk) begin
