@@ -1,0 +1,50 @@
+flow_dir := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+root_dir := $(patsubst %/,%,$(dir $(flow_dir)))
+
+export DESIGN_NAME = aqe_top
+export PLATFORM = asap7
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= $(root_dir)/build/synth/aqe_top.v
+export SDC_FILE ?= $(root_dir)/constraints/aqe_func.sdc
+
+# LIBRARIES
+# The restricted Liberty written at build time, both corners, with the macro's
+# only view in each. The first threshold voltage gives taps, ties and fill.
+restricted_lib_dir ?= $(root_dir)/build/lib
+macro_lib = $(firstword $(wildcard $(restricted_lib_dir)/fakeram_256x64.lib) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib)
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(sort $(wildcard $(restricted_lib_dir)/*_SS_*.lib*)) $(macro_lib)
+export FAST_LIB_FILES = $(sort $(wildcard $(restricted_lib_dir)/*_FF_*.lib*)) $(macro_lib)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(macro_lib)
+
+# FLOORPLAN
+# The outline is sized from the netlist in floorplan.tcl: utilization of the L
+# core, box height over width, margin to the die edge.
+export CORE_UTILIZATION = 63
+export CORE_ASPECT_RATIO = 0.7143
+export CORE_MARGIN = 2
+export PRE_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
+export FOOTPRINT_TCL = $(flow_dir)/pins.tcl
+export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(flow_dir)/tapcell.tcl
+export PDN_TCL = $(flow_dir)/pdn.tcl
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7; M8 and M9 belong to the NIC's supply. M1 serves
+# only for pin access, as on the stock platform.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl

@@ -1,0 +1,97 @@
+flow_root := $(patsubst %/,%,$(dir $(abspath $(dir $(lastword $(MAKEFILE_LIST))))))
+
+-include $(flow_root)/tools/layout.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD_EXE ?= $(shell command -v openroad)
+PICTURE_EXE ?= $(shell command -v openroad)
+FLOW_THREADS ?= 8
+FLOW_NETLIST ?= $(flow_root)/build/synth/aqe_top.v
+FLOW_SDC ?= $(flow_root)/constraints/aqe_func.sdc
+FLOW_WORK ?= $(flow_root)/build/flow
+flow_results = $(FLOW_WORK)/results/asap7/aqe_top/base
+flow_reports = $(FLOW_WORK)/reports/asap7/aqe_top/base
+
+# DFFHQx4 has no scan twin, and fractional drives are off the approved list
+# even where a library still holds them. The platform sets DONT_USE_CELLS
+# with '=', so the list goes on the command line.
+FLOW_DONT_USE ?= DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(flow_root)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: floorplan place place-picture check-floorplan check-floorplan-cases
+
+floorplan: $(FLOW_WORK)/aqe_top_2_floorplan.def
+place: $(FLOW_WORK)/aqe_top_3_place.def
+
+# STAGES
+# Each stage writes its database in the results folder and depends on the
+# scripts it runs, so make restarts from the first stage that changed.
+$(flow_results)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(dir $@)
+	cp -p $< $@
+
+$(flow_results)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(dir $@)
+	cp -p $< $@
+
+$(flow_results)/1_synth.odb: $(flow_results)/1_2_yosys.v $(flow_results)/1_2_yosys.sdc
+	$(flow_make) do-1_synth
+
+$(flow_results)/2_1_floorplan.odb: $(flow_results)/1_synth.odb $(flow_root)/flow/config.mk \
+  $(flow_root)/flow/floorplan.tcl $(flow_root)/flow/outline.tcl $(flow_root)/flow/pins.tcl \
+  $(flow_root)/flow/scan_swap.tcl
+	$(flow_make) do-2_1_floorplan
+
+$(flow_results)/2_2_floorplan_macro.odb: $(flow_results)/2_1_floorplan.odb $(flow_root)/flow/macros.tcl
+	$(flow_make) do-2_2_floorplan_macro
+
+$(flow_results)/2_3_floorplan_tapcell.odb: $(flow_results)/2_2_floorplan_macro.odb $(flow_root)/flow/tapcell.tcl
+	$(flow_make) do-2_3_floorplan_tapcell
+
+$(flow_results)/2_floorplan.odb: $(flow_results)/2_3_floorplan_tapcell.odb $(flow_root)/flow/pdn.tcl
+	$(flow_make) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(flow_results)/3_1_place_gp_skip_io.odb: $(flow_results)/2_floorplan.odb $(flow_root)/flow/scan_stitch.tcl
+	$(flow_make) do-3_1_place_gp_skip_io
+
+$(flow_results)/3_3_place_gp.odb: $(flow_results)/3_1_place_gp_skip_io.odb
+	$(flow_make) do-3_2_place_iop do-3_3_place_gp
+
+$(flow_results)/3_4_place_resized.odb: $(flow_results)/3_3_place_gp.odb
+	$(flow_make) do-3_4_place_resized
+
+$(flow_results)/3_place.odb: $(flow_results)/3_4_place_resized.odb
+	$(flow_make) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# VIEWS
+# The router's database is read by the same tool only, so the layout leaves
+# the flow as DEF, and the picture is drawn from that.
+$(FLOW_WORK)/aqe_top_%.def: $(flow_results)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_def.tcl
+
+$(FLOW_WORK)/aqe_top_%.png: $(FLOW_WORK)/aqe_top_%.def $(flow_root)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(flow_make) OPENROAD_EXE=$(PICTURE_EXE) DEF_FILE=$< \
+	  RUN_SCRIPT=$(flow_root)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$* run
+	cp $(flow_reports)/$(notdir $@) $@
+
+place-picture: $(FLOW_WORK)/aqe_top_3_place.png
+
+check-floorplan: $(FLOW_WORK)/aqe_top_2_floorplan.def $(FLOW_WORK)/aqe_top_3_place.def
+	python3 $(flow_root)/scripts/check_floorplan.py --config $(flow_root)/flow/config.mk \
+	  --floorplan $(FLOW_WORK)/aqe_top_2_floorplan.def $(FLOW_WORK)/aqe_top_3_place.def
+
+# The check must fail on the bad cases, and name each rule they break
+check-floorplan-cases:
+	mkdir -p $(FLOW_WORK)
+	! python3 $(flow_root)/scripts/check_floorplan.py --config $(flow_root)/tests/cases/floorplan_bad.mk \
+	  $(flow_root)/tests/cases/floorplan_bad.def > $(FLOW_WORK)/floorplan_bad.txt
+	for rule in utilization notch pins macros scan layers settings; do \
+	  grep -q "^FAIL $$rule:" $(FLOW_WORK)/floorplan_bad.txt || exit 1; done
+	! python3 $(flow_root)/scripts/check_floorplan.py --config $(flow_root)/flow/config.mk \
+	  $(flow_root)/tests/cases/floorplan_rectangle.def > $(FLOW_WORK)/floorplan_rectangle.txt
+	grep -q "^FAIL outline:" $(FLOW_WORK)/floorplan_rectangle.txt

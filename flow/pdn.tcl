@@ -1,0 +1,84 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSSE$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# PITCH FROM THE DROP BUDGET
+# Each rail may drop 2% of the typical supply. The budget is split over the
+# M1/M2 rails between M5 straps (40%), the M5 straps between M6 straps (30%),
+# the M6 straps between the M7 pins (20%), and the vias (10%). A segment fed at
+# both ends by a uniform load J per unit area, over a strip of width s, drops
+# J s r L^2 / 8, which gives each pitch L from the one below it. Macros draw
+# 2.0 mW each; logic is taken at 1.0 uW a cell until a power figure replaces it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set supply [expr {[info exists ::env(TC_VOLTAGE)] ? $::env(TC_VOLTAGE) : 0.70}]
+set budget [expr {0.02 * $supply}]
+set cells 0
+set macro_area 0.0
+set macros 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    incr macros
+  } elseif {[$master isCore]} {
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
+set logic_density [expr {$cells * 1.0e-6 / $supply / $row_area}]
+set macro_density [expr {$macros * 2.0e-3 / $supply / $macro_area}]
+set density [expr {max($logic_density, $macro_density)}]
+
+# Ohms per micron at the strap widths below, from the platform's RC values
+set rail_ohms [expr {1.0 / (1.0 / 70.4 + 1.0 / 46.2)}]
+set m5_width 0.12
+set m6_width 0.288
+set m7_width 0.544
+set m5_ohms [expr {19.3 * 0.024 / $m5_width}]
+set m6_ohms [expr {11.86 * 0.032 / $m6_width}]
+set rail_strip 0.54
+set m5_pitch [expr {sqrt(8 * 0.4 * $budget / ($logic_density * $rail_strip * $rail_ohms))}]
+set m6_pitch [expr {sqrt(8 * 0.3 * $budget / ($density * $m5_pitch * $m5_ohms))}]
+set m7_pitch [expr {sqrt(8 * 0.2 * $budget / ($density * $m6_pitch * $m6_ohms))}]
+
+# Pitches are rounded down to whole tracks of their layer
+set m5_pitch [expr {floor($m5_pitch / 0.048) * 0.048}]
+set m6_pitch [expr {floor($m6_pitch / 0.064) * 0.064}]
+set m7_pitch [expr {floor($m7_pitch / 0.064) * 0.064}]
+utl::info FLW 941 [format "Grid pitches M5 %.3f, M6 %.3f, M7 %.3f um for %.2f mV a rail." \
+  $m5_pitch $m6_pitch $m7_pitch [expr {1000 * $budget}]]
+
+# CORE GRID
+# The M7 straps are the block's supply pins, where the NIC's M8 and M9 grid
+# lands. Vias between M6 and M7 are spread to 0.34 by 0.08 um, because the
+# default array breaks the cut spacing that sign-off checks.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}] -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}] -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}] -snap_to_grid
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# MACRO GRID
+# The macro's supply pins are M4 bars across its width. Its own M5 straps,
+# four of each net over the 16.7 um width, join them to the core M6 straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch 4.032 -offset 1.008 -snap_to_grid
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
