@@ -456,7 +456,7 @@ module aqe_bank
   assign lookup_touch_vector = (lookup_attempt && lookup_uses_entry) ? (lookup_hit ? lookup_hit_vector : victim_vector) : '0;
 
   assign lru_touch = lookup_take && lookup_uses_entry;
-  assign lru_touch_vector = lru_touch ? one_hot(lookup_entry) : '0;
+  assign lru_touch_vector = lru_touch ? lookup_touch_vector : '0;
 
   assign refetch_pop = pick_ack && lookup_take;
   assign input_pop = !input_empty && pick_command && lookup_take;
@@ -482,9 +482,14 @@ module aqe_bank
     end
   end
 
-  // The candidate is one cycle old, so it is checked again against the live flags before it writes.
-  assign cleaner_fire = !port_write && !lookup_attempt && cleaner_valid_q && entry_valid[cleaner_entry_q]
-                        && entry_dirty[cleaner_entry_q] && !entry_filling[cleaner_entry_q];
+  // The cleaner runs only when nothing waits for LK, which is known from registers and cmd_valid alone,
+  // so the pointer address select stays off the lookup decision. Its candidate is one cycle old and
+  // is checked again against the live flags before it writes.
+  logic bank_idle;
+
+  assign bank_idle = !port_write && refetch_empty && !db_refetch_valid_q && !command_present;
+  assign cleaner_fire = bank_idle && cleaner_valid_q && entry_valid[cleaner_entry_q] && entry_dirty[cleaner_entry_q]
+                        && !entry_filling[cleaner_entry_q];
   assign write_back_fire = evict_valid_q || cleaner_fire;
   assign write_back_entry = evict_valid_q ? evict_entry_q : cleaner_entry_q;
 
@@ -562,7 +567,7 @@ module aqe_bank
     end else if (cfg_write_valid_q) begin
       descriptor_address = cfg_write_key_q[WORD_BITS-1:0];
       pointer_address = cfg_write_key_q[WORD_BITS-1:0];
-    end else if (evict_valid_q || !lookup_attempt) begin
+    end else if (evict_valid_q || bank_idle) begin
       descriptor_address = lookup_key[WORD_BITS-1:0];
       pointer_address = write_key[WORD_BITS-1:0];
     end else begin
@@ -830,7 +835,6 @@ module aqe_bank
   logic [PTR_BITS-1:0] operand_head;
   logic [PTR_BITS-1:0] operand_rtail;
   logic [PTR_BITS-1:0] operand_ctail;
-  logic [WINDOW_SLOTS-1:0] operand_bitmap;
   logic operand_error;
 
   assign fa_vector = (fa_valid_q && fa_q.uses_entry) ? one_hot(fa_q.entry) : '0;
@@ -838,7 +842,6 @@ module aqe_bank
   assign operand_head = fa_q.refill ? fa_refill_head_q : entry_head[fa_q.entry];
   assign operand_rtail = fa_q.refill ? fa_refill_rtail_q : entry_rtail[fa_q.entry];
   assign operand_ctail = fa_q.refill ? fa_refill_ctail_q : entry_ctail[fa_q.entry];
-  assign operand_bitmap = fa_q.refill ? fa_refill_bitmap_q : entry_bitmap[fa_q.entry];
   assign operand_error = fa_q.refill ? fa_refill_error_q : entry_error[fa_q.entry];
 
   // FA: COMMAND SUB-SLOT
@@ -981,6 +984,7 @@ module aqe_bank
 
   // FA: ACKNOWLEDGMENT SUB-SLOT
   logic ack_from_fa;
+  logic ack_refill;
   logic ack_active;
   entry_index_t ack_entry;
   entry_vector_t ack_vector;
@@ -999,9 +1003,10 @@ module aqe_bank
   assign ack_entry = ack_from_fa ? fa_q.entry : ack_apply_entry_q;
   assign ack_vector = ack_active ? one_hot(ack_entry) : '0;
   assign ack_slot = ack_from_fa ? fa_q.value : ack_apply_slot_q;
-  assign ack_ctail = ack_from_fa ? operand_ctail : entry_ctail[ack_apply_entry_q];
-  assign ack_bitmap = ack_from_fa ? operand_bitmap : entry_bitmap[ack_apply_entry_q];
-  assign ack_error = ack_from_fa ? operand_error : entry_error[ack_apply_entry_q];
+  assign ack_refill = ack_from_fa && fa_q.refill;
+  assign ack_ctail = ack_refill ? fa_refill_ctail_q : entry_ctail[ack_entry];
+  assign ack_bitmap = ack_refill ? fa_refill_bitmap_q : entry_bitmap[ack_entry];
+  assign ack_error = ack_refill ? fa_refill_error_q : entry_error[ack_entry];
   assign ack_offset = ack_slot - ack_ctail;
   assign ack_applies = ack_active && !ack_error && (ack_offset < PTR_BITS'(WINDOW_SLOTS));
   assign ack_marked = ack_bitmap | (WINDOW_SLOTS'(1) << ack_offset[5:0]);
@@ -1018,16 +1023,23 @@ module aqe_bank
 
   // FA: COMMIT SUB-SLOT
   entry_vector_t commit_candidates;
+  logic refill_plain;
   logic commit_active;
   entry_index_t commit_entry;
   entry_vector_t commit_vector;
+  entry_vector_t commit_bus_vector;
   logic [PTR_BITS-1:0] commit_next_ctail;
   logic [WINDOW_SLOTS-1:0] commit_next_bitmap;
+  logic [PTR_BITS-1:0] commit_bus_ctail;
+  logic [WINDOW_SLOTS-1:0] commit_bus_bitmap;
 
+  // A refill loads its bitmap over the commit write port, so the commit sub-slot yields in that cycle.
+  assign refill_plain = fa_valid_q && fa_q.refill && !(ack_from_fa && ack_applies);
   assign commit_candidates = entry_commit_pending & ~ack_vector;
-  assign commit_active = |commit_candidates;
+  assign commit_active = (|commit_candidates) && !refill_plain;
   assign commit_entry = first_index(commit_candidates);
   assign commit_vector = commit_active ? one_hot(commit_entry) : '0;
+  assign commit_bus_vector = refill_plain ? one_hot(fa_q.entry) : commit_vector;
 
   aqe_bank_advance commit_advance (
     .ctail(entry_ctail[commit_entry]),
@@ -1036,8 +1048,12 @@ module aqe_bank
     .next_bitmap(commit_next_bitmap)
   );
 
+  assign commit_bus_ctail = refill_plain ? fa_refill_ctail_q : commit_next_ctail;
+  assign commit_bus_bitmap = refill_plain ? fa_refill_bitmap_q : commit_next_bitmap;
+
   // FA: DOORBELL SUB-SLOT
   logic db_from_fa;
+  logic db_refill;
   logic db_blocked;
   logic db_active;
   entry_index_t db_entry;
@@ -1058,18 +1074,35 @@ module aqe_bank
   assign db_entry = db_from_fa ? fa_q.entry : db_apply_entry_q;
   assign db_vector = db_active ? one_hot(db_entry) : '0;
   assign db_new_head = db_from_fa ? fa_q.value : db_apply_head_q;
-  assign db_head = db_from_fa ? operand_head : entry_head[db_apply_entry_q];
-  assign db_ctail = db_from_fa ? operand_ctail : entry_ctail[db_apply_entry_q];
-  assign db_error = db_from_fa ? operand_error : entry_error[db_apply_entry_q];
+  assign db_refill = db_from_fa && fa_q.refill;
+  assign db_head = db_refill ? fa_refill_head_q : entry_head[db_entry];
+  assign db_ctail = db_refill ? fa_refill_ctail_q : entry_ctail[db_entry];
+  assign db_error = db_refill ? fa_refill_error_q : entry_error[db_entry];
   assign db_step = db_new_head - db_head;
   assign db_room = db_ctail - db_head;
   assign db_applies = db_active && !db_error && (db_step != '0) && (db_step <= db_room);
 
   assign db_refetch_in_flight = (rd_valid_q && (rd_q.kind == KIND_DOORBELL)) || (ec_valid_q && (ec_q.kind == KIND_DOORBELL)) || db_from_fa;
 
+  // FA: HEAD AND RTAIL WRITE BUSES
+  logic fa_head_load;
+  logic [PTR_BITS-1:0] fa_head_value;
+  logic fa_rtail_load;
+  logic [PTR_BITS-1:0] fa_rtail_value;
+
+  assign fa_head_load = dequeue_accept || (fa_q.refill && !(db_from_fa && db_applies));
+  assign fa_head_value = dequeue_accept ? next_head : fa_refill_head_q;
+  assign fa_rtail_load = enqueue_accept || fa_q.refill;
+  assign fa_rtail_value = enqueue_accept ? next_rtail : fa_refill_rtail_q;
+
   // QUEUE STATE CACHE ENTRIES
   for (genvar index = 0; index < ENTRIES; index++) begin : entries
     logic touch;
+    logic modified;
+
+    // A refill that needed correction counts as a change, so the words go back with fresh check bits.
+    assign modified = (fa_vector[index] && (enqueue_accept || dequeue_accept || (fa_q.refill && fa_refill_corrected_q)))
+                      || (db_applies && db_vector[index]) || (ack_applies && ack_vector[index]) || commit_vector[index];
 
     assign touch = lookup_touch_vector[index] || fa_vector[index] || ack_vector[index] || commit_vector[index]
                    || db_vector[index] || (write_back_fire && (write_back_entry == ENTRY_BITS'(index)));
@@ -1084,27 +1117,23 @@ module aqe_bank
       .allocate(lookup_allocate && victim_vector[index]),
       .allocate_key(lookup_key),
       .evict(lookup_evict && victim_vector[index]),
-      .enter(lookup_take && lookup_uses_entry && (lookup_entry == ENTRY_BITS'(index))),
+      .enter(lookup_take && lookup_touch_vector[index]),
       .finish(fa_vector[index]),
       .refill(fa_vector[index] && fa_q.refill),
-      .refill_head(fa_refill_head_q),
-      .refill_rtail(fa_refill_rtail_q),
-      .refill_ctail(fa_refill_ctail_q),
-      .refill_bitmap(fa_refill_bitmap_q),
       .refill_error(fa_refill_error_q),
-      .refill_corrected(fa_refill_corrected_q),
-      .enqueue(enqueue_accept && fa_vector[index]),
-      .enqueue_rtail(next_rtail),
-      .dequeue(dequeue_accept && fa_vector[index]),
-      .dequeue_head(next_head),
+      .modified(modified),
+      .head_load(fa_vector[index] && fa_head_load),
+      .head_value(fa_head_value),
       .doorbell(db_applies && db_vector[index]),
       .doorbell_head(db_new_head),
+      .rtail_load(fa_vector[index] && fa_rtail_load),
+      .rtail_value(fa_rtail_value),
       .acknowledge(ack_applies && ack_vector[index]),
       .acknowledge_ctail(ack_next_ctail),
       .acknowledge_bitmap(ack_next_bitmap),
-      .commit(commit_vector[index]),
-      .commit_ctail(commit_next_ctail),
-      .commit_bitmap(commit_next_bitmap),
+      .commit(commit_bus_vector[index]),
+      .commit_ctail(commit_bus_ctail),
+      .commit_bitmap(commit_bus_bitmap),
       .invalidate(cfg_accept && fa_vector[index]),
       .written_back(write_back_fire && (write_back_entry == ENTRY_BITS'(index))),
       .valid(entry_valid[index]),

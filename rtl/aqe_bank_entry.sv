@@ -18,22 +18,18 @@ module aqe_bank_entry
   // FETCH-ADD
   input  logic                      finish,
   input  logic                      refill,
-  input  logic [PTR_BITS-1:0]       refill_head,
-  input  logic [PTR_BITS-1:0]       refill_rtail,
-  input  logic [PTR_BITS-1:0]       refill_ctail,
-  input  logic [WINDOW_SLOTS-1:0]   refill_bitmap,
   input  logic                      refill_error,
-  input  logic                      refill_corrected,
-  input  logic                      enqueue,
-  input  logic [PTR_BITS-1:0]       enqueue_rtail,
-  input  logic                      dequeue,
-  input  logic [PTR_BITS-1:0]       dequeue_head,
+  input  logic                      modified,       // pointers or bitmap change, so the entry becomes dirty
+  input  logic                      head_load,
+  input  logic [PTR_BITS-1:0]       head_value,
   input  logic                      doorbell,
   input  logic [PTR_BITS-1:0]       doorbell_head,
+  input  logic                      rtail_load,
+  input  logic [PTR_BITS-1:0]       rtail_value,
   input  logic                      acknowledge,
   input  logic [PTR_BITS-1:0]       acknowledge_ctail,
   input  logic [WINDOW_SLOTS-1:0]   acknowledge_bitmap,
-  input  logic                      commit,
+  input  logic                      commit,         // commit sub-slot, or the bitmap of a refill
   input  logic [PTR_BITS-1:0]       commit_ctail,
   input  logic [WINDOW_SLOTS-1:0]   commit_bitmap,
   input  logic                      invalidate,
@@ -68,11 +64,8 @@ module aqe_bank_entry
   // CONTROL
   logic [2:0] in_flight;
   logic [2:0] in_flight_base;
-  logic modified;
 
   assign in_flight_base = allocate ? 3'd0 : in_flight;
-  // A refill that needed correction is written back later with fresh check bits.
-  assign modified = enqueue || dequeue || doorbell || acknowledge || commit || (refill && refill_corrected);
   assign busy = in_flight != '0;
 
   always_ff @(posedge gated_clk) begin
@@ -126,18 +119,14 @@ module aqe_bank_entry
       key <= allocate_key;
     end
 
-    if (dequeue) begin
-      head <= dequeue_head;
+    if (head_load) begin
+      head <= head_value;
     end else if (doorbell) begin
       head <= doorbell_head;
-    end else if (refill) begin
-      head <= refill_head;
     end
 
-    if (enqueue) begin
-      rtail <= enqueue_rtail;
-    end else if (refill) begin
-      rtail <= refill_rtail;
+    if (rtail_load) begin
+      rtail <= rtail_value;
     end
 
     if (acknowledge) begin
@@ -146,9 +135,6 @@ module aqe_bank_entry
     end else if (commit) begin
       ctail <= commit_ctail;
       bitmap <= commit_bitmap;
-    end else if (refill) begin
-      ctail <= refill_ctail;
-      bitmap <= refill_bitmap;
     end
   end
 
