@@ -595,8 +595,9 @@ uncorrectable one. Other masks give whatever the code makes of them.
   inverted, so it stays uncorrectable when it is read again. A ``CFG_WR``
   clears the flag once no host write of the bank is outstanding.
 
-Only ``ENQ``, ``DEQ`` and ``CFG_RD`` read the descriptor word, so only
-they count descriptor errors and set the corrected bit for one. A
+Every command reads the descriptor word of its queue, so every opcode counts
+descriptor errors and sets the corrected bit for a corrected word. Only
+``ENQ``, ``DEQ`` and ``CFG_RD`` answer ``ECC`` for an uncorrectable one. A
 ``STAT_RD`` reports the counts of every earlier command of its bank.
 
 A write-back of a cached queue can come at any idle cycle of the bank, and
