@@ -1,0 +1,2108 @@
+module aqe_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import aqe_pkg::*;
+  import aqe_model::*;
+
+  // SETTINGS
+  localparam int ACK_LIMIT = 48;
+  localparam int FAILURE_LIMIT = 20;
+  localparam int WALK_CYCLES_MIN = 200;
+  localparam int STEADY_WINDOW = 2000;
+
+  localparam int ACK_RUN = 0;
+  localparam int ACK_EXACT = 1;
+  localparam int ACK_RANDOM = 2;
+  localparam int ACK_BLOCK = 3;
+  localparam int ACK_HOLD = 4;
+
+  localparam int DOORBELL_NONE = 0;
+  localparam int DOORBELL_DRAIN = 1;
+  localparam int DOORBELL_RANDOM = 2;
+
+  // CLOCKS AND RESETS
+  real period_ns;
+  real host_period_ns = 1.0;
+  logic clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic host_rst_n = 1'b0;
+
+  initial begin
+    real first_half;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    first_half = real'(int'(period_ns * 500.0)) / 1000.0;
+    forever begin
+      #(first_half) clk = 1'b1;
+      #(period_ns - first_half) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #(host_period_ns / 2.0) host_clk = ~host_clk;
+    end
+  end
+
+  // PORTS
+  logic cmd_valid = 1'b0;
+  logic [63:0] cmd_hdr = '0;
+  logic [511:0] cmd_payload = '0;
+  logic cmd_credit;
+  logic rsp_valid;
+  logic [127:0] rsp_data;
+  logic rsp_ready = 1'b1;
+  logic hw_valid;
+  logic [63:0] hw_addr;
+  logic [511:0] hw_data;
+  logic [5:0] hw_tag;
+  logic hw_credit = 1'b0;
+  logic ack_valid = 1'b0;
+  logic [5:0] ack_tag = '0;
+  logic db_valid = 1'b0;
+  logic [63:0] db_data = '0;
+  logic db_ready;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  aqe_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .host_clk(host_clk),
+    .host_rst_n(host_rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_hdr(cmd_hdr),
+    .cmd_payload(cmd_payload),
+    .cmd_credit(cmd_credit),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .rsp_ready(rsp_ready),
+    .hw_valid(hw_valid),
+    .hw_addr(hw_addr),
+    .hw_data(hw_data),
+    .hw_tag(hw_tag),
+    .hw_credit(hw_credit),
+    .ack_valid(ack_valid),
+    .ack_tag(ack_tag),
+    .db_valid(db_valid),
+    .db_data(db_data),
+    .db_ready(db_ready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH TYPES
+  typedef struct {
+    command_t command;
+    int ticket;
+    int expected_status;
+    int expected_corrected;
+    int ack_mode;
+    int ack_delay;
+    int gap;
+  } request_t;
+
+  typedef struct {
+    int queue;
+    logic [15:0] slot;
+    logic [51:0] address;
+    int epoch;
+    int ack_mode;
+    int ack_delay;
+    bit response_seen;
+    bit write_seen;
+    bit acked;
+    logic [5:0] tag;
+    longint write_cycle;
+    longint ack_cycle;
+    longint valid_cycle;
+    logic [63:0] write_address;
+  } write_t;
+
+  typedef struct {
+    longint due;
+    int queue;
+    logic [15:0] slot;
+    int epoch;
+  } settle_t;
+
+  typedef struct {
+    int queue;
+    logic [15:0] value;
+  } doorbell_request_t;
+
+  // BENCH STATE
+  engine model;
+  string test_name;
+  int failures = 0;
+  bit finished = 0;
+  longint cycle = 0;
+  longint host_cycle = 0;
+  longint cycle_limit = 60000;
+  event cycle_done;
+
+  request_t pending_send[$];
+  request_t outstanding[logic [15:0]];
+  logic [15:0] bank_order[BANK_COUNT][$];
+  logic [15:0] next_request = 16'd1;
+  longint last_issue_cycle = -100;
+  int command_credits = 0;
+  int credit_pulses = 0;
+  longint last_credit_cycle = 0;
+  int next_ticket = 1;
+  logic [15:0] ticket_request[int];
+  bit ticket_finished[int];
+  response_t ticket_response[int];
+  longint ticket_latency[int];
+
+  logic [511:0] enqueue_payload[logic [15:0]];
+  write_t writes[logic [15:0]];
+  logic [15:0] tag_request[TAG_COUNT];
+  bit tag_busy[TAG_COUNT];
+  longint tag_write_cycle[TAG_COUNT];
+  logic [5:0] ack_plan[longint];
+  bit ack_plan_bogus[longint];
+  bit held[logic [15:0]];
+  settle_t settle_line[$];
+  int ack_default_mode = ACK_RANDOM;
+  int ack_default_delay = ACK_LIMIT;
+  int ack_random_low = 1;
+  int ack_random_high = ACK_LIMIT;
+  int block_multiplier[longint];
+  int block_offset[longint];
+
+  longint credit_due[$];
+  int credit_delay_low = 1;
+  int credit_delay_high = 1;
+  int bridge_credits_given = 0;
+  int bridge_writes_seen = 0;
+
+  int ready_percent = 100;
+  bit ready_always = 1;
+  int ready_stall = 0;
+  bit response_waiting = 0;
+  logic [127:0] response_previous;
+  longint response_first_cycle = 0;
+  int responses_total = 0;
+  int acks_total = 0;
+  int writes_total = 0;
+
+  bit measuring = 0;
+  longint measure_start = 0;
+  longint measure_end = 0;
+  int measured_responses = 0;
+  int measured_acks = 0;
+
+  bit core_in_reset = 1;
+  longint core_fall_cycle = 0;
+  longint core_rise_cycle = 1000000000;
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 1.0e9;
+  bit host_in_reset = 1;
+  realtime host_fall_time = 0.0;
+  realtime host_rise_time = 1.0e9;
+  bit checks_armed = 0;
+
+  doorbell_request_t doorbell_plan[$];
+  int doorbell_planned[int];
+  bit doorbell_offered = 0;
+  doorbell_request_t doorbell_offer;
+  bit doorbell_flush = 0;
+  bit doorbell_lossy = 0;
+  longint last_doorbell_cycle = -1000;
+  int doorbell_handshakes = 0;
+  bit doorbell_ready_previous = 0;
+  longint doorbell_rise_host_cycle = -1;
+  longint doorbell_first_host_cycle = -1;
+  int doorbell_mode = DOORBELL_NONE;
+  int doorbell_queues[$];
+  int doorbell_percent = 10;
+  int doorbell_limit = 2;
+  int doorbell_batch = 1;
+  bit drain_candidates[int];
+  logic [7:0] bench_owner[int];
+  logic [15:0] doorbell_last_planned[int];
+  int trace_queue = -1;
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  // BENCH PROCEDURES
+  // Kept in a class so that the simulator builds each of them once instead of at every call.
+  class bench_suite;
+
+    // REPORTING
+    function void finish_run();
+      if (finished) begin
+        return;
+      end
+      finished = 1;
+      if (failures == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors in test %s", failures, test_name);
+      end
+      $finish;
+    endfunction
+
+    function void fail(string text);
+      if (finished) begin
+        return;
+      end
+      failures++;
+      $display("BENCH FAIL cycle %0d (%0.3f ns) test %s: %s", cycle, $realtime, test_name, text);
+      if (failures >= FAILURE_LIMIT) begin
+        finish_run();
+      end
+    endfunction
+
+    function void note(string text);
+      $display("NOTE cycle %0d: %s", cycle, text);
+    endfunction
+
+    // RANDOM DATA
+    function logic [511:0] junk512();
+      logic [511:0] value;
+      for (int i = 0; i < 16; i++) begin
+        value[i*32 +: 32] = $urandom();
+      end
+      return value;
+    endfunction
+
+    function int pick(int low, int high);
+      return low + int'($urandom() % (high - low + 1));
+    endfunction
+
+    // REQUEST BUILDERS
+    function int push(request_t request);
+      request.ticket = next_ticket;
+      next_ticket++;
+      pending_send.push_back(request);
+      return request.ticket;
+    endfunction
+
+    function request_t make(logic [3:0] opcode, int queue, logic [7:0] owner);
+      request_t request;
+      request.command = '{default: '0};
+      request.command.opcode = opcode;
+      request.command.queue = 11'(queue);
+      request.command.owner = owner;
+      request.command.table_select = 2'(pick(0, 3));
+      request.command.payload = junk512();
+      request.ticket = 0;
+      request.expected_status = -1;
+      request.expected_corrected = -1;
+      request.ack_mode = ACK_RUN;
+      request.ack_delay = 0;
+      request.gap = 0;
+      return request;
+    endfunction
+
+    function logic [511:0] config_payload(logic [63:0] base, int log2_size, logic [7:0] owner, bit enable);
+      logic [511:0] value;
+      value = junk512();
+      value[95:0] = '0;
+      value[CFG_BASE_LSB +: 64] = base;
+      value[CFG_LOG2_SIZE_LSB +: 4] = 4'(log2_size);
+      value[CFG_OWNER_LSB +: 8] = owner;
+      value[CFG_ENABLE_BIT] = enable;
+      return value;
+    endfunction
+
+    function int configure(int queue, logic [63:0] base, int log2_size, logic [7:0] owner, bit enable,
+                                     int expected = STATUS_OK, int gap = 0);
+      request_t request;
+      request = make(OPCODE_CFG_WR, queue, 8'($urandom()));
+      request.command.payload = config_payload(base, log2_size, owner, enable);
+      request.expected_status = expected;
+      request.gap = gap;
+      if (expected != STATUS_BAD_CFG && expected != STATUS_BUSY) begin
+        bench_owner[queue] = owner;
+      end
+      return push(request);
+    endfunction
+
+    function int access(logic [3:0] opcode, int queue, int expected = -1, int gap = 0,
+                                  int ack_mode = ACK_RUN, int ack_delay = 0, int owner = -1);
+      request_t request;
+      logic [7:0] value;
+      if (owner >= 0) begin
+        value = 8'(owner);
+      end else if (bench_owner.exists(queue)) begin
+        value = bench_owner[queue];
+      end else begin
+        value = model.descriptor_of(queue).owner;
+      end
+      request = make(opcode, queue, value);
+      request.expected_status = expected;
+      request.gap = gap;
+      request.ack_mode = ack_mode;
+      request.ack_delay = ack_delay;
+      return push(request);
+    endfunction
+
+    function int enqueue(int queue, int expected = -1, int gap = 0, int ack_mode = ACK_RUN,
+                                   int ack_delay = 0);
+      return access(OPCODE_ENQ, queue, expected, gap, ack_mode, ack_delay);
+    endfunction
+
+    function int dequeue(int queue, int expected = -1, int gap = 0);
+      return access(OPCODE_DEQ, queue, expected, gap);
+    endfunction
+
+    function int read_config(int queue, int expected = -1, int gap = 0);
+      return access(OPCODE_CFG_RD, queue, expected, gap);
+    endfunction
+
+    function int read_statistics(int queue, int gap = 0);
+      return access(OPCODE_STAT_RD, queue, STATUS_OK, gap);
+    endfunction
+
+    function int inject(int queue, int table_select, logic [63:0] mask, int gap = 0);
+      request_t request;
+      request = make(OPCODE_ECC_INJ, queue, 8'($urandom()));
+      request.command.table_select = 2'(table_select);
+      request.command.payload[63:0] = mask;
+      request.expected_status = (table_select == 3) ? STATUS_BAD_OP : STATUS_OK;
+      request.gap = gap;
+      return push(request);
+    endfunction
+
+    function void expect_corrected(int ticket_number, int value);
+      foreach (pending_send[i]) begin
+        if (pending_send[i].ticket == ticket_number) begin
+          pending_send[i].expected_corrected = value;
+        end
+      end
+    endfunction
+
+    // ACKNOWLEDGMENT PLAN
+    function bit place_ack(logic [5:0] tag, longint earliest, longint target, longint latest, bit bogus);
+      if (target < earliest) begin
+        target = earliest;
+      end
+      if (target > latest) begin
+        target = latest;
+      end
+      for (longint c = target; c <= latest; c++) begin
+        if (!ack_plan.exists(c)) begin
+          ack_plan[c] = tag;
+          ack_plan_bogus[c] = bogus;
+          return 1;
+        end
+      end
+      for (longint c = target - 1; c >= earliest; c--) begin
+        if (!ack_plan.exists(c)) begin
+          ack_plan[c] = tag;
+          ack_plan_bogus[c] = bogus;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function longint block_target(longint write_cycle);
+      longint block = write_cycle / 16;
+      int position = int'(write_cycle % 16);
+      if (!block_multiplier.exists(block)) begin
+        block_multiplier[block] = 2 * pick(0, 7) + 1;
+        block_offset[block] = pick(0, 15);
+      end
+      return (block + 2) * 16 + longint'((position * block_multiplier[block] + block_offset[block]) % 16);
+    endfunction
+
+    function void plan_ack(logic [15:0] request, longint write_cycle);
+      int mode = writes[request].ack_mode;
+      int delay = writes[request].ack_delay;
+      longint target;
+      if (mode == ACK_RUN) begin
+        mode = ack_default_mode;
+        delay = ack_default_delay;
+      end
+      case (mode)
+        ACK_EXACT: target = write_cycle + delay;
+        ACK_BLOCK: target = block_target(write_cycle);
+        ACK_HOLD: begin
+          held[request] = 1;
+          return;
+        end
+        default: target = write_cycle + pick(ack_random_low, ack_random_high);
+      endcase
+      if (!place_ack(writes[request].tag, write_cycle + 1, target, write_cycle + ACK_LIMIT, 0)) begin
+        fail($sformatf("bench rule: no free acknowledgment cycle for tag %0d", writes[request].tag));
+      end
+    endfunction
+
+    function void release_ack(int ticket_number);
+      logic [15:0] request;
+      if (!ticket_request.exists(ticket_number)) begin
+        fail($sformatf("bench rule: release of ticket %0d that was never sent", ticket_number));
+        return;
+      end
+      request = ticket_request[ticket_number];
+      if (!held.exists(request) || !writes.exists(request) || !writes[request].write_seen) begin
+        fail($sformatf("bench rule: release of ticket %0d without a held host write", ticket_number));
+        return;
+      end
+      held.delete(request);
+      if (!place_ack(writes[request].tag, cycle + 2, cycle + 2, writes[request].write_cycle + ACK_LIMIT, 0)) begin
+        fail($sformatf("bench rule: ticket %0d released later than %0d cycles after its host write", ticket_number,
+                       ACK_LIMIT));
+      end
+    endfunction
+
+    function void bogus_ack(int tag);
+      if (tag_busy[tag]) begin
+        fail($sformatf("bench rule: bogus acknowledgment of busy tag %0d", tag));
+        return;
+      end
+      void'(place_ack(6'(tag), cycle + 2, cycle + 2, cycle + 1000, 1));
+    endfunction
+
+    function void settle_push(int queue, logic [15:0] slot, int epoch, longint due);
+      settle_t entry = '{due: due, queue: queue, slot: slot, epoch: epoch};
+      int position = settle_line.size();
+      while (position > 0 && settle_line[position-1].due > due) begin
+        position--;
+      end
+      settle_line.insert(position, entry);
+    endfunction
+
+    function void credit_push(longint due);
+      int position = credit_due.size();
+      while (position > 0 && credit_due[position-1] > due) begin
+        position--;
+      end
+      credit_due.insert(position, due);
+    endfunction
+
+    // Hands one acknowledged write to the model, once both its response and its acknowledgment are known.
+    function void ack_to_model(logic [15:0] request);
+      string message;
+      write_t entry = writes[request];
+      trace(entry.queue, $sformatf("acknowledgment of slot %0d sent in cycle %0d", entry.slot, entry.ack_cycle));
+      if (!model.ack_sent(entry.queue, entry.slot, entry.ack_cycle, cycle, message)) begin
+        fail(message);
+      end
+      settle_push(entry.queue, entry.slot, entry.epoch,
+                  (entry.ack_cycle + ACK_SETTLE_CYCLES > cycle) ? entry.ack_cycle + ACK_SETTLE_CYCLES : cycle);
+      writes.delete(request);
+    endfunction
+
+    // RESPONSE HANDLING
+    function void take_response(logic [127:0] data);
+      logic [15:0] request = data[RSP_REQ_ID_LSB +: 16];
+      response_t response;
+      request_t entry;
+      string message;
+      int bank;
+
+      response.status = data[RSP_STATUS_LSB +: 4];
+      response.corrected = data[RSP_CORRECTED_BIT];
+      response.result = data[RSP_RESULT_LSB +: RESULT_BITS];
+      responses_total++;
+      if (measuring && cycle >= measure_start && cycle < measure_end) begin
+        measured_responses++;
+      end
+      if (!outstanding.exists(request)) begin
+        fail($sformatf("response with request id %0d that is not outstanding", request));
+        return;
+      end
+      entry = outstanding[request];
+      outstanding.delete(request);
+      bank = bank_of(entry.command.queue);
+      if (bank_order[bank].size() == 0 || bank_order[bank][0] != request) begin
+        fail($sformatf("response %0d (%s queue %0d) overtakes request %0d of bank %0d", request,
+                       opcode_name(entry.command.opcode), entry.command.queue,
+                       bank_order[bank].size() ? bank_order[bank][0] : 16'd0, bank));
+        foreach (bank_order[bank][i]) begin
+          if (bank_order[bank][i] == request) begin
+            bank_order[bank].delete(i);
+            break;
+          end
+        end
+      end else begin
+        void'(bank_order[bank].pop_front());
+      end
+      if (data[23:21] != 3'd0) begin
+        fail($sformatf("response %0d has reserved bits %0d", request, data[23:21]));
+      end
+      trace(entry.command.queue, $sformatf("response %0d %s %s corrected %0d result %h", request,
+                                           opcode_name(entry.command.opcode), status_name(response.status),
+                                           response.corrected, response.result[67:0]));
+      if (!model.check(entry.command, response, cycle, message)) begin
+        fail($sformatf("request %0d issued at cycle %0d: %s", request, entry.command.issue_cycle, message));
+      end
+      if (entry.expected_status >= 0 && response.status != 4'(entry.expected_status)) begin
+        fail($sformatf("request %0d %s queue %0d: status %s, the test expects %s", request,
+                       opcode_name(entry.command.opcode), entry.command.queue, status_name(response.status),
+                       status_name(4'(entry.expected_status))));
+      end
+      if (entry.expected_corrected >= 0 && response.corrected != 1'(entry.expected_corrected)) begin
+        fail($sformatf("request %0d %s queue %0d: corrected flag %0d, the test expects %0d", request,
+                       opcode_name(entry.command.opcode), entry.command.queue, response.corrected,
+                       entry.expected_corrected));
+      end
+      ticket_finished[entry.ticket] = 1;
+      ticket_response[entry.ticket] = response;
+      ticket_latency[entry.ticket] = response_first_cycle - entry.command.issue_cycle;
+
+      if (entry.command.opcode != OPCODE_ENQ) begin
+        return;
+      end
+      if (response.status != STATUS_OK) begin
+        if (writes.exists(request)) begin
+          fail($sformatf("host write for request %0d that answered %s", request, status_name(response.status)));
+          writes.delete(request);
+        end
+        enqueue_payload.delete(request);
+        return;
+      end
+      if (!writes.exists(request)) begin
+        writes[request] = '{default: '0};
+      end
+      writes[request].response_seen = 1;
+      writes[request].queue = entry.command.queue;
+      writes[request].slot = response.result[15:0];
+      writes[request].address = response.result[67:16];
+      writes[request].epoch = model.epoch[entry.command.queue];
+      writes[request].ack_mode = entry.ack_mode;
+      writes[request].ack_delay = entry.ack_delay;
+      writes[request].valid_cycle = response_first_cycle;
+      if (writes[request].write_seen) begin
+        check_pair(request);
+        if (writes[request].acked) begin
+          ack_to_model(request);
+        end
+      end
+    endfunction
+
+    function void check_pair(logic [15:0] request);
+      write_t entry = writes[request];
+      if (entry.write_address != {12'd0, entry.address}) begin
+        fail($sformatf("request %0d: host write to %h, response gives %h", request, entry.write_address, entry.address));
+      end
+      if (entry.write_cycle > entry.valid_cycle || (ready_always && entry.write_cycle != entry.valid_cycle)) begin
+        fail($sformatf("request %0d: host write in cycle %0d, response valid from cycle %0d", request,
+                       entry.write_cycle, entry.valid_cycle));
+      end
+    endfunction
+
+    // HOST WRITE HANDLING
+    function void take_write();
+      logic [15:0] request = hw_data[15:0];
+      int given_before;
+      writes_total++;
+      bridge_writes_seen++;
+      given_before = bridge_credits_given - (hw_credit ? 1 : 0);
+      if (bridge_writes_seen > given_before) begin
+        fail($sformatf("host write %0d without a credit (%0d credits returned)", bridge_writes_seen, given_before));
+      end
+      if (hw_addr[63:52] != 12'd0) begin
+        fail($sformatf("host write address %h above 2^52", hw_addr));
+      end
+      if (tag_busy[hw_tag]) begin
+        fail($sformatf("host write reuses tag %0d still outstanding for request %0d", hw_tag, tag_request[hw_tag]));
+      end
+      if (!enqueue_payload.exists(request) || enqueue_payload[request] != hw_data) begin
+        fail($sformatf("host write data %h matches no outstanding ENQ", hw_data[63:0]));
+        return;
+      end
+      enqueue_payload.delete(request);
+      if (!writes.exists(request)) begin
+        writes[request] = '{default: '0};
+        writes[request].ack_mode = outstanding.exists(request) ? outstanding[request].ack_mode : ACK_RUN;
+        writes[request].ack_delay = outstanding.exists(request) ? outstanding[request].ack_delay : 0;
+      end
+      writes[request].write_seen = 1;
+      writes[request].tag = hw_tag;
+      writes[request].write_cycle = cycle;
+      writes[request].write_address = hw_addr;
+      tag_busy[hw_tag] = 1;
+      tag_request[hw_tag] = request;
+      tag_write_cycle[hw_tag] = cycle;
+      if (writes[request].response_seen) begin
+        check_pair(request);
+      end
+      plan_ack(request, cycle);
+      credit_push(cycle + longint'(pick(credit_delay_low, credit_delay_high)));
+    endfunction
+
+    function void send_ack(longint ack_cycle);
+      logic [5:0] tag = ack_plan[ack_cycle];
+      bit bogus = ack_plan_bogus[ack_cycle];
+      logic [15:0] request;
+      ack_plan.delete(ack_cycle);
+      ack_plan_bogus.delete(ack_cycle);
+      acks_total++;
+      if (measuring && ack_cycle >= measure_start && ack_cycle < measure_end) begin
+        measured_acks++;
+      end
+      if (bogus) begin
+        model.bogus_ack(ack_cycle);
+        return;
+      end
+      request = tag_request[tag];
+      tag_busy[tag] = 0;
+      if (ack_cycle - tag_write_cycle[tag] > ACK_LIMIT) begin
+        fail($sformatf("bench rule: tag %0d acknowledged %0d cycles after its host write", tag,
+                       ack_cycle - tag_write_cycle[tag]));
+      end
+      writes[request].acked = 1;
+      writes[request].ack_cycle = ack_cycle;
+      if (writes[request].response_seen) begin
+        ack_to_model(request);
+      end
+    endfunction
+
+    // COMMAND SENDER
+    function void send_next();
+      request_t request;
+      logic [63:0] header;
+      int bank;
+      if (core_in_reset || pending_send.size() == 0 || command_credits == 0
+          || cycle + 1 - last_issue_cycle < longint'(pending_send[0].gap)) begin
+        cmd_valid <= 1'b0;
+        cmd_hdr <= {$urandom(), $urandom()};
+        return;
+      end
+      request = pending_send.pop_front();
+      while (outstanding.exists(next_request) || writes.exists(next_request) || enqueue_payload.exists(next_request)) begin
+        next_request++;
+      end
+      request.command.request = next_request;
+      next_request++;
+      model.issue(request.command, cycle + 1);
+      if (request.command.opcode == OPCODE_ENQ) begin
+        request.command.payload[15:0] = request.command.request;
+        request.command.payload[31:16] = 16'hE0E0;
+        request.command.payload[63:32] = 32'(cycle + 1);
+        enqueue_payload[request.command.request] = request.command.payload;
+      end
+      header = {$urandom(), $urandom()};
+      header[HDR_OPCODE_LSB +: 4] = request.command.opcode;
+      header[HDR_QUEUE_LSB +: QUEUE_BITS] = request.command.queue;
+      header[HDR_REQ_ID_LSB +: 16] = request.command.request;
+      header[HDR_OWNER_LSB +: 8] = request.command.owner;
+      header[HDR_TABLE_LSB +: 2] = request.command.table_select;
+      cmd_valid <= 1'b1;
+      cmd_hdr <= header;
+      cmd_payload <= request.command.payload;
+      command_credits--;
+      last_issue_cycle = cycle + 1;
+      bank = bank_of(request.command.queue);
+      outstanding[request.command.request] = request;
+      bank_order[bank].push_back(request.command.request);
+      ticket_request[request.ticket] = request.command.request;
+      trace(request.command.queue, $sformatf("request %0d %s issued for cycle %0d", request.command.request,
+                                             opcode_name(request.command.opcode), cycle + 1));
+    endfunction
+
+    // DOORBELL GENERATOR
+    function void plan_doorbell(int queue, logic [15:0] value);
+      doorbell_plan.push_back('{queue: queue, value: value});
+      doorbell_last_planned[queue] = value;
+      trace(queue, $sformatf("doorbell %0d planned (settled ctail %0d, latest head %0d, %0d waiting)", value,
+                             model.settled_ctail(queue), model.latest_head(queue), model.waiting_doorbells(queue)));
+      if (!doorbell_planned.exists(queue)) begin
+        doorbell_planned[queue] = 0;
+      end
+      doorbell_planned[queue]++;
+    endfunction
+
+    function int planned_for(int queue);
+      return doorbell_planned.exists(queue) ? doorbell_planned[queue] : 0;
+    endfunction
+
+    // The head the queue heads for once every planned and waiting doorbell has landed.
+    function logic [15:0] planned_head(int queue);
+      return (planned_for(queue) > 0) ? doorbell_last_planned[queue] : model.latest_head(queue);
+    endfunction
+
+    function void trace(int queue, string text);
+      if (queue == trace_queue) begin
+        $display("TRACE cycle %0d queue %0d: %s", cycle, queue, text);
+      end
+    endfunction
+
+    function void generate_doorbells();
+      int queue;
+      logic [15:0] head;
+      logic [15:0] settled;
+      logic [15:0] span;
+      int found;
+      if (doorbell_mode == DOORBELL_DRAIN && doorbell_plan.size() < 4) begin
+        found = 0;
+        foreach (drain_candidates[q]) begin
+          queue = q;
+          found = 1;
+          break;
+        end
+        if (found) begin
+          head = planned_head(queue);
+          settled = model.settled_ctail(queue);
+          span = settled - head;
+          drain_candidates.delete(queue);
+          if (model.waiting_doorbells(queue) + planned_for(queue) < doorbell_limit && span != 16'd0
+              && span < 16'h8000 && int'(span) >= doorbell_batch) begin
+            plan_doorbell(queue, settled);
+          end
+        end
+      end
+      if (doorbell_mode == DOORBELL_RANDOM && doorbell_queues.size() > 0 && pick(0, 99) < doorbell_percent
+          && doorbell_plan.size() < 2) begin
+        queue = doorbell_queues[pick(0, doorbell_queues.size() - 1)];
+        if (model.waiting_doorbells(queue) + planned_for(queue) >= doorbell_limit) begin
+          return;
+        end
+        head = planned_head(queue);
+        span = model.settled_ctail(queue) - head;
+        if (span >= 16'h8000 || span > 16'd60) begin
+          span = 16'd0;
+        end
+        plan_doorbell(queue, head + 16'(pick(0, int'(span) + 2)) - 16'd1);
+      end
+    endfunction
+
+    // CORE CLOCK MONITOR
+    task core_edge();
+      logic [127:0] data;
+      bit handshake;
+      string message;
+      cycle = cycle + 1;
+
+      // UNKNOWN CONTROL OUTPUTS
+      if (checks_armed && $isunknown({cmd_credit, rsp_valid, hw_valid})) begin
+        fail($sformatf("unknown control output: cmd_credit %b rsp_valid %b hw_valid %b", cmd_credit, rsp_valid, hw_valid));
+      end
+      if (checks_armed && rsp_valid === 1'b1 && $isunknown(rsp_data)) begin
+        fail("unknown rsp_data while rsp_valid");
+      end
+      if (checks_armed && hw_valid === 1'b1 && $isunknown({hw_addr, hw_data, hw_tag})) begin
+        fail("unknown host write fields while hw_valid");
+      end
+
+      if (cycle >= trace_from && cycle <= trace_to) begin
+        $display("PORTS cycle %0d: credit %b rsp %b/%b %h hw %b tag %0d data %h ack %b/%0d hw_credit %b", cycle,
+                 cmd_credit, rsp_valid, rsp_ready, rsp_data, hw_valid, hw_tag, hw_data[15:0], ack_valid, ack_tag,
+                 hw_credit);
+      end
+
+      // PORTS IN RESET
+      if (core_in_reset) begin
+        if (cycle >= core_fall_cycle + 3 && (cmd_credit === 1'b1 || rsp_valid === 1'b1 || hw_valid === 1'b1)) begin
+          fail($sformatf("output active in core reset: cmd_credit %b rsp_valid %b hw_valid %b", cmd_credit, rsp_valid,
+                         hw_valid));
+        end
+      end else begin
+        if (cycle < core_rise_cycle + WALK_CYCLES_MIN && cmd_credit === 1'b1) begin
+          fail($sformatf("command credit %0d cycles after reset, inside the init walk", cycle - core_rise_cycle));
+        end
+
+        // COMMAND CREDITS
+        if (cmd_credit === 1'b1) begin
+          command_credits++;
+          credit_pulses++;
+          last_credit_cycle = cycle;
+          if (command_credits > CMD_CREDITS) begin
+            fail($sformatf("sender holds %0d command credits", command_credits));
+            command_credits = CMD_CREDITS;
+          end
+        end
+
+        // RESPONSES
+        handshake = rsp_valid === 1'b1 && rsp_ready === 1'b1;
+        if (response_waiting && (rsp_valid !== 1'b1 || rsp_data !== response_previous)) begin
+          fail($sformatf("response dropped or changed while rsp_ready was low: %h then %h", response_previous, rsp_data));
+        end
+        if (rsp_valid === 1'b1 && !response_waiting) begin
+          response_first_cycle = cycle;
+        end
+        response_waiting = rsp_valid === 1'b1 && !handshake;
+        response_previous = rsp_data;
+        if (handshake) begin
+          take_response(rsp_data);
+        end
+
+        // HOST WRITES
+        if (hw_valid === 1'b1) begin
+          take_write();
+        end
+      end
+
+      // MODEL TIME
+      model.tick();
+      while (settle_line.size() > 0 && settle_line[0].due <= cycle) begin
+        model.ack_settled(settle_line[0].queue, settle_line[0].slot, settle_line[0].epoch);
+        drain_candidates[settle_line[0].queue] = 1;
+        void'(settle_line.pop_front());
+      end
+
+      // ACKNOWLEDGMENTS
+      if (ack_plan.exists(cycle + 1)) begin
+        ack_valid <= 1'b1;
+        ack_tag <= ack_plan[cycle + 1];
+        send_ack(cycle + 1);
+      end else begin
+        ack_valid <= 1'b0;
+        ack_tag <= 6'($urandom());
+      end
+
+      // HOST WRITE CREDITS
+      if (!core_in_reset && credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
+        hw_credit <= 1'b1;
+        bridge_credits_given++;
+        void'(credit_due.pop_front());
+      end else begin
+        hw_credit <= 1'b0;
+      end
+
+      // RESPONSE READY
+      if (ready_stall > 0) begin
+        rsp_ready <= 1'b0;
+        ready_stall--;
+      end else if (ready_percent >= 100) begin
+        rsp_ready <= 1'b1;
+      end else begin
+        rsp_ready <= pick(0, 99) < ready_percent;
+        if (pick(0, 199) == 0) begin
+          ready_stall = pick(5, 30);
+        end
+      end
+
+      // COMMANDS
+      send_next();
+
+      generate_doorbells();
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: test still running after %0d cycles", cycle_limit));
+        finish_run();
+      end
+      -> cycle_done;
+    endtask
+
+    // HOST CLOCK DOORBELL PRODUCER
+    task host_edge();
+      string message;
+      realtime now;
+      bit lossy;
+      logic [63:0] offer_data;
+      host_cycle = host_cycle + 1;
+      now = $realtime;
+
+      if (checks_armed && $isunknown(db_ready)) begin
+        fail($sformatf("unknown db_ready %b", db_ready));
+      end
+      if (db_ready === 1'b1) begin
+        if (now > core_fall_time + 8.0 && now < core_rise_time + real'(WALK_CYCLES_MIN) * period_ns) begin
+          fail("db_ready high while the core is in reset or walking");
+        end
+        if (now > host_fall_time + 3.0 * host_period_ns && now < host_rise_time + 2.0 * host_period_ns) begin
+          fail("db_ready high while the host side is in reset");
+        end
+      end
+      if (db_ready === 1'b1 && !doorbell_ready_previous && doorbell_rise_host_cycle < 0) begin
+        doorbell_rise_host_cycle = host_cycle;
+      end
+      doorbell_ready_previous = db_ready === 1'b1;
+
+      if (db_valid === 1'b1 && db_ready === 1'b1 && doorbell_offered) begin
+        lossy = doorbell_lossy || host_rst_n !== 1'b1 || core_in_reset || now < core_fall_time + 10.0;
+        trace(doorbell_offer.queue, $sformatf("doorbell %0d taken%s", doorbell_offer.value, lossy ? ", may be lost" : ""));
+      if (!model.doorbell(doorbell_offer.queue, doorbell_offer.value, cycle, lossy, message)) begin
+          fail(message);
+        end
+        if (doorbell_first_host_cycle < 0) begin
+          doorbell_first_host_cycle = host_cycle;
+        end
+        doorbell_planned[doorbell_offer.queue]--;
+        doorbell_handshakes++;
+        last_doorbell_cycle = cycle;
+        doorbell_offered = 0;
+      end
+      if (doorbell_flush) begin
+        if (doorbell_offered) begin
+          doorbell_planned[doorbell_offer.queue]--;
+        end
+        foreach (doorbell_plan[i]) begin
+          doorbell_planned[doorbell_plan[i].queue]--;
+        end
+        doorbell_plan.delete();
+        doorbell_offered = 0;
+        doorbell_flush = 0;
+      end
+      if (!doorbell_offered && doorbell_plan.size() > 0) begin
+        doorbell_offer = doorbell_plan.pop_front();
+        doorbell_offered = 1;
+        offer_data = {$urandom(), $urandom()};
+        offer_data[DB_QUEUE_LSB +: QUEUE_BITS] = 11'(doorbell_offer.queue);
+        offer_data[DB_HEAD_LSB +: 16] = doorbell_offer.value;
+        db_data <= offer_data;
+      end
+      db_valid <= doorbell_offered;
+    endtask
+
+    // WAITING
+    task wait_cycles(int count);
+      repeat (count) @(cycle_done);
+    endtask
+
+    task wait_ticket(int ticket_number, int limit = 3000);
+      int waited = 0;
+      while (!ticket_finished.exists(ticket_number)) begin
+        @(cycle_done);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("watchdog: no response to ticket %0d after %0d cycles (%0d waiting to be sent, %0d outstanding, %0d credits)",
+                         ticket_number, limit, pending_send.size(), outstanding.size(), command_credits));
+          finish_run();
+        end
+      end
+    endtask
+
+    task wait_write(int ticket_number, int limit = 500);
+      int waited = 0;
+      while (!(ticket_request.exists(ticket_number) && writes.exists(ticket_request[ticket_number])
+               && writes[ticket_request[ticket_number]].write_seen)) begin
+        @(cycle_done);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("watchdog: no host write for ticket %0d after %0d cycles", ticket_number, limit));
+          finish_run();
+        end
+      end
+    endtask
+
+    task wait_responses(int limit = 5000);
+      int waited = 0;
+      int last_total = responses_total;
+      while (pending_send.size() > 0 || outstanding.size() > 0) begin
+        @(cycle_done);
+        waited++;
+        if (responses_total != last_total) begin
+          waited = 0;
+          last_total = responses_total;
+        end
+        if (waited > limit) begin
+          fail($sformatf("watchdog: no response for %0d cycles (%0d waiting to be sent, %0d outstanding, %0d credits, %0d host writes waiting)",
+                         limit, pending_send.size(), outstanding.size(), command_credits, writes.size()));
+          finish_run();
+        end
+      end
+    endtask
+
+    task wait_credits(int count, int limit = 2000);
+      int waited = 0;
+      while (command_credits < count || pending_send.size() > 0) begin
+        @(cycle_done);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("watchdog: sender still has %0d of %0d credits after %0d cycles", command_credits, count, limit));
+          finish_run();
+        end
+      end
+    endtask
+
+    function bit busy_tags();
+      foreach (tag_busy[t]) begin
+        if (tag_busy[t]) return 1;
+      end
+      return 0;
+    endfunction
+
+    task wait_quiet(int limit = 4000);
+      int waited = 0;
+      wait_responses();
+      if (held.size() > 0) begin
+        fail($sformatf("bench rule: %0d acknowledgments still held at a quiet point", held.size()));
+      end
+      while (ack_plan.size() > 0 || busy_tags() || writes.size() > 0 || settle_line.size() > 0
+             || doorbell_plan.size() > 0 || doorbell_offered || cycle < last_doorbell_cycle + DOORBELL_SETTLE_CYCLES
+             || pending_send.size() > 0 || outstanding.size() > 0) begin
+        @(cycle_done);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("watchdog: not quiet after %0d cycles (%0d acknowledgments planned, %0d writes open, %0d doorbells planned, offer %0d)",
+                         limit, ack_plan.size(), writes.size(), doorbell_plan.size(), doorbell_offered));
+          foreach (writes[r]) begin
+            note($sformatf("open write: request %0d queue %0d response %0d write %0d acked %0d", r, writes[r].queue,
+                           writes[r].response_seen, writes[r].write_seen, writes[r].acked));
+          end
+          finish_run();
+        end
+      end
+    endtask
+
+    // RESETS
+    function void clear_core_agents();
+      pending_send.delete();
+      outstanding.delete();
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        bank_order[b].delete();
+      end
+      enqueue_payload.delete();
+      writes.delete();
+      for (int t = 0; t < TAG_COUNT; t++) begin
+        tag_busy[t] = 0;
+      end
+      ack_plan.delete();
+      ack_plan_bogus.delete();
+      held.delete();
+      settle_line.delete();
+      credit_due.delete();
+      drain_candidates.delete();
+      command_credits = 0;
+      bridge_credits_given = 0;
+      bridge_writes_seen = 0;
+      response_waiting = 0;
+    endfunction
+
+    // Takes rst_n low after the current edge and releases it low_cycles later; the bridge returns its
+    // sixteen credits from the fourth cycle after the release.
+    task pulse_core_reset(int low_cycles);
+      rst_n <= 1'b0;
+      core_in_reset = 1;
+      core_fall_cycle = cycle + 1;
+      core_fall_time = $realtime;
+      core_rise_time = 1.0e9;
+      core_rise_cycle = 1000000000;
+      clear_core_agents();
+      model.reset();
+      repeat (low_cycles) @(cycle_done);
+      rst_n <= 1'b1;
+      core_in_reset = 0;
+      core_rise_cycle = cycle + 1;
+      core_rise_time = $realtime;
+      for (int i = 0; i < 16; i++) begin
+        credit_push(core_rise_cycle + 4);
+      end
+      doorbell_rise_host_cycle = -1;
+      doorbell_first_host_cycle = -1;
+    endtask
+
+    task pulse_host_reset(int low_cycles);
+      @(posedge host_clk);
+      host_rst_n <= 1'b0;
+      host_in_reset = 1;
+      host_fall_time = $realtime;
+      host_rise_time = 1.0e9;
+      doorbell_lossy = 1;
+      model.host_reset(cycle);
+      doorbell_flush = 1;
+      repeat (low_cycles) @(posedge host_clk);
+      host_rst_n <= 1'b1;
+      host_in_reset = 0;
+      host_rise_time = $realtime;
+      doorbell_lossy = 0;
+      doorbell_rise_host_cycle = -1;
+      doorbell_first_host_cycle = -1;
+    endtask
+
+    int model_trace = -1;
+
+    task start_block();
+      int waited = 0;
+      model = new();
+      model.trace_queue = model_trace;
+      repeat (6) @(cycle_done);
+      checks_armed = 1;
+      repeat (4) @(cycle_done);
+      @(posedge host_clk);
+      host_rst_n <= 1'b1;
+      host_in_reset = 0;
+      host_rise_time = $realtime;
+      @(cycle_done);
+      rst_n <= 1'b1;
+      core_in_reset = 0;
+      core_rise_cycle = cycle + 1;
+      core_rise_time = $realtime;
+      for (int i = 0; i < 16; i++) begin
+        credit_push(core_rise_cycle + 4);
+      end
+      while (command_credits == 0) begin
+        @(cycle_done);
+        waited++;
+        if (waited > 1500) begin
+          fail("watchdog: no command credit 1500 cycles after reset, the init walk never ended");
+          finish_run();
+        end
+      end
+    endtask
+
+    // FINAL CHECKS
+    task check_queues(int queues[$]);
+      wait_quiet();
+      foreach (queues[i]) begin
+        void'(read_config(queues[i]));
+      end
+      wait_responses();
+    endtask
+
+    task check_banks();
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        void'(read_statistics(b));
+      end
+      wait_responses();
+    endtask
+
+    task measure_steady();
+      int start_total = responses_total;
+      int waited = 0;
+      while (responses_total == start_total) begin
+        @(cycle_done);
+        waited++;
+        if (waited > 3000) begin
+          fail("watchdog: sustained stream gives no response");
+          finish_run();
+        end
+      end
+      wait_cycles(200);
+      measured_responses = 0;
+      measured_acks = 0;
+      measure_start = cycle + 1;
+      measure_end = measure_start + STEADY_WINDOW;
+      measuring = 1;
+      while (cycle < measure_end + 1) begin
+        @(cycle_done);
+      end
+      measuring = 0;
+      if (pending_send.size() == 0) begin
+        fail("bench rule: the command stream ended inside the measured window");
+      end
+      $display("FIGURE cmd_per_kcycle %0d", measured_responses * 1000 / STEADY_WINDOW);
+      $display("FIGURE ack_per_kcycle %0d", measured_acks * 1000 / STEADY_WINDOW);
+    endtask
+
+    function logic [63:0] ring_base(int queue, int log2_size);
+      return (64'(queue) << 24) | (64'(pick(0, 7)) << 21);
+    endfunction
+
+    // RUN: WORKLOAD
+    task run_workload();
+      int queues[$];
+      cycle_limit = 20000;
+      ack_default_mode = ACK_BLOCK;
+      start_block();
+      for (int q = 0; q < QUEUE_COUNT; q++) begin
+        void'(configure(q, ring_base(q, 0), pick(6, 15), 8'($urandom()), 1));
+        queues.push_back(q);
+      end
+      wait_responses();
+      doorbell_mode = DOORBELL_DRAIN;
+      doorbell_limit = 1;
+      for (int i = 0; i < 3000; i++) begin
+        void'(enqueue(pick(0, QUEUE_COUNT - 1), STATUS_OK));
+      end
+      measure_steady();
+      wait_quiet();
+      doorbell_mode = DOORBELL_NONE;
+      wait_quiet();
+      check_queues(queues);
+      check_banks();
+    endtask
+
+    // RUN: HOT
+    task run_hot();
+      int queues[$];
+      int hot = 5;
+      cycle_limit = 12000;
+      ack_default_mode = ACK_EXACT;
+      ack_default_delay = ACK_LIMIT;
+      start_block();
+      void'(configure(hot, 64'h000F_FFFF_FFE0_0000, 15, 8'h5A, 1));
+      queues.push_back(hot);
+      wait_responses();
+      doorbell_mode = DOORBELL_DRAIN;
+      doorbell_limit = 2;
+      doorbell_batch = 8;
+      for (int i = 0; i < 3000; i++) begin
+        void'(enqueue(hot));
+      end
+      measure_steady();
+      wait_quiet();
+      doorbell_mode = DOORBELL_NONE;
+      wait_quiet();
+      check_queues(queues);
+      check_banks();
+    endtask
+
+    // RUN: LATENCY
+    task run_latency();
+      int queues[$];
+      int ticket_number;
+      int worst = 0;
+      logic [3:0] operations[4] = '{OPCODE_ENQ, OPCODE_CFG_RD, OPCODE_DEQ, OPCODE_STAT_RD};
+      cycle_limit = 12000;
+      ack_default_mode = ACK_RANDOM;
+      start_block();
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        queues.push_back(b + BANK_COUNT * (b + 3));
+        void'(configure(queues[b], ring_base(queues[b], 10), 10, 8'(b + 1), 1));
+      end
+      wait_quiet();
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        foreach (operations[o]) begin
+          wait_quiet();
+          wait_cycles(30);
+          ticket_number = access(operations[o], queues[b], STATUS_OK);
+          wait_ticket(ticket_number);
+          $display("latency bank %0d %s %0d cycles", b, opcode_name(operations[o]), ticket_latency[ticket_number]);
+          if (ticket_latency[ticket_number] > worst) begin
+            worst = int'(ticket_latency[ticket_number]);
+          end
+        end
+      end
+      $display("FIGURE idle_latency_cycles %0d", worst);
+      check_queues(queues);
+      check_banks();
+    endtask
+
+    // RUN: SKEW
+    task run_skew();
+      int queues[$];
+      int tickets[$];
+      int skew_bank = 3;
+      int ticket_number;
+      cycle_limit = 20000;
+      ack_default_mode = ACK_RANDOM;
+      start_block();
+      for (int i = 0; i < 24; i++) begin
+        queues.push_back(skew_bank + BANK_COUNT * (i + 1));
+        void'(configure(queues[i], ring_base(queues[i], 12), 12, 8'(i), 1));
+      end
+      wait_responses();
+      for (int i = 0; i < 1600; i++) begin
+        if (pick(0, 9) == 0) begin
+          void'(dequeue(queues[pick(0, 23)]));
+        end else begin
+          void'(enqueue(queues[pick(0, 23)], STATUS_OK));
+        end
+      end
+      wait_quiet();
+      foreach (queues[i]) begin
+        tickets.push_back(read_config(queues[i], STATUS_OK));
+      end
+      wait_responses();
+      foreach (tickets[i]) begin
+        if (ticket_response[tickets[i]].result[31:16] != ticket_response[tickets[i]].result[47:32]) begin
+          fail($sformatf("queue %0d: ctail %0d short of rtail %0d after every acknowledgment", queues[i],
+                         ticket_response[tickets[i]].result[47:32], ticket_response[tickets[i]].result[31:16]));
+        end
+      end
+
+      // Every tag must be free now, so an acknowledgment of each one is dropped and counted.
+      for (int t = 0; t < TAG_COUNT; t++) begin
+        bogus_ack(t);
+      end
+      wait_cycles(TAG_COUNT + 20);
+      ticket_number = read_statistics(skew_bank);
+      wait_ticket(ticket_number);
+      if (ticket_response[ticket_number].result[63:48] != 16'(TAG_COUNT)) begin
+        fail($sformatf("%0d of %0d acknowledgments of free tags were dropped", ticket_response[ticket_number].result[63:48],
+                       TAG_COUNT));
+      end
+      check_queues(queues);
+      check_banks();
+    endtask
+
+    // RUN: MIXED
+    task run_mixed();
+      int queues[$] = '{9, 10, 17, 25, 33, 100};
+      int sizes[$] = '{4, 3, 0, 15, 5, 6};
+      int rewritable[$] = '{17, 25, 33};
+      int queue;
+      int choice;
+      int ticket_number;
+      cycle_limit = 30000;
+      ack_default_mode = ACK_RANDOM;
+      start_block();
+      foreach (queues[i]) begin
+        void'(configure(queues[i], ring_base(queues[i], sizes[i]), sizes[i], 8'(16 * i + 3), 1));
+      end
+      wait_quiet();
+      doorbell_queues = '{9, 9, 100, 10};
+      doorbell_mode = DOORBELL_RANDOM;
+      doorbell_percent = 12;
+      doorbell_limit = 2;
+      for (int i = 0; i < 2500; i++) begin
+        while (pending_send.size() >= 3) begin
+          @(cycle_done);
+        end
+        queue = (pick(0, 1) == 0) ? 9 : queues[pick(0, queues.size() - 1)];
+        choice = pick(0, 99);
+        if (choice < 48) begin
+          void'(access(OPCODE_ENQ, queue, -1, pick(0, 2)));
+        end else if (choice < 82) begin
+          void'(access(OPCODE_DEQ, queue, -1, pick(0, 2)));
+        end else if (choice < 89) begin
+          void'(read_config(queue));
+        end else if (choice < 92) begin
+          void'(access(pick(0, 1) ? OPCODE_ENQ : OPCODE_DEQ, queue, STATUS_OWNER, 0, ACK_RUN, 0,
+                       int'(model.descriptor_of(queue).owner ^ 8'h81)));
+        end else if (choice < 94) begin
+          void'(read_statistics(queue));
+        end else begin
+          queue = rewritable[pick(0, rewritable.size() - 1)];
+          choice = pick(0, 15);
+          void'(configure(queue, ring_base(queue, choice), choice, model.descriptor_of(queue).owner, 1, -1,
+                          pick(0, 2)));
+        end
+      end
+      doorbell_mode = DOORBELL_NONE;
+      wait_quiet();
+      check_queues(queues);
+      check_banks();
+    endtask
+
+    // RUN: BACKPRESSURE
+    task run_backpressure();
+      int queues[$];
+      int queue;
+      int choice;
+      cycle_limit = 30000;
+      ack_default_mode = ACK_RANDOM;
+      start_block();
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        queues.push_back(b + BANK_COUNT * 5);
+      end
+      for (int i = 1; i <= 4; i++) begin
+        queues.push_back(BANK_COUNT * (20 + i));
+      end
+      foreach (queues[i]) begin
+        void'(configure(queues[i], ring_base(queues[i], 7), (i % 3 == 0) ? 4 : 9, 8'(i * 7), 1));
+      end
+      wait_quiet();
+      ready_always = 0;
+      ready_percent = 40;
+      credit_delay_low = 1;
+      credit_delay_high = 40;
+      doorbell_queues = '{queues[1], queues[8]};
+      doorbell_mode = DOORBELL_RANDOM;
+      doorbell_percent = 8;
+      for (int i = 0; i < 2000; i++) begin
+        while (pending_send.size() >= 4) begin
+          @(cycle_done);
+        end
+        queue = queues[pick(0, queues.size() - 1)];
+        choice = pick(0, 99);
+        if (choice < 55) begin
+          void'(enqueue(queue));
+        end else if (choice < 80) begin
+          void'(dequeue(queue));
+        end else if (choice < 92) begin
+          void'(read_config(queue));
+        end else if (choice < 97) begin
+          void'(read_statistics(queue));
+        end else begin
+          void'(access(4'(pick(7, 15)), queue, STATUS_BAD_OP));
+        end
+      end
+      doorbell_mode = DOORBELL_NONE;
+      wait_quiet();
+      ready_percent = 100;
+      credit_delay_high = 1;
+      check_queues(queues);
+      check_banks();
+    endtask
+
+    // RUN: ECC
+    task expect_flag(int ticket_number, int value);
+      expect_corrected(ticket_number, value);
+    endtask
+
+    task run_ecc();
+      int queues[$];
+      int ticket_number;
+      int helper;
+      int damaged;
+      cycle_limit = 20000;
+      ack_default_mode = ACK_RANDOM;
+      ack_random_high = 20;
+      start_block();
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        for (int i = 1; i <= 4; i++) begin
+          queues.push_back(b + BANK_COUNT * i);
+          void'(configure(b + BANK_COUNT * i, ring_base(b + BANK_COUNT * i, 8), 8, 8'(b * 16 + i), 1));
+        end
+      end
+      wait_quiet();
+
+      // DESCRIPTOR SINGLE ERROR
+      damaged = 1 + BANK_COUNT * 1;
+      void'(inject(damaged, TABLE_DESCRIPTOR, 64'd1 << 5));
+      void'(configure(damaged, ring_base(damaged, 8), 8, 8'h31, 1));
+      ticket_number = enqueue(damaged, STATUS_OK);
+      expect_flag(ticket_number, 1);
+      wait_quiet();
+      ticket_number = read_config(damaged, STATUS_OK);
+      expect_flag(ticket_number, 1);
+      ticket_number = dequeue(damaged, STATUS_OK);
+      expect_flag(ticket_number, 1);
+      void'(read_statistics(1 + BANK_COUNT * 2));
+      wait_quiet();
+      void'(configure(damaged, ring_base(damaged, 8), 8, 8'h31, 1));
+      ticket_number = enqueue(damaged, STATUS_OK);
+      expect_flag(ticket_number, 0);
+      wait_quiet();
+      void'(read_statistics(1 + BANK_COUNT * 2));
+      wait_quiet();
+
+      // DESCRIPTOR DOUBLE ERROR
+      damaged = 2 + BANK_COUNT * 1;
+      void'(inject(damaged, TABLE_DESCRIPTOR, (64'd1 << 3) | (64'd1 << 40)));
+      void'(configure(damaged, ring_base(damaged, 8), 8, 8'h32, 1));
+      void'(enqueue(damaged, STATUS_ECC));
+      void'(dequeue(damaged, STATUS_ECC));
+      void'(read_config(damaged, STATUS_ECC));
+      void'(read_statistics(2 + BANK_COUNT * 2));
+      wait_quiet();
+      void'(configure(damaged, ring_base(damaged, 8), 8, 8'h32, 1));
+      ticket_number = enqueue(damaged, STATUS_OK);
+      expect_flag(ticket_number, 0);
+      wait_quiet();
+      void'(read_statistics(2 + BANK_COUNT * 2));
+      wait_quiet();
+
+      // POINTER SINGLE ERROR ON A CHECK BIT
+      damaged = 3 + BANK_COUNT * 1;
+      void'(inject(damaged, TABLE_POINTER, 64'd1 << 60));
+      void'(configure(damaged, ring_base(damaged, 8), 8, 8'h33, 1));
+      ticket_number = enqueue(damaged, STATUS_OK);
+      expect_flag(ticket_number, 1);
+      ticket_number = enqueue(damaged, STATUS_OK);
+      expect_flag(ticket_number, 0);
+      wait_quiet();
+      void'(read_config(damaged, STATUS_OK));
+      void'(read_statistics(3 + BANK_COUNT * 2));
+      wait_quiet();
+
+      // POINTER DOUBLE ERROR, CASE C
+      damaged = 4 + BANK_COUNT * 1;
+      helper = 4 + BANK_COUNT * 2;
+      void'(inject(damaged, TABLE_POINTER, (64'd1 << 0) | (64'd1 << 17)));
+      void'(configure(damaged, ring_base(damaged, 8), 8, 8'h34, 1));
+      wait_responses();
+      wait_credits(2);
+      void'(enqueue(damaged, STATUS_ECC));
+      void'(enqueue(damaged, STATUS_ECC, 1));
+      void'(read_config(damaged, STATUS_ECC));
+      void'(dequeue(damaged, STATUS_ECC));
+      void'(read_statistics(4 + BANK_COUNT * 3));
+      wait_responses();
+      plan_doorbell(damaged, 16'd1);
+      wait_quiet();
+      ticket_number = enqueue(helper, STATUS_OK, 0, ACK_HOLD);
+      wait_write(ticket_number);
+      void'(configure(damaged, ring_base(damaged, 8), 8, 8'h34, 1, STATUS_BUSY));
+      wait_responses();
+      release_ack(ticket_number);
+      wait_quiet();
+      void'(configure(damaged, ring_base(damaged, 8), 8, 8'h34, 1, STATUS_OK));
+      ticket_number = enqueue(damaged, STATUS_OK);
+      expect_flag(ticket_number, 0);
+      wait_quiet();
+      void'(read_config(damaged, STATUS_OK));
+      void'(read_statistics(4 + BANK_COUNT * 3));
+      wait_quiet();
+
+      // FILL SINGLE ERROR
+      damaged = 5 + BANK_COUNT * 1;
+      void'(inject(damaged, TABLE_FILL, 64'd1 << 50));
+      void'(configure(damaged, ring_base(damaged, 8), 8, 8'h35, 1));
+      ticket_number = enqueue(damaged, STATUS_OK);
+      expect_flag(ticket_number, 1);
+      wait_quiet();
+      void'(read_statistics(5 + BANK_COUNT * 2));
+      wait_quiet();
+
+      // FILL DOUBLE ERROR
+      damaged = 6 + BANK_COUNT * 1;
+      void'(inject(damaged, TABLE_FILL, 64'h0000_0000_0000_0C00));
+      void'(configure(damaged, ring_base(damaged, 8), 8, 8'h36, 1));
+      void'(enqueue(damaged, STATUS_ECC));
+      void'(read_statistics(6 + BANK_COUNT * 2));
+      wait_quiet();
+      void'(configure(damaged, ring_base(damaged, 8), 8, 8'h36, 1, STATUS_OK));
+      void'(enqueue(damaged, STATUS_OK));
+      wait_quiet();
+
+      // A LATER INJECTION REPLACES AN ARMED ONE
+      void'(inject(7 + BANK_COUNT * 1, TABLE_DESCRIPTOR, 64'h0000_0000_0000_0003));
+      void'(inject(7 + BANK_COUNT * 2, TABLE_DESCRIPTOR, 64'h0000_0000_0001_0000));
+      void'(configure(7 + BANK_COUNT * 1, ring_base(7 + BANK_COUNT, 8), 8, 8'h37, 1));
+      ticket_number = enqueue(7 + BANK_COUNT * 1, STATUS_OK);
+      expect_flag(ticket_number, 0);
+      void'(configure(7 + BANK_COUNT * 2, ring_base(7 + BANK_COUNT * 2, 8), 8, 8'h38, 1));
+      ticket_number = enqueue(7 + BANK_COUNT * 2, STATUS_OK);
+      expect_flag(ticket_number, 1);
+      wait_quiet();
+
+      // ONLY THE ARMED WORD IS HIT
+      void'(inject(0 + BANK_COUNT * 1, TABLE_DESCRIPTOR, 64'd1 << 33));
+      void'(configure(0 + BANK_COUNT * 2, ring_base(BANK_COUNT * 2, 8), 8, 8'h39, 1));
+      ticket_number = enqueue(0 + BANK_COUNT * 2, STATUS_OK);
+      expect_flag(ticket_number, 0);
+      void'(configure(0 + BANK_COUNT * 1, ring_base(BANK_COUNT * 1, 8), 8, 8'h3A, 1));
+      ticket_number = enqueue(0 + BANK_COUNT * 1, STATUS_OK);
+      expect_flag(ticket_number, 1);
+      void'(inject(0 + BANK_COUNT * 3, 3, 64'd1));
+      wait_quiet();
+
+      check_queues(queues);
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        void'(read_statistics(b + BANK_COUNT * 4));
+      end
+      wait_responses();
+    endtask
+
+    // RUN: CONFIG
+    task config_bases();
+      int ticket_number;
+      int tiny = 1 + BANK_COUNT * 10;
+      int huge = 2 + BANK_COUNT * 10;
+      int top = 3 + BANK_COUNT * 10;
+      int small_top = 4 + BANK_COUNT * 10;
+
+      // LEGAL EXTREMES
+      void'(configure(huge, 64'h000F_FFFF_FFE0_0000, 15, 8'h11, 1, STATUS_OK));
+      void'(configure(small_top, 64'h000F_FFFF_FFFF_F000, 6, 8'h12, 1, STATUS_OK));
+      void'(configure(tiny, 64'h0000_0123_4567_8000, 0, 8'h13, 1, STATUS_OK));
+      wait_responses();
+      void'(enqueue(huge, STATUS_OK));
+      void'(enqueue(huge, STATUS_OK));
+      void'(enqueue(small_top, STATUS_OK));
+      void'(enqueue(tiny, STATUS_OK));
+      void'(enqueue(tiny, STATUS_FULL));
+      wait_quiet();
+      void'(dequeue(tiny, STATUS_OK));
+      void'(dequeue(tiny, STATUS_EMPTY));
+      void'(enqueue(tiny, STATUS_OK));
+      wait_quiet();
+
+      // REFUSED BASES
+      void'(configure(top, 64'h0010_0000_0000_0000, 6, 8'h14, 1, STATUS_BAD_CFG));
+      void'(configure(top, 64'h8000_0000_0000_0000, 6, 8'h14, 1, STATUS_BAD_CFG));
+      void'(configure(top, 64'h0000_0000_0000_1000, 7, 8'h14, 1, STATUS_BAD_CFG));
+      void'(configure(top, 64'h0000_0000_0010_0000, 15, 8'h14, 1, STATUS_BAD_CFG));
+      void'(configure(top, 64'h0000_0000_0000_0800, 3, 8'h14, 1, STATUS_BAD_CFG));
+      void'(configure(top, 64'h0000_0000_0000_2040, 0, 8'h14, 1, STATUS_BAD_CFG));
+      void'(configure(huge, 64'h0000_0000_0020_0001, 15, 8'h15, 1, STATUS_BAD_CFG));
+      void'(read_config(top, STATUS_OK));
+      void'(read_config(huge, STATUS_OK));
+      void'(configure(top, 64'h000F_FFFF_FFFF_E000, 7, 8'h14, 1, STATUS_OK));
+      void'(enqueue(top, STATUS_OK));
+      wait_quiet();
+    endtask
+
+    task config_refusals();
+      int plain = 5 + BANK_COUNT * 11;
+      int off = 6 + BANK_COUNT * 11;
+      int ring = 7 + BANK_COUNT * 11;
+      int never = 0 + BANK_COUNT * 11;
+      int waiting;
+
+      // OWNER, DISABLED, EMPTY, FULL
+      void'(configure(plain, 64'h0000_0000_4000_0000, 10, 8'h21, 1, STATUS_OK));
+      void'(configure(off, 64'h0000_0000_5000_0000, 10, 8'h22, 0, STATUS_OK));
+      void'(configure(ring, 64'h0000_0000_6000_0000, 3, 8'h23, 1, STATUS_OK));
+      wait_responses();
+      void'(access(OPCODE_ENQ, plain, STATUS_OWNER, 0, ACK_RUN, 0, 8'h20));
+      void'(access(OPCODE_DEQ, plain, STATUS_OWNER, 0, ACK_RUN, 0, 8'h20));
+      void'(dequeue(plain, STATUS_EMPTY));
+      void'(enqueue(off, STATUS_DISABLED));
+      void'(dequeue(off, STATUS_DISABLED));
+      void'(access(OPCODE_ENQ, off, STATUS_DISABLED, 0, ACK_RUN, 0, 8'h99));
+      void'(read_config(off, STATUS_OK));
+      void'(enqueue(never, STATUS_DISABLED));
+      waiting = enqueue(plain, STATUS_OK, 0, ACK_HOLD);
+      void'(dequeue(plain, STATUS_EMPTY));
+      for (int i = 0; i < 8; i++) begin
+        void'(enqueue(ring, STATUS_OK));
+      end
+      void'(enqueue(ring, STATUS_FULL));
+      wait_responses();
+      release_ack(waiting);
+      wait_quiet();
+      void'(dequeue(plain, STATUS_OK));
+      for (int i = 0; i < 3; i++) begin
+        void'(dequeue(ring, STATUS_OK));
+      end
+      for (int i = 0; i < 3; i++) begin
+        void'(enqueue(ring, STATUS_OK));
+      end
+      void'(enqueue(ring, STATUS_FULL));
+      wait_quiet();
+
+      // UNKNOWN OPCODES
+      void'(access(4'd0, plain, STATUS_BAD_OP));
+      void'(access(4'd7, plain, STATUS_BAD_OP));
+      void'(access(4'd8, ring, STATUS_BAD_OP));
+      void'(access(4'd12, never, STATUS_BAD_OP));
+      void'(access(4'd15, off, STATUS_BAD_OP));
+      void'(inject(plain, 3, 64'h3));
+      wait_quiet();
+    endtask
+
+    task config_doorbells();
+      int queue = 2 + BANK_COUNT * 12;
+      int ticket_number;
+      logic [15:0] dropped;
+      void'(configure(queue, 64'h0000_0000_7000_0000, 6, 8'h41, 1, STATUS_OK));
+      for (int i = 0; i < 4; i++) begin
+        void'(enqueue(queue, STATUS_OK));
+      end
+      wait_quiet();
+      ticket_number = read_statistics(queue);
+      wait_ticket(ticket_number);
+      dropped = ticket_response[ticket_number].result[15:0];
+      plan_doorbell(queue, 16'd6);
+      plan_doorbell(queue, 16'd0);
+      plan_doorbell(queue, 16'd2);
+      plan_doorbell(queue, 16'd1);
+      plan_doorbell(queue, 16'd2);
+      plan_doorbell(queue, 16'd4);
+      plan_doorbell(queue, 16'd5);
+      wait_quiet();
+      ticket_number = read_config(queue, STATUS_OK);
+      wait_ticket(ticket_number);
+      if (ticket_response[ticket_number].result[15:0] != 16'd4) begin
+        fail($sformatf("doorbells to 2 and 4 should leave head 4, seen %0d", ticket_response[ticket_number].result[15:0]));
+      end
+      ticket_number = read_statistics(queue);
+      wait_ticket(ticket_number);
+      if (16'(ticket_response[ticket_number].result[15:0] - dropped) != 16'd5) begin
+        fail($sformatf("five doorbells outside their window should be counted, seen %0d",
+                       16'(ticket_response[ticket_number].result[15:0] - dropped)));
+      end
+      void'(dequeue(queue, STATUS_EMPTY));
+      wait_quiet();
+    endtask
+
+    // CFG_WR followed at each gap by an ENQ and, with the old ring committed, by a DEQ.
+    task config_serialization();
+      int queue = 6 + BANK_COUNT * 13;
+      int ticket_number;
+      for (int gap = 1; gap <= 6; gap++) begin
+        void'(configure(queue, 64'h0000_0001_0000_0000, 9, 8'h50, 1, STATUS_OK));
+        void'(enqueue(queue, STATUS_OK));
+        void'(enqueue(queue, STATUS_OK));
+        wait_quiet();
+        wait_credits(3);
+        void'(configure(queue, 64'h0000_0002_0000_0000 + 64'(gap) * 64'h0010_0000, 9, 8'(8'h60 + gap), 1, STATUS_OK));
+        ticket_number = enqueue(queue, STATUS_OK, gap);
+        wait_ticket(ticket_number);
+        if (ticket_response[ticket_number].result[67:16] != 52'(64'h0000_0002_0000_0000 + 64'(gap) * 64'h0010_0000)) begin
+          fail($sformatf("ENQ %0d cycles after CFG_WR used the old ring", gap));
+        end
+        wait_quiet();
+        wait_credits(3);
+        void'(configure(queue, 64'h0000_0003_0000_0000, 9, 8'(8'h70 + gap), 1, STATUS_OK));
+        void'(dequeue(queue, STATUS_EMPTY, gap));
+        wait_quiet();
+      end
+    endtask
+
+    // Acknowledgments in the order 1, 2, 3, 4, 0 and then in reverse, each followed by idle cycles.
+    task config_commit();
+      int queue = 2 + BANK_COUNT * 14;
+      int tickets[$];
+      int ticket_number;
+      int order[5] = '{1, 2, 3, 4, 0};
+      void'(configure(queue, 64'h0000_0004_0000_0000, 8, 8'h71, 1, STATUS_OK));
+      for (int i = 0; i < 5; i++) begin
+        tickets.push_back(enqueue(queue, STATUS_OK, 0, ACK_HOLD));
+      end
+      wait_write(tickets[4]);
+      foreach (order[i]) begin
+        release_ack(tickets[order[i]]);
+        wait_cycles(1);
+      end
+      wait_quiet();
+      ticket_number = read_config(queue, STATUS_OK);
+      wait_ticket(ticket_number);
+      if (ticket_response[ticket_number].result[47:32] != 16'd5) begin
+        fail($sformatf("acknowledgments 1, 2, 3, 4, 0 leave ctail %0d, expected 5", ticket_response[ticket_number].result[47:32]));
+      end
+      tickets.delete();
+      for (int i = 0; i < 9; i++) begin
+        tickets.push_back(enqueue(queue, STATUS_OK, 0, ACK_HOLD));
+      end
+      wait_write(tickets[8]);
+      for (int i = 8; i >= 0; i--) begin
+        release_ack(tickets[i]);
+        wait_cycles(1);
+      end
+      wait_quiet();
+      ticket_number = read_config(queue, STATUS_OK);
+      wait_ticket(ticket_number);
+      if (ticket_response[ticket_number].result[47:32] != 16'd14) begin
+        fail($sformatf("reverse acknowledgments leave ctail %0d, expected 14", ticket_response[ticket_number].result[47:32]));
+      end
+      plan_doorbell(queue, 16'd14);
+      wait_quiet();
+      void'(read_config(queue, STATUS_OK));
+      void'(dequeue(queue, STATUS_EMPTY));
+      wait_quiet();
+    endtask
+
+    // Case A: a stale bitmap left in the fill word by an eviction must not come back.
+    task config_stale_bitmap();
+      int bank = 5;
+      int queue = bank + BANK_COUNT * 15;
+      int first[$];
+      int second[$];
+      int fillers[$];
+      int ticket_number;
+      longint deadline;
+      for (int i = 0; i < 24; i++) begin
+        void'(configure(bank + BANK_COUNT * (16 + i), 64'h0000_0010_0000_0000 + 64'(i) * 64'h0100_0000, 6, 8'h80, 1,
+                        STATUS_OK));
+      end
+      void'(configure(queue, 64'h0000_0005_0000_0000, 6, 8'h81, 1, STATUS_OK));
+      wait_quiet();
+
+      // RESERVE 0 TO 2, ACKNOWLEDGE 1 AND 2, EVICT, ACKNOWLEDGE 0
+      for (int i = 0; i < 3; i++) begin
+        first.push_back(enqueue(queue, STATUS_OK, 0, ACK_HOLD));
+      end
+      wait_write(first[2]);
+      release_ack(first[1]);
+      release_ack(first[2]);
+      for (int i = 0; i < 10; i++) begin
+        fillers.push_back(enqueue(bank + BANK_COUNT * (16 + i), STATUS_OK, 0, ACK_EXACT, 40));
+      end
+      deadline = writes[ticket_request[first[0]]].write_cycle + 42;
+      while (!(ticket_finished.exists(fillers[9])) && cycle < deadline) begin
+        @(cycle_done);
+      end
+      release_ack(first[0]);
+      wait_quiet();
+
+      // EVICT AGAIN, THEN RESERVE 3 TO 5 AND ACKNOWLEDGE 3 ONLY
+      for (int i = 10; i < 22; i++) begin
+        void'(enqueue(bank + BANK_COUNT * (16 + i), STATUS_OK, 0, ACK_EXACT, 30));
+      end
+      wait_quiet();
+      for (int i = 0; i < 3; i++) begin
+        second.push_back(enqueue(queue, STATUS_OK, 0, ACK_HOLD));
+      end
+      wait_write(second[2]);
+      release_ack(second[0]);
+      wait_cycles(12);
+      ticket_number = read_config(queue, STATUS_OK);
+      wait_ticket(ticket_number);
+      if (ticket_response[ticket_number].result[47:32] != 16'd4) begin
+        fail($sformatf("case A: ctail %0d after acknowledging slot 3, expected 4", ticket_response[ticket_number].result[47:32]));
+      end
+      release_ack(second[1]);
+      release_ack(second[2]);
+      wait_quiet();
+      void'(read_config(queue, STATUS_OK));
+      wait_quiet();
+    endtask
+
+    // Case B: a commit-pending queue advances while another queue of its bank takes an acknowledgment every cycle.
+    task config_hot_neighbor();
+      int bank = 7;
+      int first = bank + BANK_COUNT * 17;
+      int second = bank + BANK_COUNT * 18;
+      int held_tickets[$];
+      int ticket_number;
+      void'(configure(first, 64'h0000_0006_0000_0000, 15, 8'h91, 1, STATUS_OK));
+      void'(configure(second, 64'h0000_0007_0000_0000, 15, 8'h92, 1, STATUS_OK));
+      wait_quiet();
+      for (int i = 0; i < 30; i++) begin
+        void'(enqueue(second, STATUS_OK, 0, ACK_EXACT, 20));
+      end
+      for (int i = 0; i < 8; i++) begin
+        held_tickets.push_back(enqueue(first, STATUS_OK, 0, ACK_HOLD));
+      end
+      for (int i = 0; i < 330; i++) begin
+        void'(enqueue(second, -1, 0, ACK_EXACT, 20));
+      end
+      wait_write(held_tickets[7]);
+      wait_cycles(12);
+      for (int i = 1; i < 8; i++) begin
+        release_ack(held_tickets[i]);
+      end
+      release_ack(held_tickets[0]);
+      wait_cycles(ACK_SETTLE_CYCLES + 8);
+      plan_doorbell(first, 16'd8);
+      wait_cycles(40);
+      ticket_number = read_config(first, STATUS_OK);
+      if (pending_send.size() < 20) begin
+        fail("bench rule: the neighbor stream ended before queue A was read");
+      end
+      wait_ticket(ticket_number);
+      if (ticket_response[ticket_number].result[47:32] != 16'd8 || ticket_response[ticket_number].result[15:0] != 16'd8) begin
+        fail($sformatf("case B: queue A head %0d ctail %0d, expected 8 and 8", ticket_response[ticket_number].result[15:0],
+                       ticket_response[ticket_number].result[47:32]));
+      end
+      wait_quiet();
+    endtask
+
+    // WINDOW comes from short response stalls in a hot stream whose acknowledgments take 48 cycles.
+    task config_window();
+      int queue = 4 + BANK_COUNT * 19;
+      int refused = 0;
+      int start_ticket;
+      void'(configure(queue, 64'h0000_0008_0000_0000, 15, 8'hA1, 1, STATUS_OK));
+      wait_quiet();
+      ready_always = 0;
+      start_ticket = next_ticket;
+      for (int i = 0; i < 600; i++) begin
+        void'(enqueue(queue, -1, 0, ACK_EXACT, ACK_LIMIT));
+      end
+      for (int i = 0; i < 5; i++) begin
+        wait_cycles(100);
+        ready_stall = 6 + i;
+      end
+      wait_quiet();
+      for (int t = start_ticket; t < next_ticket; t++) begin
+        if (ticket_finished.exists(t) && ticket_response[t].status == STATUS_WINDOW) begin
+          refused++;
+        end
+      end
+      note($sformatf("%0d of 600 ENQs answered WINDOW", refused));
+      if (refused == 0) begin
+        fail("no ENQ answered WINDOW behind the response stalls");
+      end
+      void'(read_config(queue, STATUS_OK));
+      wait_quiet();
+    endtask
+
+    task run_config();
+      int ticket_number;
+      cycle_limit = 40000;
+      ack_default_mode = ACK_RANDOM;
+      start_block();
+      config_bases();
+      config_refusals();
+      config_doorbells();
+      config_serialization();
+      config_commit();
+      config_stale_bitmap();
+      config_hot_neighbor();
+      config_window();
+
+      // ACKNOWLEDGMENT OF A FREE TAG
+      wait_quiet();
+      bogus_ack(17);
+      wait_cycles(20);
+      ticket_number = read_statistics(0);
+      wait_ticket(ticket_number);
+      if (ticket_response[ticket_number].result[63:48] != 16'd1) begin
+        fail($sformatf("acknowledgment of a free tag: dropped counter %0d, expected 1", ticket_response[ticket_number].result[63:48]));
+      end
+      check_banks();
+    endtask
+
+    // RUN: RESET OF THE CORE
+    task random_traffic(int queues[$], int count);
+      int queue;
+      int choice;
+      for (int i = 0; i < count; i++) begin
+        while (pending_send.size() >= 3) begin
+          @(cycle_done);
+        end
+        queue = queues[pick(0, queues.size() - 1)];
+        choice = pick(0, 99);
+        if (choice < 60) begin
+          void'(enqueue(queue));
+        end else if (choice < 90) begin
+          void'(dequeue(queue));
+        end else begin
+          void'(read_config(queue));
+        end
+      end
+    endtask
+
+    task run_reset_core();
+      int earlier[$];
+      int later[$];
+      int ticket_number;
+      longint rise;
+      cycle_limit = 20000;
+      ack_default_mode = ACK_RANDOM;
+      start_block();
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        earlier.push_back(b + BANK_COUNT * 30);
+        later.push_back(b + BANK_COUNT * 40);
+      end
+      foreach (earlier[i]) begin
+        void'(configure(earlier[i], ring_base(earlier[i], 10), 10, 8'(i + 1), 1));
+      end
+      wait_quiet();
+      doorbell_queues = '{earlier[0], earlier[3]};
+      doorbell_mode = DOORBELL_RANDOM;
+      doorbell_percent = 20;
+      random_traffic(earlier, 400);
+      for (int i = 0; i < 6; i++) begin
+        void'(enqueue(earlier[i]));
+      end
+
+      // Doorbells keep coming through the reset and wait on db_ready.
+      wait_cycles(3);
+      doorbell_mode = DOORBELL_NONE;
+      pulse_core_reset(12);
+      plan_doorbell(earlier[5], 16'd3);
+      plan_doorbell(earlier[5], 16'd0);
+      foreach (later[i]) begin
+        void'(configure(later[i], ring_base(later[i], 10), 10, 8'(i + 9), 1, STATUS_OK));
+      end
+      rise = core_rise_cycle;
+      while (credit_pulses == 0 || last_credit_cycle < rise) begin
+        @(cycle_done);
+        if (cycle > rise + 1500) begin
+          fail("watchdog: no command credit after the core reset");
+          finish_run();
+        end
+      end
+      if (last_issue_cycle != last_credit_cycle + 1) begin
+        fail($sformatf("first command after reset in cycle %0d, its credit came in cycle %0d", last_issue_cycle,
+                       last_credit_cycle));
+      end
+      wait_responses();
+      if (doorbell_first_host_cycle != doorbell_rise_host_cycle) begin
+        fail($sformatf("first doorbell after reset taken in host cycle %0d, db_ready rose in host cycle %0d",
+                       doorbell_first_host_cycle, doorbell_rise_host_cycle));
+      end
+      for (int i = 0; i < 200; i++) begin
+        void'(enqueue(later[pick(0, BANK_COUNT - 1)], STATUS_OK));
+      end
+      doorbell_queues = '{later[2]};
+      doorbell_mode = DOORBELL_RANDOM;
+      random_traffic(later, 300);
+      doorbell_mode = DOORBELL_NONE;
+      wait_quiet();
+      check_queues(later);
+      check_queues(earlier);
+      check_banks();
+    endtask
+
+    // RUN: RESET OF THE HOST SIDE
+    task run_reset_host();
+      int queues[$];
+      int still;
+      int ticket_number;
+      logic [15:0] target;
+      cycle_limit = 20000;
+      ack_default_mode = ACK_RANDOM;
+      start_block();
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        queues.push_back(b + BANK_COUNT * 50);
+        void'(configure(queues[b], ring_base(queues[b], 10), 10, 8'(b + 1), 1));
+      end
+      still = 7 + BANK_COUNT * 60;
+      void'(configure(still, ring_base(still, 10), 10, 8'h77, 1));
+      for (int i = 0; i < 6; i++) begin
+        void'(enqueue(still, STATUS_OK));
+      end
+      wait_quiet();
+      doorbell_queues = '{queues[1], queues[2], queues[6]};
+      doorbell_mode = DOORBELL_RANDOM;
+      doorbell_percent = 40;
+      random_traffic(queues, 300);
+
+      // Commands go on through the host reset; the producer offers one doorbell while it lasts.
+      fork
+        random_traffic(queues, 200);
+        begin
+          pulse_host_reset(10);
+        end
+        begin
+          wait (host_in_reset == 1);
+          doorbell_mode = DOORBELL_NONE;
+          repeat (4) @(posedge host_clk);
+          plan_doorbell(still, 16'd4);
+        end
+      join
+      wait_responses();
+      while (doorbell_first_host_cycle < 0) begin
+        @(cycle_done);
+        if (cycle > cycle_limit - 100) begin
+          fail("watchdog: no doorbell taken after the host reset");
+          finish_run();
+        end
+      end
+      if (doorbell_first_host_cycle != doorbell_rise_host_cycle) begin
+        fail($sformatf("first doorbell after the host reset taken in host cycle %0d, db_ready rose in host cycle %0d",
+                       doorbell_first_host_cycle, doorbell_rise_host_cycle));
+      end
+      doorbell_mode = DOORBELL_RANDOM;
+      random_traffic(queues, 300);
+      doorbell_mode = DOORBELL_NONE;
+      wait_quiet();
+      ticket_number = read_config(still, STATUS_OK);
+      wait_ticket(ticket_number);
+      if (ticket_response[ticket_number].result[15:0] != 16'd4) begin
+        fail($sformatf("doorbell taken as db_ready rose left head %0d, expected 4", ticket_response[ticket_number].result[15:0]));
+      end
+      check_queues(queues);
+      check_banks();
+    endtask
+
+  endclass
+
+  bench_suite suite = new();
+
+  always @(posedge clk) begin
+    suite.core_edge();
+  end
+
+  always @(posedge host_clk) begin
+    suite.host_edge();
+  end
+
+  // MAIN
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("trace_queue=%d", trace_queue)) begin
+      trace_queue = -1;
+    end
+    if ($value$plusargs("trace_from=%d", trace_from)) begin
+      trace_to = trace_from + 40;
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    suite.model_trace = trace_queue;
+    case (test_name)
+      "workload": suite.run_workload();
+      "hot": suite.run_hot();
+      "latency": suite.run_latency();
+      "skew": suite.run_skew();
+      "mixed": suite.run_mixed();
+      "backpressure": suite.run_backpressure();
+      "ecc": suite.run_ecc();
+      "config": suite.run_config();
+      "reset_core": suite.run_reset_core();
+      "reset_host": suite.run_reset_host();
+      default: suite.fail($sformatf("unknown test %s", test_name));
+    endcase
+    suite.wait_quiet();
+    if (writes.size() > 0) begin
+      suite.fail($sformatf("%0d ENQs without their host write at the end", writes.size()));
+    end
+    $display("test %s ended at cycle %0d: %0d responses, %0d host writes, %0d acknowledgments, %0d doorbells",
+             test_name, cycle, responses_total, writes_total, acks_total, doorbell_handshakes);
+    suite.finish_run();
+  end
+
+  // Backs up the cycle watchdog in case the core clock stops.
+  initial begin
+    #200000;
+    suite.fail("watchdog: simulated time limit reached");
+    suite.finish_run();
+  end
+
+endmodule
