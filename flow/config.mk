@@ -48,3 +48,5 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(flow_dir)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl

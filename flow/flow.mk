@@ -62,10 +62,10 @@ $(flow_results)/3_1_place_gp_skip_io.odb: $(flow_results)/2_floorplan.odb $(flow
 $(flow_results)/3_3_place_gp.odb: $(flow_results)/3_1_place_gp_skip_io.odb
 	$(flow_make) do-3_2_place_iop do-3_3_place_gp
 
-$(flow_results)/3_4_place_resized.odb: $(flow_results)/3_3_place_gp.odb
+$(flow_results)/3_4_place_resized.odb: $(flow_results)/3_3_place_gp.odb $(flow_root)/flow/place_repair.tcl
 	$(flow_make) do-3_4_place_resized
 
-$(flow_results)/3_place.odb: $(flow_results)/3_4_place_resized.odb
+$(flow_results)/3_place.odb: $(flow_results)/3_4_place_resized.odb $(flow_root)/flow/place_repair.tcl
 	$(flow_make) do-3_5_place_dp do-3_place do-3_place.sdc
 
 # VIEWS

@@ -5,21 +5,21 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-# About 1200 pixels across: cells, macros and pins, with the M5 to M7 straps
-# and without the rails and signal wires
+# The M1 and M2 rails would cover the cells, so they are left out of the view
 set block [ord::get_db_block]
-set ::picture_resolution [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron]) / 1200.0}]
-set ::picture_file $::env(REPORTS_DIR)/[file rootname [file tail $::env(DEF_FILE)]].png
-gui::show {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Instances/*" visible true
-  foreach layer {M4 M5 M6 M7} {
-    gui::set_display_controls "Layers/$layer" visible true
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
   }
-  gui::set_display_controls "Nets/Power" visible true
-  gui::set_display_controls "Nets/Ground" visible true
-  gui::set_display_controls "Misc/Instances/Pins" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
-  gui::fit
-  save_image -resolution $::picture_resolution $::picture_file
-} false
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M1 M2}} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+
+# A pixel is 0.2 um, so a row is more than a pixel high: the viewer leaves out
+# cells smaller than a pixel.
+save_image -resolution 0.2 $::env(REPORTS_DIR)/[file rootname [file tail $::env(DEF_FILE)]].png
