@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Count unapproved cells and the Vt mix of a gate-level Verilog netlist."""
 
 import argparse
 import collections
@@ -269,7 +268,7 @@ def audit(netlist, approved, macros, slvt_limit):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Count unapproved cells and the Vt mix of a gate-level Verilog netlist.")
     parser.add_argument("netlists", nargs="+", type=Path)
     parser.add_argument("--approved", type=Path, default=Path("lib/approved_cells.txt"))
     parser.add_argument("--macro", action="append", default=None,

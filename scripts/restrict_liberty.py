@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the restricted ASAP7 libraries and the approved cell list from the installed kit."""
 
 import argparse
 import concurrent.futures
@@ -226,7 +225,7 @@ def lef_macros(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the restricted ASAP7 libraries and the approved cell list from the installed kit.")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser.add_argument("--platform", type=Path, default=Path(flow_home) / "platforms" / "asap7")
     parser.add_argument("--out", type=Path, default=Path("build/lib"))
