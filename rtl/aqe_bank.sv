@@ -166,8 +166,29 @@ module aqe_bank
   logic serial_busy_q;
   logic aux_clk;
 
-  assign aux_req = command_present && command_needs_aux && !aux_have_q && !serial_busy_q;
-  assign aux_idx = command.idx;
+  logic aux_req_q;
+  logic [INDEX_BITS-1:0] aux_idx_q;
+  logic aux_wanted;
+
+  // The request leaves from a register, because the bypassed FIFO head and the payload
+  // buffer's arbiter and read multiplexer do not fit in one cycle. The payload buffer
+  // never grants a bank twice in a row, so the request that is still high in the cycle
+  // after its grant is not served again.
+  assign aux_wanted = command_present && command_needs_aux && !aux_have_q && !aux_valid && !serial_busy_q;
+  assign aux_req = aux_req_q;
+  assign aux_idx = aux_idx_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      aux_req_q <= 1'b0;
+    end else begin
+      aux_req_q <= aux_wanted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aux_idx_q <= command.idx;
+  end
 
   aqe_clock_gate aux_gate (
     .clk(clk),
