@@ -7,6 +7,7 @@
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -336,3 +336,6 @@ foreach buffer $tree {
   $buffer setDoNotTouch 1
 }
 utl::info FLW 965 "Stitched $chain_count chains of $base to [expr {$base + ($extra > 0)}] flops with $lockups lockup latches; scan_en tree of $level levels."
+
+# SUPPLIES OF THE NEW CELLS
+global_connect
