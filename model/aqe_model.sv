@@ -325,10 +325,10 @@ package aqe_model;
     function logic [15:0] latest_head(int q);
       logic [15:0] best;
       best = options[q][0].head;
-      foreach (options[q][i]) begin
+      for (int i = 0; i < options[q].size(); i++) begin
         best = later_of(best, options[q][i].head, rtail[q]);
       end
-      foreach (doorbells[q][i]) begin
+      for (int i = 0; i < doorbells[q].size(); i++) begin
         if (16'(rtail[q] - doorbells[q][i].value) <= 16'h8000) begin
           best = later_of(best, doorbells[q][i].value, rtail[q]);
         end
@@ -420,7 +420,7 @@ package aqe_model;
 
     function void host_reset(longint now);
       foreach (uncertain[q]) begin
-        foreach (doorbells[q][i]) begin
+        for (int i = 0; i < doorbells[q].size(); i++) begin
           if (doorbells[q][i].cycle + DOORBELL_SETTLE_CYCLES > now) begin
             doorbells[q][i].may_be_lost = 1;
           end
@@ -445,13 +445,13 @@ package aqe_model;
 
       result.delete();
       forced = 0;
-      foreach (doorbells[q][i]) begin
+      for (int i = 0; i < doorbells[q].size(); i++) begin
         if (land_all || doorbells[q][i].cycle + DOORBELL_SETTLE_CYCLES <= issue_cycle) begin
           forced = i + 1;
         end
       end
       high = fast[q].ctail;
-      foreach (options[q][i]) begin
+      for (int i = 0; i < options[q].size(); i++) begin
         work.push_back(options[q][i]);
       end
       while (work.size() > 0) begin
@@ -510,14 +510,14 @@ package aqe_model;
       int b = bank_of(11'(q));
       least_consumed = options[q][0].consumed;
       least_drops = options[q][0].drops;
-      foreach (options[q][i]) begin
+      for (int i = 0; i < options[q].size(); i++) begin
         if (options[q][i].consumed < least_consumed) least_consumed = options[q][i].consumed;
         if (options[q][i].drops < least_drops) least_drops = options[q][i].drops;
       end
       for (int i = 0; i < least_consumed; i++) begin
         void'(doorbells[q].pop_front());
       end
-      foreach (options[q][i]) begin
+      for (int i = 0; i < options[q].size(); i++) begin
         options[q][i].consumed -= least_consumed;
         options[q][i].drops -= least_drops;
       end
@@ -536,7 +536,7 @@ package aqe_model;
       end
       normalize(q);
       if (q == trace_queue) begin
-        foreach (options[q][i]) begin
+        for (int i = 0; i < options[q].size(); i++) begin
           $display("MODEL queue %0d option head %0d consumed %0d drops %0d (bank base %0d, %0d waiting)", q,
                    options[q][i].head, options[q][i].consumed, options[q][i].drops, drops[bank_of(11'(q))],
                    doorbells[q].size());
@@ -545,7 +545,7 @@ package aqe_model;
     endfunction
 
     // ECC EFFECTS
-    // Only ENQ, DEQ and CFG_RD read the descriptor word. Pointer and fill words are read by the first
+    // Every command reads the descriptor word of its queue. Pointer and fill words are read by the first
     // lookup after CFG_WR; a corrected one is written back with fresh check bits, while an uncorrectable
     // one stays so and may be read again after an eviction.
     function effects_t read_effects(int q, bit descriptor_read, int lookup);
@@ -734,7 +734,7 @@ package aqe_model;
     function bit check_config_write(command_t command, response_t response, output string message);
       int q = command.queue;
       int b = bank_of(11'(q));
-      effects_t effects = read_effects(q, 0, LOOKUP_MAYBE);
+      effects_t effects = read_effects(q, 1, LOOKUP_MAYBE);
       bit flagged = error_flag[q] || effects.raise_error;
       logic [15:0] floor = (command.epoch == epoch[q]) ? command.floor : 16'd0;
       logic [63:0] base = command.payload[CFG_BASE_LSB +: 64];
@@ -774,7 +774,7 @@ package aqe_model;
       end
 
       // Waiting doorbells all land on the old state before the rewrite.
-      foreach (doorbells[q][i]) begin
+      for (int i = 0; i < doorbells[q].size(); i++) begin
         if (doorbells[q][i].cycle + DOORBELL_SETTLE_CYCLES > command.issue_cycle) begin
           message = $sformatf("bench rule: CFG_WR queue %0d issued with a doorbell in flight", q);
           return 0;
@@ -878,7 +878,7 @@ package aqe_model;
     function bit check_injection(command_t command, response_t response, output string message);
       int q = command.queue;
       int b = bank_of(11'(q));
-      effects_t effects = read_effects(q, 0, LOOKUP_NONE);
+      effects_t effects = read_effects(q, 1, LOOKUP_NONE);
       logic [3:0] expected_status = (command.table_select == 2'd3) ? STATUS_BAD_OP : STATUS_OK;
 
       if (!flag_check(effects, response.corrected, message)) begin
@@ -912,7 +912,7 @@ package aqe_model;
     function bit check_statistics(command_t command, response_t response, longint now, output string message);
       int q = command.queue;
       int b = bank_of(11'(q));
-      effects_t effects = read_effects(q, 0, LOOKUP_NONE);
+      effects_t effects = read_effects(q, 1, LOOKUP_NONE);
       head_option_t expanded[$];
       int drop_low = drops[b];
       int drop_high = drops[b];
@@ -961,30 +961,33 @@ package aqe_model;
         message = $sformatf("STAT_RD bank %0d: doorbells dropped %0d, expected %0d..%0d", b, seen_drops, drop_low, drop_high);
         return 0;
       end
-      if (!in_range(seen_corrected, corrected[b].low, corrected[b].high + effects.corrected_high)) begin
-        message = $sformatf("STAT_RD bank %0d: corrected %0d, expected %0d..%0d", b, seen_corrected,
-                            corrected[b].low, corrected[b].high + effects.corrected_high);
+      if (!in_range(seen_corrected, corrected[b].low, corrected[b].high)) begin
+        message = $sformatf("STAT_RD bank %0d: corrected %0d, expected %0d..%0d", b, seen_corrected, corrected[b].low,
+                            corrected[b].high);
         return 0;
       end
-      if (!in_range(seen_uncorrectable, uncorrectable[b].low, uncorrectable[b].high + effects.uncorrectable_high)) begin
+      if (!in_range(seen_uncorrectable, uncorrectable[b].low, uncorrectable[b].high)) begin
         message = $sformatf("STAT_RD bank %0d: uncorrectable %0d, expected %0d..%0d", b, seen_uncorrectable,
-                            uncorrectable[b].low, uncorrectable[b].high + effects.uncorrectable_high);
+                            uncorrectable[b].low, uncorrectable[b].high);
         return 0;
       end
       if (!in_range(seen_acks, ack_low, ack_high)) begin
         message = $sformatf("STAT_RD: acknowledgments dropped %0d, expected %0d..%0d", seen_acks, ack_low, ack_high);
         return 0;
       end
+
+      // The report holds every earlier command of the bank; this command's own read counts after it.
       corrected[b].low += int'(16'(seen_corrected - 16'(corrected[b].low)));
-      corrected[b].high = corrected[b].low + effects.corrected_high;
+      corrected[b].high = corrected[b].low;
       uncorrectable[b].low += int'(16'(seen_uncorrectable - 16'(uncorrectable[b].low)));
-      uncorrectable[b].high = uncorrectable[b].low + effects.uncorrectable_high;
+      uncorrectable[b].high = uncorrectable[b].low;
+      apply_effects(q, effects, 0);
       return flag_verdict("STAT_RD", message);
     endfunction
 
     // BAD_OP
     function bit check_bad(command_t command, response_t response, output string message);
-      effects_t effects = read_effects(command.queue, 0, LOOKUP_NONE);
+      effects_t effects = read_effects(command.queue, 1, LOOKUP_NONE);
       if (!flag_check(effects, response.corrected, message)) begin
         message = {opcode_name(command.opcode), " ", message};
         return 0;

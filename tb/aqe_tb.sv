@@ -8,6 +8,7 @@ module aqe_tb;
 
   // SETTINGS
   localparam int ACK_LIMIT = 48;
+  localparam int LATE_ACK_LIMIT = 200;
   localparam int FAILURE_LIMIT = 20;
   localparam int WALK_CYCLES_MIN = 200;
   localparam int STEADY_WINDOW = 2000;
@@ -170,6 +171,7 @@ module aqe_tb;
   logic [5:0] ack_plan[longint];
   bit ack_plan_bogus[longint];
   bit held[logic [15:0]];
+  bit late_tags[int];
   settle_t settle_line[$];
   int ack_default_mode = ACK_RANDOM;
   int ack_default_delay = ACK_LIMIT;
@@ -439,7 +441,7 @@ module aqe_tb;
       end
     endfunction
 
-    function void release_ack(int ticket_number);
+    function void release_ack(int ticket_number, int limit = ACK_LIMIT);
       logic [15:0] request;
       if (!ticket_request.exists(ticket_number)) begin
         fail($sformatf("bench rule: release of ticket %0d that was never sent", ticket_number));
@@ -451,7 +453,10 @@ module aqe_tb;
         return;
       end
       held.delete(request);
-      if (!place_ack(writes[request].tag, cycle + 2, cycle + 2, writes[request].write_cycle + ACK_LIMIT, 0)) begin
+      if (limit > ACK_LIMIT) begin
+        late_tags[writes[request].tag] = 1;
+      end
+      if (!place_ack(writes[request].tag, cycle + 2, cycle + 2, writes[request].write_cycle + limit, 0)) begin
         fail($sformatf("bench rule: ticket %0d released later than %0d cycles after its host write", ticket_number,
                        ACK_LIMIT));
       end
@@ -521,7 +526,7 @@ module aqe_tb;
         fail($sformatf("response %0d (%s queue %0d) overtakes request %0d of bank %0d", request,
                        opcode_name(entry.command.opcode), entry.command.queue,
                        bank_order[bank].size() ? bank_order[bank][0] : 16'd0, bank));
-        foreach (bank_order[bank][i]) begin
+        for (int i = 0; i < bank_order[bank].size(); i++) begin
           if (bank_order[bank][i] == request) begin
             bank_order[bank].delete(i);
             break;
@@ -650,10 +655,11 @@ module aqe_tb;
       end
       request = tag_request[tag];
       tag_busy[tag] = 0;
-      if (ack_cycle - tag_write_cycle[tag] > ACK_LIMIT) begin
+      if (ack_cycle - tag_write_cycle[tag] > ACK_LIMIT && !late_tags.exists(tag)) begin
         fail($sformatf("bench rule: tag %0d acknowledged %0d cycles after its host write", tag,
                        ack_cycle - tag_write_cycle[tag]));
       end
+      late_tags.delete(tag);
       writes[request].acked = 1;
       writes[request].ack_cycle = ack_cycle;
       if (writes[request].response_seen) begin
@@ -1054,6 +1060,7 @@ module aqe_tb;
       ack_plan.delete();
       ack_plan_bogus.delete();
       held.delete();
+      late_tags.delete();
       settle_line.delete();
       credit_due.delete();
       drain_candidates.delete();
@@ -1165,7 +1172,7 @@ module aqe_tb;
       wait_cycles(200);
       measured_responses = 0;
       measured_acks = 0;
-      measure_start = cycle + 1;
+      measure_start = cycle + 10;
       measure_end = measure_start + STEADY_WINDOW;
       measuring = 1;
       while (cycle < measure_end + 1) begin
@@ -1277,6 +1284,9 @@ module aqe_tb;
         void'(configure(queues[i], ring_base(queues[i], 12), 12, 8'(i), 1));
       end
       wait_responses();
+      doorbell_mode = DOORBELL_DRAIN;
+      doorbell_limit = 1;
+      doorbell_batch = 2;
       for (int i = 0; i < 1600; i++) begin
         if (pick(0, 9) == 0) begin
           void'(dequeue(queues[pick(0, 23)]));
@@ -1284,6 +1294,8 @@ module aqe_tb;
           void'(enqueue(queues[pick(0, 23)], STATUS_OK));
         end
       end
+      wait_quiet();
+      doorbell_mode = DOORBELL_NONE;
       wait_quiet();
       foreach (queues[i]) begin
         tickets.push_back(read_config(queues[i], STATUS_OK));
@@ -1847,33 +1859,32 @@ module aqe_tb;
       wait_quiet();
     endtask
 
-    // WINDOW comes from short response stalls in a hot stream whose acknowledgments take 48 cycles.
+    // WINDOW cannot be reached while every acknowledgment comes within 48 cycles, so this case holds one
+    // acknowledgment longer, on purpose. Ring of 64 slots: ctail stays at 8 while rtail reaches 64.
     task config_window();
       int queue = 4 + BANK_COUNT * 19;
-      int refused = 0;
-      int start_ticket;
-      void'(configure(queue, 64'h0000_0008_0000_0000, 15, 8'hA1, 1, STATUS_OK));
-      wait_quiet();
-      ready_always = 0;
-      start_ticket = next_ticket;
-      for (int i = 0; i < 600; i++) begin
-        void'(enqueue(queue, -1, 0, ACK_EXACT, ACK_LIMIT));
-      end
-      for (int i = 0; i < 5; i++) begin
-        wait_cycles(100);
-        ready_stall = 6 + i;
+      int late;
+      void'(configure(queue, 64'h0000_0008_0000_0000, 6, 8'hA1, 1, STATUS_OK));
+      for (int i = 0; i < 8; i++) begin
+        void'(enqueue(queue, STATUS_OK));
       end
       wait_quiet();
-      for (int t = start_ticket; t < next_ticket; t++) begin
-        if (ticket_finished.exists(t) && ticket_response[t].status == STATUS_WINDOW) begin
-          refused++;
-        end
+      late = enqueue(queue, STATUS_OK, 0, ACK_HOLD);
+      for (int i = 9; i < 64; i++) begin
+        void'(enqueue(queue, STATUS_OK));
       end
-      note($sformatf("%0d of 600 ENQs answered WINDOW", refused));
-      if (refused == 0) begin
-        fail("no ENQ answered WINDOW behind the response stalls");
+      void'(enqueue(queue, STATUS_FULL));
+      for (int i = 0; i < 8; i++) begin
+        void'(dequeue(queue, STATUS_OK));
       end
+      void'(enqueue(queue, STATUS_WINDOW));
+      void'(dequeue(queue, STATUS_EMPTY));
+      wait_responses();
+      release_ack(late, LATE_ACK_LIMIT);
+      wait_quiet();
       void'(read_config(queue, STATUS_OK));
+      void'(enqueue(queue, STATUS_OK));
+      void'(dequeue(queue, STATUS_OK));
       wait_quiet();
     endtask
 
