@@ -32,9 +32,7 @@ module aqe_doorbell
   logic                  core_ready_host;
   logic                  hold_valid;
   logic [ENTRY_BITS-1:0] hold_data;
-  logic                  accept;
   logic                  writer_flush;
-  logic                  writer_room;
   logic [DEPTH_LOG2:0]   writer_level;
   logic                  writer_ready;
 
@@ -120,33 +118,31 @@ module aqe_doorbell
   );
 
   // HOST PORT CAPTURE
+  // A captured doorbell is written into the FIFO in the next cycle. Ready is registered, so it
+  // counts the held entry and the one that may be accepted now against the write side level.
+  // The port's db_valid is read only inside this block, next to the registers it steers.
   assign writer_flush = host_request_seen || core_request_host;
-  assign accept = db_valid && db_ready;
 
   always_ff @(posedge host_clk) begin
+    logic accept;
+    logic [DEPTH_LOG2+1:0] committed;
+    accept = db_valid && db_ready;
+    committed = (DEPTH_LOG2+2)'(writer_level) + (DEPTH_LOG2+2)'(hold_valid) + (DEPTH_LOG2+2)'(accept);
+
     if (host_rst || writer_flush) begin
       hold_valid <= 1'b0;
     end else begin
       hold_valid <= accept;
     end
-  end
 
-  always_ff @(posedge host_clk) begin
     if (accept) begin
       hold_data <= db_data[ENTRY_BITS-1:0];
     end
-  end
 
-  // A captured doorbell is written into the FIFO in the next cycle. Ready is registered, so it
-  // counts the held entry and the one that may be accepted now against the write side level.
-  assign writer_room = (accept ? {1'b0, writer_level} + 5'd2 : {1'b0, writer_level} + 5'd1)
-                       + {4'd0, hold_valid} <= 5'(1 << DEPTH_LOG2);
-
-  always_ff @(posedge host_clk) begin
     if (host_rst || host_request || writer_flush) begin
       db_ready <= 1'b0;
     end else begin
-      db_ready <= core_ready_host && writer_room;
+      db_ready <= core_ready_host && (committed < (DEPTH_LOG2+2)'(1 << DEPTH_LOG2));
     end
   end
 

@@ -164,14 +164,16 @@ module aqe_ingress
   end
 
   // CREDIT RETURN
-  assign credit_pulse = walk_done && (credits_owed != '0);
+  // An entry freed by retire returns its credit in the next cycle, which keeps the command loop
+  // at eight cycles.
+  assign credit_pulse = walk_done && (credits_owed != '0 || free_valid);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       credits_owed <= CREDIT_BITS'(CMD_CREDITS);
       cmd_credit <= 1'b0;
     end else begin
-      credits_owed <= credits_owed - CREDIT_BITS'(credit_pulse) + CREDIT_BITS'(free_valid);
+      credits_owed <= credits_owed + CREDIT_BITS'(free_valid) - CREDIT_BITS'(credit_pulse);
       cmd_credit <= credit_pulse;
     end
   end

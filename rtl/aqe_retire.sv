@@ -67,7 +67,6 @@ module aqe_retire
   logic                    tail_valid;
   logic [127:0]            tail_data;
   logic                    tail_hw;       // tail entry is an ENQ whose host write has not left yet
-  logic                    pop;
   logic                    fire;
 
   logic                    write_clock;
@@ -132,17 +131,8 @@ module aqe_retire
   assign at_alloc_queue = hs_rd_queue;
   assign at_alloc_slot = chosen.data[PTR_BITS-1:0];
 
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      free_valid <= 1'b0;
-    end else begin
-      free_valid <= take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    free_idx <= chosen.idx;
-  end
+  assign free_valid = take;
+  assign free_idx = chosen.idx;
 
   // HOST WRITE CREDITS
   always_ff @(posedge clk) begin
@@ -156,9 +146,11 @@ module aqe_retire
   // RESPONSE BUFFER
   // An ENQ host write pulses in the cycle its response first shows at the port, so a write
   // taken behind a stalled response waits in the host write registers until the response moves up.
-  assign pop = head_valid && rsp_ready;
-
+  // The port's rsp_ready is read only inside this block, next to the registers it steers.
   always_ff @(posedge clk) begin
+    logic pop;
+    pop = head_valid && rsp_ready;
+
     if (core_rst) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
@@ -178,9 +170,7 @@ module aqe_retire
       head_valid <= take || (head_valid && !pop);
       fire <= take_hw;
     end
-  end
 
-  always_ff @(posedge clk) begin
     if (tail_valid) begin
       if (pop) begin
         head_data <= tail_data;
@@ -188,9 +178,7 @@ module aqe_retire
     end else if (take && (!head_valid || pop)) begin
       head_data <= response;
     end
-  end
 
-  always_ff @(posedge clk) begin
     if (take && !tail_valid && head_valid && !pop) begin
       tail_data <= response;
     end
