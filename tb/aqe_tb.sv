@@ -10,6 +10,7 @@ module aqe_tb;
   localparam int ACK_LIMIT = 48;
   localparam int LATE_ACK_LIMIT = 200;
   localparam int FAILURE_LIMIT = 20;
+  localparam int LATENCY_LIMIT = 9;
   localparam int WALK_CYCLES_MIN = 200;
   localparam int STEADY_WINDOW = 2000;
 
@@ -99,6 +100,38 @@ module aqe_tb;
     .scan_out(scan_out)
   );
 
+  // DRIVES
+  // Values are chosen at the rising edge and applied at the falling edge, so no input changes at the
+  // edge where the design samples it, whatever the simulator makes of the gated clocks.
+  logic next_cmd_valid = 1'b0;
+  logic [63:0] next_cmd_hdr = '0;
+  logic [511:0] next_cmd_payload = '0;
+  logic next_rsp_ready = 1'b1;
+  logic next_hw_credit = 1'b0;
+  logic next_ack_valid = 1'b0;
+  logic [5:0] next_ack_tag = '0;
+  logic next_db_valid = 1'b0;
+  logic [63:0] next_db_data = '0;
+  logic next_rst_n = 1'b0;
+  logic next_host_rst_n = 1'b0;
+
+  always @(negedge clk) begin
+    cmd_valid = next_cmd_valid;
+    cmd_hdr = next_cmd_hdr;
+    cmd_payload = next_cmd_payload;
+    rsp_ready = next_rsp_ready;
+    hw_credit = next_hw_credit;
+    ack_valid = next_ack_valid;
+    ack_tag = next_ack_tag;
+    rst_n = next_rst_n;
+  end
+
+  always @(negedge host_clk) begin
+    db_valid = next_db_valid;
+    db_data = next_db_data;
+    host_rst_n = next_host_rst_n;
+  end
+
   // BENCH TYPES
   typedef struct {
     command_t command;
@@ -171,6 +204,8 @@ module aqe_tb;
   logic [5:0] ack_plan[longint];
   bit ack_plan_bogus[longint];
   bit held[logic [15:0]];
+  logic [15:0] response_write_order[$];
+  logic [15:0] write_order[$];
   bit late_tags[int];
   settle_t settle_line[$];
   int ack_default_mode = ACK_RANDOM;
@@ -572,6 +607,8 @@ module aqe_tb;
       if (!writes.exists(request)) begin
         writes[request] = '{default: '0};
       end
+      response_write_order.push_back(request);
+      match_write_order();
       writes[request].response_seen = 1;
       writes[request].queue = entry.command.queue;
       writes[request].slot = response.result[15:0];
@@ -585,6 +622,18 @@ module aqe_tb;
         if (writes[request].acked) begin
           ack_to_model(request);
         end
+      end
+    endfunction
+
+    // Host writes leave in the order of the ENQ responses they belong to.
+    function void match_write_order();
+      while (response_write_order.size() > 0 && write_order.size() > 0) begin
+        if (response_write_order[0] != write_order[0]) begin
+          fail($sformatf("host write of request %0d leaves where the next ENQ response is request %0d", write_order[0],
+                         response_write_order[0]));
+        end
+        void'(response_write_order.pop_front());
+        void'(write_order.pop_front());
       end
     endfunction
 
@@ -625,6 +674,8 @@ module aqe_tb;
         writes[request].ack_mode = outstanding.exists(request) ? outstanding[request].ack_mode : ACK_RUN;
         writes[request].ack_delay = outstanding.exists(request) ? outstanding[request].ack_delay : 0;
       end
+      write_order.push_back(request);
+      match_write_order();
       writes[request].write_seen = 1;
       writes[request].tag = hw_tag;
       writes[request].write_cycle = cycle;
@@ -674,8 +725,8 @@ module aqe_tb;
       int bank;
       if (core_in_reset || pending_send.size() == 0 || command_credits == 0
           || cycle + 1 - last_issue_cycle < longint'(pending_send[0].gap)) begin
-        cmd_valid <= 1'b0;
-        cmd_hdr <= {$urandom(), $urandom()};
+        next_cmd_valid = 1'b0;
+        next_cmd_hdr = {$urandom(), $urandom()};
         return;
       end
       request = pending_send.pop_front();
@@ -697,9 +748,9 @@ module aqe_tb;
       header[HDR_REQ_ID_LSB +: 16] = request.command.request;
       header[HDR_OWNER_LSB +: 8] = request.command.owner;
       header[HDR_TABLE_LSB +: 2] = request.command.table_select;
-      cmd_valid <= 1'b1;
-      cmd_hdr <= header;
-      cmd_payload <= request.command.payload;
+      next_cmd_valid = 1'b1;
+      next_cmd_hdr = header;
+      next_cmd_payload = request.command.payload;
       command_credits--;
       last_issue_cycle = cycle + 1;
       bank = bank_of(request.command.queue);
@@ -852,31 +903,31 @@ module aqe_tb;
 
       // ACKNOWLEDGMENTS
       if (ack_plan.exists(cycle + 1)) begin
-        ack_valid <= 1'b1;
-        ack_tag <= ack_plan[cycle + 1];
+        next_ack_valid = 1'b1;
+        next_ack_tag = ack_plan[cycle + 1];
         send_ack(cycle + 1);
       end else begin
-        ack_valid <= 1'b0;
-        ack_tag <= 6'($urandom());
+        next_ack_valid = 1'b0;
+        next_ack_tag = 6'($urandom());
       end
 
       // HOST WRITE CREDITS
       if (!core_in_reset && credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
-        hw_credit <= 1'b1;
+        next_hw_credit = 1'b1;
         bridge_credits_given++;
         void'(credit_due.pop_front());
       end else begin
-        hw_credit <= 1'b0;
+        next_hw_credit = 1'b0;
       end
 
       // RESPONSE READY
       if (ready_stall > 0) begin
-        rsp_ready <= 1'b0;
+        next_rsp_ready = 1'b0;
         ready_stall--;
       end else if (ready_percent >= 100) begin
-        rsp_ready <= 1'b1;
+        next_rsp_ready = 1'b1;
       end else begin
-        rsp_ready <= pick(0, 99) < ready_percent;
+        next_rsp_ready = pick(0, 99) < ready_percent;
         if (pick(0, 199) == 0) begin
           ready_stall = pick(5, 30);
         end
@@ -949,9 +1000,9 @@ module aqe_tb;
         offer_data = {$urandom(), $urandom()};
         offer_data[DB_QUEUE_LSB +: QUEUE_BITS] = 11'(doorbell_offer.queue);
         offer_data[DB_HEAD_LSB +: 16] = doorbell_offer.value;
-        db_data <= offer_data;
+        next_db_data = offer_data;
       end
-      db_valid <= doorbell_offered;
+      next_db_valid = doorbell_offered;
     endtask
 
     // WAITING
@@ -1029,13 +1080,14 @@ module aqe_tb;
         fail($sformatf("bench rule: %0d acknowledgments still held at a quiet point", held.size()));
       end
       while (ack_plan.size() > 0 || busy_tags() || writes.size() > 0 || settle_line.size() > 0
+             || command_credits < CMD_CREDITS
              || doorbell_plan.size() > 0 || doorbell_offered || cycle < last_doorbell_cycle + DOORBELL_SETTLE_CYCLES
              || pending_send.size() > 0 || outstanding.size() > 0) begin
         @(cycle_done);
         waited++;
         if (waited > limit) begin
-          fail($sformatf("watchdog: not quiet after %0d cycles (%0d acknowledgments planned, %0d writes open, %0d doorbells planned, offer %0d)",
-                         limit, ack_plan.size(), writes.size(), doorbell_plan.size(), doorbell_offered));
+          fail($sformatf("watchdog: not quiet after %0d cycles (%0d acknowledgments planned, %0d writes open, %0d doorbells planned, offer %0d, %0d command credits)",
+                         limit, ack_plan.size(), writes.size(), doorbell_plan.size(), doorbell_offered, command_credits));
           foreach (writes[r]) begin
             note($sformatf("open write: request %0d queue %0d response %0d write %0d acked %0d", r, writes[r].queue,
                            writes[r].response_seen, writes[r].write_seen, writes[r].acked));
@@ -1054,6 +1106,8 @@ module aqe_tb;
       end
       enqueue_payload.delete();
       writes.delete();
+      response_write_order.delete();
+      write_order.delete();
       for (int t = 0; t < TAG_COUNT; t++) begin
         tag_busy[t] = 0;
       end
@@ -1073,7 +1127,7 @@ module aqe_tb;
     // Takes rst_n low after the current edge and releases it low_cycles later; the bridge returns its
     // sixteen credits from the fourth cycle after the release.
     task pulse_core_reset(int low_cycles);
-      rst_n <= 1'b0;
+      next_rst_n = 1'b0;
       core_in_reset = 1;
       core_fall_cycle = cycle + 1;
       core_fall_time = $realtime;
@@ -1082,7 +1136,7 @@ module aqe_tb;
       clear_core_agents();
       model.reset();
       repeat (low_cycles) @(cycle_done);
-      rst_n <= 1'b1;
+      next_rst_n = 1'b1;
       core_in_reset = 0;
       core_rise_cycle = cycle + 1;
       core_rise_time = $realtime;
@@ -1095,7 +1149,7 @@ module aqe_tb;
 
     task pulse_host_reset(int low_cycles);
       @(posedge host_clk);
-      host_rst_n <= 1'b0;
+      next_host_rst_n = 1'b0;
       host_in_reset = 1;
       host_fall_time = $realtime;
       host_rise_time = 1.0e9;
@@ -1103,7 +1157,7 @@ module aqe_tb;
       model.host_reset(cycle);
       doorbell_flush = 1;
       repeat (low_cycles) @(posedge host_clk);
-      host_rst_n <= 1'b1;
+      next_host_rst_n = 1'b1;
       host_in_reset = 0;
       host_rise_time = $realtime;
       doorbell_lossy = 0;
@@ -1121,11 +1175,11 @@ module aqe_tb;
       checks_armed = 1;
       repeat (4) @(cycle_done);
       @(posedge host_clk);
-      host_rst_n <= 1'b1;
+      next_host_rst_n = 1'b1;
       host_in_reset = 0;
       host_rise_time = $realtime;
       @(cycle_done);
-      rst_n <= 1'b1;
+      next_rst_n = 1'b1;
       core_in_reset = 0;
       core_rise_cycle = cycle + 1;
       core_rise_time = $realtime;
@@ -1139,6 +1193,12 @@ module aqe_tb;
           fail("watchdog: no command credit 1500 cycles after reset, the init walk never ended");
           finish_run();
         end
+      end
+
+      // All sixteen credits come one a cycle.
+      wait_cycles(CMD_CREDITS + 4);
+      if (command_credits != CMD_CREDITS) begin
+        fail($sformatf("%0d command credits returned after the init walk, expected %0d", command_credits, CMD_CREDITS));
       end
     endtask
 
@@ -1266,6 +1326,9 @@ module aqe_tb;
         end
       end
       $display("FIGURE idle_latency_cycles %0d", worst);
+      if (worst > LATENCY_LIMIT) begin
+        fail($sformatf("idle latency %0d cycles is above the specification's limit of %0d", worst, LATENCY_LIMIT));
+      end
       check_queues(queues);
       check_banks();
     endtask
