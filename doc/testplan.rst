@@ -1,0 +1,263 @@
+Khovsgol-AQE testbench plan
+===========================
+
+The top-level testbench ``aqe_tb`` (``tb/aqe_tb.sv``) holds one instance of
+``aqe_top``, named ``dut``, at its default of eight banks, and plays every
+neighbour of the block. Every response and every host write is checked
+against the reference model ``aqe_model`` (``model/aqe_model.sv``), which was
+written from the Khovsgol-AQE interface specification and never from the RTL.
+The bench reads nothing inside the design, writes no files and uses no
+foreign code. A run ends with ``BENCH PASS`` as its last line, or prints
+``BENCH FAIL`` with the cycle, the request and what the model allowed.
+
+Bench structure
+---------------
+
+The core clock runs at ``+period_ns`` and ``host_clk`` at 1.0 ns with an
+offset of 0.37 ns, so the two never keep a fixed phase. The bench samples
+the outputs at each rising edge, chooses its next inputs there, and applies
+them at the following falling edge. No input ever changes at the edge where
+the design samples it, so the result does not depend on how the simulator
+orders gated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - agent
+     - behaviour
+     - checks
+   * - command sender
+     - counts ``cmd_credit`` pulses and sends one command per credit, in the
+       cycle after a credit at the earliest, with a chosen gap where a case
+       needs one
+     - at most 16 credits held, exactly 16 returned after the walk and held
+       again at every quiet point, none during reset or walk
+   * - response consumer
+     - drives ``rsp_ready`` high, at a random duty, or low for bursts of 5 to
+       30 cycles
+     - response held unchanged while ``rsp_ready`` is low, request id
+       outstanding, responses of one bank in command order
+   * - host bridge
+     - 16 buffers: 16 ``hw_credit`` pulses from the fourth cycle after
+       ``rst_n`` rises, then one pulse after each write, 1 to 40 cycles later
+     - no write without a credit, bits [63:52] zero, data equal to the
+       payload of an outstanding ``ENQ``, address and slot equal to the
+       response, tag not outstanding, write in the cycle its response first
+       appears (earlier only when ``rsp_ready`` holds the link), writes in
+       response order
+   * - acknowledgments
+     - one a cycle at most, within 48 cycles of the write: exactly 48, random
+       1 to 48, a permutation of each 16-cycle block two blocks later (17 to
+       47 cycles), or held and released by a case
+     - the bench's own 48-cycle rule, except where a case says otherwise
+   * - doorbell producer
+     - on ``host_clk``, holds ``db_valid`` and ``db_data`` until taken, random
+       bits in [63:27]; drains heads to the settled ctail, or sends random
+       heads around the window
+     - ``db_ready`` low in reset and walk, first waiting doorbell taken in
+       the cycle ``db_ready`` rises
+   * - watchdog
+     - a cycle limit per run, a time limit, and a limit on every wait
+     - a stall names what it waited for
+
+After reset every control output must be known, and ``rsp_data`` and the
+write fields must be known whenever their valid is high. This matters in the
+four-state simulator.
+
+Reference model
+---------------
+
+The model keeps for every queue the descriptor, rtail, the ECC state of its
+three table words, the error flag and the bank's injection register, all
+exactly. Commands of one bank take effect in command order, so the model
+processes each response in the order it arrives.
+
+The order of a command against an acknowledgment or a doorbell of its queue
+is free, so the model keeps bounds where the outcome depends on it:
+
+- ctail lies between a slow state, fed with acknowledgments 100 cycles after
+  they were sent, and a fast state, fed at once and moved four slots a cycle
+  by the commit rule. Both use the fill bitmap and the four-slot cap of the
+  specification. A status is accepted if some ctail in the bounds gives it.
+- The head is a small set of options, one for each way the waiting doorbells
+  can have landed before the command (applied, dropped, or lost in the two
+  cycles of a host reset). A doorbell older than 100 cycles must have landed.
+  A response keeps only the options that explain it, and ``CFG_RD`` usually
+  collapses them to one.
+- The drop count of a bank is the count committed by all options plus the
+  range still open. ``STAT_RD`` must fall inside it.
+
+The check order is the specification's: descriptor uncorrectable, disabled,
+owner, error flag, then ``FULL`` before ``WINDOW``, or ``EMPTY``. Every
+command reads its descriptor, so a single-bit error sets the corrected bit
+and counts once per command, and a double-bit error counts once per command.
+The first lookup after ``CFG_WR`` reads the pointer and fill words. A
+correctable one is scrubbed, and an uncorrectable one raises the error flag
+and counts once. ``STAT_RD`` reports the earlier commands of its bank, and
+its own read counts after it. An acknowledgment of a tag that is not
+outstanding adds one to the dropped count ten cycles later at most.
+
+The model refuses bench sequences it cannot predict, such as a ``CFG_WR``
+with a doorbell in flight or an injection into a pointer word that a
+write-back might take first. These show as ``bench rule`` failures.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - run
+     - traffic
+     - checks beyond the model
+   * - ``workload``
+     - all 2,048 queues configured by ``CFG_WR``, one a credit, then 3,000
+       ``ENQ`` to random queues at one a cycle, block-permuted
+       acknowledgments, doorbells draining every queue; then ``CFG_RD`` of
+       every queue and ``STAT_RD`` of every bank
+     - ``FIGURE cmd_per_kcycle`` and ``FIGURE ack_per_kcycle`` over 2,000
+       steady cycles, every ``ENQ`` ``OK``
+   * - ``hot``
+     - one queue of 2^15 slots, 3,000 ``ENQ`` at one a cycle, every
+       acknowledgment at exactly 48 cycles, draining doorbells
+     - the same two figures
+   * - ``latency``
+     - one queue in every bank, ``ENQ``, ``CFG_RD``, ``DEQ`` and ``STAT_RD``
+       one at a time on an idle block
+     - ``FIGURE idle_latency_cycles`` (largest, ``cmd_valid`` to first
+       ``rsp_valid``), fails above 9
+   * - ``skew``
+     - 24 queues of bank 3, 1,600 random ``ENQ`` and ``DEQ``, random
+       acknowledgments, draining doorbells, so the bank evicts pending
+       entries all the time
+     - ctail equals rtail on every queue at the end, and an acknowledgment
+       of each of the 64 tags is then dropped and counted, so every tag was
+       free
+   * - ``mixed``
+     - one 16-slot queue and five others (1 to 2^15 slots) in three banks,
+       2,500 random ``ENQ``, ``DEQ``, ``CFG_RD``, ``STAT_RD``, owner
+       mismatches and ``CFG_WR``, random doorbells around the window
+     - every ``FULL``, ``EMPTY``, ``BUSY`` and doorbell outcome against the
+       model
+   * - ``backpressure``
+     - 12 queues, random commands and unknown opcodes, ``rsp_ready`` high
+       40% of cycles with long low bursts, credits returned 1 to 40 cycles
+       after each write
+     - response held while not taken, no write without a credit
+   * - ``ecc``
+     - ``ECC_INJ``, ``CFG_WR`` and a command for a single and a double error
+       in each table, a second ``ECC_INJ`` replacing an armed one, an
+       injection into another word of the bank, table 3
+     - corrected bit and status of each command, ``STAT_RD`` counts, case C
+   * - ``config``
+     - the directed cases listed below
+     - as listed
+   * - ``reset_core``
+     - core reset for 12 cycles in mid-traffic, doorbells waiting through it
+     - outputs low in reset, credits from the first legal cycle, the first
+       command in the cycle after the first credit, every later ``ENQ``
+       ``OK``, waiting doorbell taken as ``db_ready`` rises
+   * - ``reset_host``
+     - host reset for 10 cycles in mid-traffic while commands go on, one
+       doorbell offered during the reset
+     - ``db_ready`` low through it, that doorbell taken as ``db_ready`` rises
+       and applied, later doorbells work
+
+The ``config`` run holds these cases, each ending at a quiet point:
+
+- Bases: the highest legal base of a 2^15 ring and of a 64-slot ring, rings
+  of 1 and 2^15 slots, and ``BAD_CFG`` for bit 52 or 63 set, for bases that
+  miss the 4 KiB or the ring alignment, and for a misaligned base of a
+  configured queue, which keeps its old descriptor.
+- Refusals: ``OWNER`` for ``ENQ`` and ``DEQ``, ``DISABLED`` before
+  ``OWNER``, a queue never configured, ``CFG_RD`` of a disabled queue,
+  ``EMPTY`` with an acknowledgment not yet sent, ``FULL`` of an 8-slot ring
+  before and after ``DEQ``, opcodes 0, 7, 8, 12 and 15, ``ECC_INJ`` table 3.
+- Doorbells outside the window: beyond ctail, equal to head and behind head
+  are dropped and counted, the others applied.
+- ``CFG_WR`` followed by ``ENQ``, and ``CFG_WR`` over a committed ring
+  followed by ``DEQ``, at gaps of 1 to 6 cycles: the ``ENQ`` writes into the
+  new ring and the ``DEQ`` answers ``EMPTY``.
+- Acknowledgments 1, 2, 3, 4, 0, then 9 more in reverse order, each followed
+  by idle cycles: ctail reaches rtail, and a doorbell to it applies.
+- Case A: slots 0 to 2 reserved, 1 and 2 acknowledged, the queue evicted by
+  ten other queues of its bank with pending writes, 0 acknowledged, the
+  queue evicted again by twelve more, slots 3 to 5 reserved and 3
+  acknowledged: ctail must read 4, not 6.
+- Case B: queue A reserves 8 slots while queue B of the same bank takes one
+  ``ENQ`` and one acknowledgment a cycle; A's acknowledgments come 1 to 7
+  then 0. With B still running, A's ctail must reach 8 and a doorbell to 8
+  must apply.
+- ``WINDOW`` and ``FULL`` before ``WINDOW``, on a 64-slot ring with ctail
+  held at 8 while rtail reaches 64.
+- An acknowledgment of a free tag is dropped and counted.
+
+A hot queue at 48-cycle acknowledgments holds about 53 slots pending, and a
+response stall can add only the two places of the response buffer, so
+``WINDOW`` cannot be reached within the bridge's 48 cycles. The ``WINDOW``
+case therefore holds one acknowledgment for about 75 cycles. It is the only
+place where the bench breaks its own 48-cycle rule.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - finding
+     - covering runs
+   * - R1
+     - every run (credits from the fourth cycle after ``rst_n`` rises at
+       power-up), ``reset_core`` (the same after a reset in mid-traffic, and
+       every later ``ENQ`` completes)
+   * - R2
+     - ``workload`` (spread traffic at one a cycle), ``skew`` (more queues
+       than cache entries in one bank, every tag free at the end),
+       ``backpressure``
+   * - R3
+     - ``config`` (acknowledgments 1, 2, 3, 4, 0 and in reverse, then idle
+       cycles), ``config`` ``WINDOW`` case (a run of 56 after the late
+       acknowledgment)
+   * - R4
+     - ``hot`` (every acknowledgment at exactly 48 cycles, both figures)
+   * - R5
+     - ``latency`` (every bank and four opcodes, at most 9 cycles)
+   * - R6
+     - ``config`` bases
+   * - R7
+     - ``config`` ``CFG_WR`` followed by ``ENQ`` and by ``DEQ`` at gaps of 1
+       to 6, ``ecc`` (a command right behind ``ECC_INJ`` and ``CFG_WR``)
+   * - A
+     - ``config`` case A, ``skew``
+   * - B
+     - ``config`` case B
+   * - C
+     - ``ecc``: two ``ENQ`` back to back after a double pointer error both
+       answer ``ECC``, ``CFG_RD`` and ``DEQ`` answer ``ECC``, a doorbell is
+       dropped and counted, ``CFG_WR`` answers ``BUSY`` while another queue
+       of the bank has a write outstanding and ``OK`` after it is
+       acknowledged, and the queue then works
+
+Running and debugging
+---------------------
+
+The sign-off bench check builds the bench with Verilator and runs each
+entry of the bench's plusargs once, ``+test=NAME``. All ten runs take about
+4 seconds together. ``+seed=N`` changes the random traffic.
+``+trace_queue=Q`` prints every event of queue ``Q`` and the model's doorbell
+decisions, and ``+trace_from=C`` prints the ports for 40 cycles from cycle
+``C``.
+
+Not covered
+-----------
+
+- Four banks: the bench maps queues to banks as eight banks do.
+- Scan: ``scan_en`` stays low, so the test enable of the clock gates is not
+  exercised.
+- Both resets together are seen only at power-up.
+- A ring of 2^15 slots is never filled, and pointers never wrap past 2^16.
+- The order of a ``DEQ`` and a doorbell that meet in one cycle is accepted
+  either way, as the specification allows. The case itself is not forced.
