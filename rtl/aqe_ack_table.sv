@@ -28,16 +28,24 @@ module aqe_ack_table
 );
 
   localparam int BANK_BITS = (NUM_BANKS == 8) ? 3 : 2;
-  localparam int DRAIN_WIDTH = 2;
+  localparam int LANES = 2;
 
   // TAG STATE
   logic [QUEUE_BITS-1:0] tag_queue [TAG_COUNT];
   logic [PTR_BITS-1:0]   tag_slot [TAG_COUNT];
+  logic [BANK_BITS-1:0]  tag_bank [TAG_COUNT];
   logic [TAG_COUNT-1:0]  held;          // allocated, not yet freed by its bank
   logic [TAG_COUNT-1:0]  outstanding;   // allocated, acknowledgment not yet seen
   logic [TAG_COUNT-1:0]  filled;        // acknowledgment seen, waiting for its bank
-  logic [TAG_COUNT-1:0]  chosen;        // filled and loaded as a drain candidate
+  logic [TAG_COUNT-1:0]  chosen;        // filled and loaded into a drain lane
   logic [TAG_COUNT-1:0]  in_bank [NUM_BANKS];
+  logic [NUM_BANKS-1:0]  waiting;
+
+  // ALLOCATION REGISTERS
+  logic                  alloc_valid;
+  logic [TAG_BITS-1:0]   alloc_tag;
+  logic [QUEUE_BITS-1:0] alloc_queue;
+  logic [PTR_BITS-1:0]   alloc_slot;
 
   // PORT REGISTERS
   logic                  port_valid;
@@ -50,22 +58,19 @@ module aqe_ack_table
   logic                  port_drop;
   logic                  port_direct;
   logic                  port_park;
-  logic [NUM_BANKS-1:0]  waiting;
   bank_ack_t             port_ack;
 
-  // DRAIN
-  logic                  drain_valid [NUM_BANKS];
-  logic [TAG_BITS-1:0]   drain_tag [NUM_BANKS];
-  bank_ack_t             drain_ack [NUM_BANKS];
-  logic [NUM_BANKS-1:0]  drain_eligible;
-  logic [NUM_BANKS-1:0]  drain_grant;
-  logic [BANK_BITS-1:0]  drain_last;
-  logic [BANK_BITS-1:0]  drain_last_next;
-  logic [BANK_BITS-1:0]  drain_candidate;
-  logic [1:0]            drain_count;
-  logic                  pick_found [NUM_BANKS];
-  logic [TAG_BITS-1:0]   pick_tag [NUM_BANKS];
-  logic [TAG_COUNT-1:0]  granted_mask;
+  // DRAIN LANES
+  logic [TAG_COUNT-1:0]  tag_ready;     // ready of the tag's bank, one cycle old
+  logic                  lane_valid [LANES];
+  logic [BANK_BITS-1:0]  lane_bank [LANES];
+  logic [TAG_BITS-1:0]   lane_tag [LANES];
+  bank_ack_t             lane_ack [LANES];
+  logic                  lane_deliver [LANES];
+  logic                  lane_load [LANES];
+  logic                  pick_found [LANES];
+  logic [TAG_BITS-1:0]   pick_tag [LANES];
+  logic [TAG_COUNT-1:0]  delivered_mask;
   logic [TAG_COUNT-1:0]  picked_mask;
 
   // FREE TAGS
@@ -92,16 +97,22 @@ module aqe_ack_table
     port_tag <= ack_tag;
   end
 
-  // LOOKUP
+  // BANK OF EVERY TAG
   always_comb begin
+    for (int t = 0; t < TAG_COUNT; t++) begin
+      tag_bank[t] = tag_queue[t][BANK_BITS-1:0];
+    end
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int t = 0; t < TAG_COUNT; t++) begin
-        in_bank[b][t] = (tag_queue[t][BANK_BITS-1:0] == BANK_BITS'(b));
+        in_bank[b][t] = (tag_bank[t] == BANK_BITS'(b));
       end
       waiting[b] = |(filled & in_bank[b]);
     end
   end
 
+  // LOOKUP
+  // An acknowledgment goes straight to its bank only when no filled tag of that bank waits,
+  // so a bank never sees two in one cycle.
   assign port_queue = tag_queue[port_tag];
   assign port_bank = port_queue[BANK_BITS-1:0];
   assign port_known = port_valid && outstanding[port_tag];
@@ -110,78 +121,61 @@ module aqe_ack_table
   assign port_park = port_known && !port_direct;
   assign port_ack = make_ack(port_queue[QUEUE_BITS-1:2], tag_slot[port_tag], port_tag);
 
-  // DRAIN GRANT
-  // Up to two candidates a cycle, to different banks, round robin from the last bank served.
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      drain_eligible[b] = drain_valid[b] && bk_ack_ready[b];
-    end
-  end
-
-  always_comb begin
-    drain_grant = '0;
-    drain_count = '0;
-    drain_last_next = drain_last;
-    drain_candidate = '0;
-    for (int step = 1; step <= NUM_BANKS; step++) begin
-      drain_candidate = drain_last + BANK_BITS'(step);
-      if (drain_count < 2'(DRAIN_WIDTH) && drain_eligible[drain_candidate]) begin
-        drain_grant[drain_candidate] = 1'b1;
-        drain_count = drain_count + 1'b1;
-        drain_last_next = drain_candidate;
-      end
-    end
-  end
-
   // DRAIN PICK
-  // A candidate is picked from filled tags not already chosen, so the pick does not wait for the grant.
+  // Lane 0 serves the even banks and lane 1 the odd ones, so the two never meet in one bank.
+  // The pick uses last cycle's ready to keep the bank's wire off this path.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAG_COUNT; t++) begin
+      tag_ready[t] <= bk_ack_ready[tag_bank[t]];
+    end
+  end
+
   always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      pick_found[b] = 1'b0;
-      pick_tag[b] = '0;
+    for (int k = 0; k < LANES; k++) begin
+      pick_found[k] = 1'b0;
+      pick_tag[k] = '0;
       for (int t = TAG_COUNT - 1; t >= 0; t--) begin
-        if (filled[t] && !chosen[t] && in_bank[b][t]) begin
-          pick_found[b] = 1'b1;
-          pick_tag[b] = TAG_BITS'(t);
+        if (filled[t] && !chosen[t] && tag_ready[t] && (tag_bank[t][0] == k[0])) begin
+          pick_found[k] = 1'b1;
+          pick_tag[k] = TAG_BITS'(t);
         end
       end
+    end
+  end
+
+  // DRAIN DELIVERY
+  // A lane holds only its tag, and its queue and slot are read from the table on the way out.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_ack[k] = make_ack(tag_queue[lane_tag[k]][QUEUE_BITS-1:2], tag_slot[lane_tag[k]], lane_tag[k]);
+      lane_deliver[k] = lane_valid[k] && bk_ack_ready[lane_bank[k]];
+      lane_load[k] = !lane_valid[k] || lane_deliver[k];
     end
   end
 
   always_comb begin
-    granted_mask = '0;
+    delivered_mask = '0;
     picked_mask = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (drain_grant[b]) begin
-        granted_mask[drain_tag[b]] = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_deliver[k]) begin
+        delivered_mask[lane_tag[k]] = 1'b1;
       end
-      if ((!drain_valid[b] || drain_grant[b]) && pick_found[b]) begin
-        picked_mask[pick_tag[b]] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      drain_last <= '0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        drain_valid[b] <= 1'b0;
-      end
-    end else begin
-      drain_last <= drain_last_next;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (!drain_valid[b] || drain_grant[b]) begin
-          drain_valid[b] <= pick_found[b];
-        end
+      if (lane_load[k] && pick_found[k]) begin
+        picked_mask[pick_tag[k]] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (!drain_valid[b] || drain_grant[b]) begin
-        drain_tag[b] <= pick_tag[b];
-        drain_ack[b] <= make_ack(tag_queue[pick_tag[b]][QUEUE_BITS-1:2], tag_slot[pick_tag[b]], pick_tag[b]);
+    for (int k = 0; k < LANES; k++) begin
+      if (core_rst) begin
+        lane_valid[k] <= 1'b0;
+      end else if (lane_load[k]) begin
+        lane_valid[k] <= pick_found[k];
+      end
+      if (lane_load[k]) begin
+        lane_tag[k] <= pick_tag[k];
+        lane_bank[k] <= tag_bank[pick_tag[k]];
       end
     end
   end
@@ -189,8 +183,14 @@ module aqe_ack_table
   // BANK OUTPUTS
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bk_ack_valid[b] = drain_grant[b] || (port_direct && (port_bank == BANK_BITS'(b)));
-      bk_ack[b] = drain_grant[b] ? drain_ack[b] : port_ack;
+      bk_ack_valid[b] = port_direct && (port_bank == BANK_BITS'(b));
+      bk_ack[b] = port_ack;
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_valid[k] && (lane_bank[k] == BANK_BITS'(b))) begin
+          bk_ack_valid[b] = 1'b1;
+          bk_ack[b] = lane_ack[k];
+        end
+      end
     end
   end
 
@@ -218,11 +218,34 @@ module aqe_ack_table
     end
   end
 
-  // TAG STATE UPDATE
-  assign allocate_mask = at_alloc ? TAG_COUNT'(1) << at_free_tag : '0;
+  // ALLOCATION
+  // The tag is held at once, and its queue and slot are written a cycle later, off the retire path.
+  // Its acknowledgment cannot reach the lookup before then.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      alloc_valid <= 1'b0;
+    end else begin
+      alloc_valid <= at_alloc;
+    end
+    alloc_tag <= at_free_tag;
+    alloc_queue <= at_alloc_queue;
+    alloc_slot <= at_alloc_slot;
+  end
 
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      tag_queue[alloc_tag] <= alloc_queue;
+      tag_slot[alloc_tag] <= alloc_slot;
+    end
+  end
+
+  // TAG STATE UPDATE
   always_comb begin
+    allocate_mask = '0;
     release_mask = '0;
+    if (alloc_valid) begin
+      allocate_mask[alloc_tag] = 1'b1;
+    end
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (bk_ack_done[b]) begin
         release_mask[bk_ack_done_tag[b]] = 1'b1;
@@ -237,17 +260,10 @@ module aqe_ack_table
       filled <= '0;
       chosen <= '0;
     end else begin
-      held <= (held | allocate_mask) & ~release_mask;
+      held <= (held | (at_alloc ? TAG_COUNT'(1) << at_free_tag : '0)) & ~release_mask;
       outstanding <= (outstanding | allocate_mask) & ~(port_known ? TAG_COUNT'(1) << port_tag : '0);
-      filled <= (filled | (port_park ? TAG_COUNT'(1) << port_tag : '0)) & ~granted_mask;
-      chosen <= (chosen | picked_mask) & ~granted_mask;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (at_alloc) begin
-      tag_queue[at_free_tag] <= at_alloc_queue;
-      tag_slot[at_free_tag] <= at_alloc_slot;
+      filled <= (filled | (port_park ? TAG_COUNT'(1) << port_tag : '0)) & ~delivered_mask;
+      chosen <= (chosen | picked_mask) & ~delivered_mask;
     end
   end
 
@@ -270,6 +286,7 @@ module aqe_ack_table
     end
     if (!core_rst) begin
       assert ((release_mask & ~held) == '0);
+      assert ((release_mask & (outstanding | filled)) == '0);
     end
   end
 

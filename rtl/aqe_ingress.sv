@@ -24,7 +24,7 @@ module aqe_ingress
   input  logic [INDEX_BITS-1:0]   hs_rd_idx,
   output logic [15:0]             hs_rd_req_id,
   output logic [QUEUE_BITS-1:0]   hs_rd_queue,
-  output bank_op_t                hs_rd_op,
+  output logic [PAYLOAD_ENTRIES-1:0] hs_stat_rd,   // entry holds a STAT_RD
 
   input  logic                    free_valid,
   input  logic [INDEX_BITS-1:0]   free_idx
@@ -55,7 +55,7 @@ module aqe_ingress
 
   logic [15:0]                  store_request_id [PAYLOAD_ENTRIES];
   logic [QUEUE_BITS-1:0]        store_queue [PAYLOAD_ENTRIES];
-  bank_op_t                     store_op [PAYLOAD_ENTRIES];
+  logic [PAYLOAD_ENTRIES-1:0]   store_stat_rd;
 
   logic [CREDIT_BITS-1:0]       credits_owed;
   logic                         credit_pulse;
@@ -126,13 +126,13 @@ module aqe_ingress
     if (in_valid) begin
       store_request_id[allocate_idx] <= request_id;
       store_queue[allocate_idx] <= queue;
-      store_op[allocate_idx] <= op;
+      store_stat_rd[allocate_idx] <= (op == OP_STAT_RD);
     end
   end
 
   assign hs_rd_req_id = store_request_id[hs_rd_idx];
   assign hs_rd_queue = store_queue[hs_rd_idx];
-  assign hs_rd_op = store_op[hs_rd_idx];
+  assign hs_stat_rd = store_stat_rd;
 
   // DISPATCH
   // The bank looks up its queue state in the cycle it sees the command, so dispatch leaves from a

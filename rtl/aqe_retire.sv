@@ -15,7 +15,7 @@ module aqe_retire
   output logic [INDEX_BITS-1:0]   hs_rd_idx,
   input  logic [15:0]             hs_rd_req_id,
   input  logic [QUEUE_BITS-1:0]   hs_rd_queue,
-  input  bank_op_t                hs_rd_op,
+  input  logic [PAYLOAD_ENTRIES-1:0] hs_stat_rd,
 
   output logic [INDEX_BITS-1:0]   pb_rd_idx,
   input  logic [PAYLOAD_BITS-1:0] pb_rd_data,
@@ -42,30 +42,31 @@ module aqe_retire
   input  logic                    hw_credit
 );
 
-  localparam int BANK_BITS = (NUM_BANKS == 8) ? 3 : 2;
   localparam int CREDIT_BITS = 7;
   localparam int ADDRESS_BITS = 52;
   localparam int STAT_ACK_LSB = 48;
+  localparam int RESPONSE_BITS = RESULT_BITS + RSP_CORRECTED_BIT + 1;   // stored without the zero bits
 
   logic                    credit_port;
   logic [CREDIT_BITS-1:0]  hw_credits;
 
   logic [NUM_BANKS-1:0]    eligible;
+  logic [NUM_BANKS-1:0]    bank_stat_rd;
+  logic [NUM_BANKS-1:0]    above_last;    // banks after the one served last, in round robin order
+  logic [NUM_BANKS-1:0]    eligible_above;
+  logic [NUM_BANKS-1:0]    grant;
   logic                    room;
   logic                    take;
-  logic [BANK_BITS-1:0]    grant_bank;
-  logic [BANK_BITS-1:0]    last_bank;
-  logic [BANK_BITS-1:0]    candidate;
-  logic                    found;
+  logic                    stat_rd;
   bank_res_t               chosen;
   logic [RESULT_BITS-1:0]  result;
-  logic [127:0]            response;
+  logic [RESPONSE_BITS-1:0] response;
   logic                    take_hw;
 
   logic                    head_valid;
-  logic [127:0]            head_data;
+  logic [RESPONSE_BITS-1:0] head_data;
   logic                    tail_valid;
-  logic [127:0]            tail_data;
+  logic [RESPONSE_BITS-1:0] tail_data;
   logic                    tail_hw;       // tail entry is an ENQ whose host write has not left yet
   logic                    fire;
 
@@ -81,35 +82,34 @@ module aqe_retire
   // Room is judged from the registered tail only, so rsp_ready never reaches this logic.
   assign room = !tail_valid;
 
+  // Every bank's head result looks up its own STAT_RD flag, so the grant only selects.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       eligible[b] = res_valid[b] && (!res[b].hw || (at_free_valid && hw_credits != '0));
+      bank_stat_rd[b] = hs_stat_rd[res[b].idx];
     end
   end
+
+  assign eligible_above = eligible & above_last;
+  assign grant = (eligible_above != '0) ? eligible_above & (~eligible_above + 1'b1) : eligible & (~eligible + 1'b1);
+  assign take = room && (eligible != '0);
+  assign res_pop = take ? grant : '0;
 
   always_comb begin
-    found = 1'b0;
-    grant_bank = '0;
-    candidate = '0;
-    for (int step = 1; step <= NUM_BANKS; step++) begin
-      candidate = last_bank + BANK_BITS'(step);
-      if (!found && eligible[candidate]) begin
-        found = 1'b1;
-        grant_bank = candidate;
-      end
+    chosen = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      chosen = chosen | (grant[b] ? res[b] : '0);
     end
   end
 
-  assign take = room && found;
-  assign chosen = res[grant_bank];
+  assign stat_rd = |(grant & bank_stat_rd);
   assign take_hw = take && chosen.hw;
-  assign res_pop = take ? NUM_BANKS'(1) << grant_bank : '0;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      last_bank <= '0;
+      above_last <= '1;
     end else if (take) begin
-      last_bank <= grant_bank;
+      above_last <= ~(grant | (grant - 1'b1));
     end
   end
 
@@ -119,12 +119,12 @@ module aqe_retire
 
   always_comb begin
     result = chosen.data;
-    if (hs_rd_op == OP_STAT_RD) begin
+    if (stat_rd) begin
       result[STAT_ACK_LSB +: 16] = ack_dropped;
     end
   end
 
-  assign response = {result, 3'b000, chosen.corrected, chosen.status, hs_rd_req_id};
+  assign response = {result, chosen.corrected, chosen.status, hs_rd_req_id};
 
   // TAG AND PAYLOAD ENTRY
   assign at_alloc = take_hw;
@@ -185,7 +185,7 @@ module aqe_retire
   end
 
   assign rsp_valid = head_valid;
-  assign rsp_data = head_data;
+  assign rsp_data = {head_data[RESPONSE_BITS-1 -: RESULT_BITS], 3'b000, head_data[RSP_CORRECTED_BIT:0]};
 
   // HOST WRITE REGISTERS
   aqe_clock_gate write_gate (

@@ -61,7 +61,7 @@ module aqe_top #(
   logic [INDEX_BITS-1:0]   hs_rd_idx;
   logic [15:0]             hs_rd_req_id;
   logic [QUEUE_BITS-1:0]   hs_rd_queue;
-  bank_op_t                hs_rd_op;
+  logic [PAYLOAD_ENTRIES-1:0] hs_stat_rd;
   logic [INDEX_BITS-1:0]   pb_rd_idx;
   logic [PAYLOAD_BITS-1:0] pb_rd_data;
   logic                    free_valid;
@@ -144,7 +144,7 @@ module aqe_top #(
     .hs_rd_idx(hs_rd_idx),
     .hs_rd_req_id(hs_rd_req_id),
     .hs_rd_queue(hs_rd_queue),
-    .hs_rd_op(hs_rd_op),
+    .hs_stat_rd(hs_stat_rd),
     .free_valid(free_valid),
     .free_idx(free_idx)
   );
@@ -211,7 +211,7 @@ module aqe_top #(
     .hs_rd_idx(hs_rd_idx),
     .hs_rd_req_id(hs_rd_req_id),
     .hs_rd_queue(hs_rd_queue),
-    .hs_rd_op(hs_rd_op),
+    .hs_stat_rd(hs_stat_rd),
     .pb_rd_idx(pb_rd_idx),
     .pb_rd_data(pb_rd_data),
     .free_valid(free_valid),
