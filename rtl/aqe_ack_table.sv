@@ -34,7 +34,7 @@ module aqe_ack_table
   logic [QUEUE_BITS-1:0] tag_queue [TAG_COUNT];
   logic [PTR_BITS-1:0]   tag_slot [TAG_COUNT];
   logic [BANK_BITS-1:0]  tag_bank [TAG_COUNT];
-  logic [TAG_COUNT-1:0]  held;          // allocated, not yet freed by its bank
+  logic [TAG_COUNT-1:0]  held;          // offered or allocated, not yet freed by its bank
   logic [TAG_COUNT-1:0]  outstanding;   // allocated, acknowledgment not yet seen
   logic [TAG_COUNT-1:0]  filled;        // acknowledgment seen, waiting for its bank
   logic [TAG_COUNT-1:0]  chosen;        // filled and loaded into a drain lane
@@ -68,13 +68,16 @@ module aqe_ack_table
   bank_ack_t             lane_ack [LANES];
   logic                  lane_deliver [LANES];
   logic                  lane_load [LANES];
+  logic [TAG_COUNT-1:0]  pick_mask [LANES];
+  logic [TAG_COUNT-1:0]  pick_onehot [LANES];
   logic                  pick_found [LANES];
   logic [TAG_BITS-1:0]   pick_tag [LANES];
   logic [TAG_COUNT-1:0]  delivered_mask;
   logic [TAG_COUNT-1:0]  picked_mask;
 
   // FREE TAGS
-  logic [TAG_COUNT-1:0]  offer_mask;
+  logic                  offer_load;
+  logic [TAG_COUNT-1:0]  free_onehot;
   logic                  next_free_found;
   logic [TAG_BITS-1:0]   next_free_tag;
   logic [TAG_COUNT-1:0]  allocate_mask;
@@ -89,6 +92,17 @@ module aqe_ack_table
     ack.slot = slot;
     ack.tag = tag;
     return ack;
+  endfunction
+
+  function automatic logic [TAG_BITS-1:0] encode(input logic [TAG_COUNT-1:0] onehot);
+    logic [TAG_BITS-1:0] index;
+    index = '0;
+    for (int t = 0; t < TAG_COUNT; t++) begin
+      if (onehot[t]) begin
+        index = index | TAG_BITS'(t);
+      end
+    end
+    return index;
   endfunction
 
   // PORT REGISTERS
@@ -132,14 +146,12 @@ module aqe_ack_table
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      pick_found[k] = 1'b0;
-      pick_tag[k] = '0;
-      for (int t = TAG_COUNT - 1; t >= 0; t--) begin
-        if (filled[t] && !chosen[t] && tag_ready[t] && (tag_bank[t][0] == k[0])) begin
-          pick_found[k] = 1'b1;
-          pick_tag[k] = TAG_BITS'(t);
-        end
+      for (int t = 0; t < TAG_COUNT; t++) begin
+        pick_mask[k][t] = filled[t] && !chosen[t] && tag_ready[t] && (tag_bank[t][0] == k[0]);
       end
+      pick_onehot[k] = pick_mask[k] & (~pick_mask[k] + 1'b1);
+      pick_found[k] = (pick_mask[k] != '0);
+      pick_tag[k] = encode(pick_onehot[k]);
     end
   end
 
@@ -160,8 +172,8 @@ module aqe_ack_table
       if (lane_deliver[k]) begin
         delivered_mask[lane_tag[k]] = 1'b1;
       end
-      if (lane_load[k] && pick_found[k]) begin
-        picked_mask[pick_tag[k]] = 1'b1;
+      if (lane_load[k]) begin
+        picked_mask = picked_mask | pick_onehot[k];
       end
     end
   end
@@ -195,31 +207,24 @@ module aqe_ack_table
   end
 
   // FREE TAG OFFER
-  assign offer_mask = at_free_valid ? TAG_COUNT'(1) << at_free_tag : '0;
-
-  always_comb begin
-    next_free_found = 1'b0;
-    next_free_tag = '0;
-    for (int t = TAG_COUNT - 1; t >= 0; t--) begin
-      if (!held[t] && !offer_mask[t]) begin
-        next_free_found = 1'b1;
-        next_free_tag = TAG_BITS'(t);
-      end
-    end
-  end
+  // The offered tag already counts as held, so the next pick needs no decode of the offer.
+  assign offer_load = !at_free_valid || at_alloc;
+  assign free_onehot = ~held & (held + 1'b1);
+  assign next_free_found = (held != '1);
+  assign next_free_tag = encode(free_onehot);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       at_free_valid <= 1'b0;
       at_free_tag <= '0;
-    end else if (!at_free_valid || at_alloc) begin
+    end else if (offer_load) begin
       at_free_valid <= next_free_found;
       at_free_tag <= next_free_tag;
     end
   end
 
   // ALLOCATION
-  // The tag is held at once, and its queue and slot are written a cycle later, off the retire path.
+  // The queue and slot of a tag are written a cycle after allocation, off the retire path.
   // Its acknowledgment cannot reach the lookup before then.
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -260,7 +265,7 @@ module aqe_ack_table
       filled <= '0;
       chosen <= '0;
     end else begin
-      held <= (held | (at_alloc ? TAG_COUNT'(1) << at_free_tag : '0)) & ~release_mask;
+      held <= (held | (offer_load ? free_onehot : '0)) & ~release_mask;
       outstanding <= (outstanding | allocate_mask) & ~(port_known ? TAG_COUNT'(1) << port_tag : '0);
       filled <= (filled | (port_park ? TAG_COUNT'(1) << port_tag : '0)) & ~delivered_mask;
       chosen <= (chosen | picked_mask) & ~delivered_mask;
@@ -287,6 +292,8 @@ module aqe_ack_table
     if (!core_rst) begin
       assert ((release_mask & ~held) == '0);
       assert ((release_mask & (outstanding | filled)) == '0);
+      assert (!(at_free_valid && held[at_free_tag] == 1'b0));
+      assert (!(at_free_valid && release_mask[at_free_tag]));
     end
   end
 
