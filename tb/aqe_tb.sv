@@ -1383,6 +1383,32 @@ module aqe_tb;
                        TAG_COUNT));
       end
       check_queues(queues);
+
+      // LONG RUNS IN EVERY ENTRY
+      // Each bank in turn gets nine queues, each taking a burst whose acknowledgments come out of order,
+      // so every cache entry holds long fill bitmaps. CFG_RD samples ctail inside the bursts.
+      ack_default_mode = ACK_BLOCK;
+      queues.delete();
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        for (int i = 0; i < 9; i++) begin
+          queues.push_back(b + BANK_COUNT * (100 + i));
+          void'(configure(b + BANK_COUNT * (100 + i), ring_base(b + BANK_COUNT * (100 + i), 12), 12, 8'(i + 1), 1));
+        end
+      end
+      wait_responses();
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        for (int i = 0; i < 9; i++) begin
+          for (int k = 0; k < 40; k++) begin
+            if (k % 8 == 7) begin
+              void'(read_config(b + BANK_COUNT * (100 + i), STATUS_OK));
+            end else begin
+              void'(enqueue(b + BANK_COUNT * (100 + i), STATUS_OK));
+            end
+          end
+        end
+      end
+      wait_quiet();
+      check_queues(queues);
       check_banks();
     endtask
 
@@ -1431,6 +1457,26 @@ module aqe_tb;
       end
       doorbell_mode = DOORBELL_NONE;
       wait_quiet();
+
+      // DEQ STREAMS AGAINST A DOORBELL
+      // A DEQ every cycle must not hold a doorbell of the same queue back for long.
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        queue = b + BANK_COUNT * 26;
+        queues.push_back(queue);
+        void'(configure(queue, ring_base(queue, 10), 10, 8'(b + 40), 1, STATUS_OK));
+        wait_responses();
+        for (int i = 0; i < 160; i++) begin
+          void'(enqueue(queue, STATUS_OK));
+        end
+        wait_quiet();
+        wait_credits(CMD_CREDITS);
+        for (int i = 0; i < 130; i++) begin
+          void'(dequeue(queue));
+        end
+        wait_cycles(12);
+        plan_doorbell(queue, 16'd140);
+        wait_quiet();
+      end
       check_queues(queues);
       check_banks();
     endtask
@@ -1629,6 +1675,25 @@ module aqe_tb;
       void'(inject(0 + BANK_COUNT * 3, 3, 64'd1));
       wait_quiet();
 
+      // SINGLE-BIT SWEEP
+      // Every bit of every table word in every bank, each corrected on the read that follows.
+      for (int table_select = 0; table_select < 3; table_select++) begin
+        for (int bit_index = 0; bit_index < CODE_BITS; bit_index++) begin
+          for (int b = 0; b < BANK_COUNT; b++) begin
+            damaged = b + BANK_COUNT * 5;
+            void'(configure(damaged, ring_base(damaged, 8), 8, 8'(b + 64), 1, STATUS_OK));
+            void'(inject(damaged, table_select, 64'd1 << bit_index));
+            void'(configure(damaged, ring_base(damaged, 8), 8, 8'(b + 64), 1, STATUS_OK));
+            ticket_number = read_config(damaged, STATUS_OK);
+            expect_flag(ticket_number, 1);
+          end
+          wait_responses();
+        end
+      end
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        queues.push_back(b + BANK_COUNT * 5);
+      end
+
       check_queues(queues);
       for (int b = 0; b < BANK_COUNT; b++) begin
         void'(read_statistics(b + BANK_COUNT * 4));
@@ -1672,6 +1737,18 @@ module aqe_tb;
       void'(read_config(huge, STATUS_OK));
       void'(configure(top, 64'h000F_FFFF_FFFF_E000, 7, 8'h14, 1, STATUS_OK));
       void'(enqueue(top, STATUS_OK));
+      wait_quiet();
+
+      // ALIGNMENT OF EVERY RING SIZE IN EVERY BANK
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        for (int log2_size = 0; log2_size < 16; log2_size++) begin
+          int shift = (log2_size + 6 > 12) ? log2_size + 6 : 12;
+          int queue = b + BANK_COUNT * 25;
+          void'(configure(queue, (64'd5 << shift) | 64'h0008_0000_0000_0000, log2_size, 8'(log2_size), 1, STATUS_OK));
+          void'(configure(queue, (64'd5 << shift) | (64'd1 << (shift - 1)), log2_size, 8'h77, 1, STATUS_BAD_CFG));
+        end
+        void'(read_config(b + BANK_COUNT * 25, STATUS_OK));
+      end
       wait_quiet();
     endtask
 
