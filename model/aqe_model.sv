@@ -4,7 +4,7 @@ package aqe_model;
 
   // SIZES
   localparam int QUEUE_COUNT = 1 << QUEUE_BITS;
-  localparam int BANK_COUNT = 8;
+  localparam int BANK_COUNT = 4;
   localparam int SLOW_SLOTS = 512;
 
   // A sent acknowledgment is taken as applied, and a doorbell as consumed, this many cycles later.

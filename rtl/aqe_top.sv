@@ -1,6 +1,6 @@
 // Atomic queue and mailbox engine: remote enqueue and dequeue on 2,048 host rings.
 module aqe_top #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 4
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

@@ -12,7 +12,7 @@ $(LIB_STAMP) lib/approved_cells.txt &: scripts/restrict_liberty.py
 	$(PYTHON) scripts/restrict_liberty.py --out $(LIB_DIR) --list lib/approved_cells.txt --jobs 4
 
 # SYNTHESIS
-NUM_BANKS ?= 8
+NUM_BANKS ?= 4
 SYNTH_DIR ?= build/synth
 SYNTH_VT ?= LVT RVT SLVT
 SYNTH_THREADS ?= 8
