@@ -1,0 +1,71 @@
+Runs
+====
+
+One line for each run that decided something. Setup and hold slack are at SS
+(hold at FF where a tree exists) with OCV, uncertainty and the restricted
+library. Cells are synthesized cells, or placed instances from placement on.
+A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Banks
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - synth-8
+     - f69c922
+     - 8
+     - synthesis
+     - -236 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 171,148
+     - 41,944
+     - `001 <001-first-synthesis.rst>`__
+   * - synth-4
+     - f69c922
+     - 4
+     - synthesis
+     - -121 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 130,907
+     - 36,408
+     - `001 <001-first-synthesis.rst>`__
+   * - place-8
+     - d5ccf10
+     - 8
+     - detailed placement
+     - -67
+     - -14.5
+     - -
+     - -
+     - -
+     - 168,820
+     - -
+     - `002 <002-placement-at-eight-banks.rst>`__
+   * - place-4
+     - 6873ab7
+     - 4
+     - detailed placement
+     - +5.8
+     - 0
+     - -
+     - -
+     - -
+     - 152,941
+     - 40,250 (cells and macros)
+     - `003 <003-placement-at-four-banks.rst>`__
