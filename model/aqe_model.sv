@@ -4,7 +4,7 @@ package aqe_model;
 
   // SIZES
   localparam int QUEUE_COUNT = 1 << QUEUE_BITS;
-  localparam int BANK_COUNT = 4;
+  localparam int BANK_LIMIT = 8;
   localparam int SLOW_SLOTS = 512;
 
   // A sent acknowledgment is taken as applied, and a doorbell as consumed, this many cycles later.
@@ -93,13 +93,17 @@ package aqe_model;
     bit unknown;
   } effects_t;
 
-  // FIELD HELPERS
+  // BANK MAP
+  // Four or eight banks; the testbench finds out which at power-up and sets this.
+  int bank_count = BANK_LIMIT;
+
   function automatic int bank_of(logic [10:0] queue);
-    return int'(queue) % BANK_COUNT;
+    return int'(queue) % bank_count;
   endfunction
 
-  function automatic logic [7:0] word_of(logic [10:0] queue);
-    return queue[10:3];
+  // The table word of a queue within its bank, with the macro of a pair at four banks.
+  function automatic logic [8:0] word_of(logic [10:0] queue);
+    return 9'(int'(queue) / bank_count);
   endfunction
 
   function automatic string status_name(logic [3:0] status);
@@ -253,15 +257,15 @@ package aqe_model;
     bit uncertain[int];
     bit committing[int];
 
-    int drops[BANK_COUNT];
-    range_t corrected[BANK_COUNT];
-    range_t uncorrectable[BANK_COUNT];
-    int writes_unacked[BANK_COUNT];
-    int writes_unsettled[BANK_COUNT];
-    bit armed[BANK_COUNT];
-    int armed_table[BANK_COUNT];
-    logic [7:0] armed_word[BANK_COUNT];
-    logic [63:0] armed_mask[BANK_COUNT];
+    int drops[BANK_LIMIT];
+    range_t corrected[BANK_LIMIT];
+    range_t uncorrectable[BANK_LIMIT];
+    int writes_unacked[BANK_LIMIT];
+    int writes_unsettled[BANK_LIMIT];
+    bit armed[BANK_LIMIT];
+    int armed_table[BANK_LIMIT];
+    logic [8:0] armed_word[BANK_LIMIT];
+    logic [63:0] armed_mask[BANK_LIMIT];
     longint bogus_acks[$];
     int trace_queue = -1;
 
@@ -289,7 +293,7 @@ package aqe_model;
       end
       uncertain.delete();
       committing.delete();
-      for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int b = 0; b < BANK_LIMIT; b++) begin
         drops[b] = 0;
         corrected[b] = '{low: 0, high: 0};
         uncorrectable[b] = '{low: 0, high: 0};

@@ -138,6 +138,7 @@ module aqe_tb;
     int ticket;
     int expected_status;
     int expected_corrected;
+    bit unchecked;
     int ack_mode;
     int ack_delay;
     int gap;
@@ -170,6 +171,7 @@ module aqe_tb;
   typedef struct {
     int queue;
     logic [15:0] value;
+    bit probe;
   } doorbell_request_t;
 
   // BENCH STATE
@@ -184,7 +186,7 @@ module aqe_tb;
 
   request_t pending_send[$];
   request_t outstanding[logic [15:0]];
-  logic [15:0] bank_order[BANK_COUNT][$];
+  logic [15:0] bank_order[BANK_LIMIT][$];
   logic [15:0] next_request = 16'd1;
   longint last_issue_cycle = -100;
   int command_credits = 0;
@@ -303,6 +305,12 @@ module aqe_tb;
       $display("NOTE cycle %0d: %s", cycle, text);
     endfunction
 
+    // QUEUE CHOICE
+    // Queue number index of the given bank, so that cases keep their banks apart at four and at eight banks.
+    function int queue_at(int bank, int index);
+      return (bank % bank_count) + bank_count * index;
+    endfunction
+
     // RANDOM DATA
     function logic [511:0] junk512();
       logic [511:0] value;
@@ -335,6 +343,7 @@ module aqe_tb;
       request.ticket = 0;
       request.expected_status = -1;
       request.expected_corrected = -1;
+      request.unchecked = 0;
       request.ack_mode = ACK_RUN;
       request.ack_delay = 0;
       request.gap = 0;
@@ -576,7 +585,7 @@ module aqe_tb;
       trace(entry.command.queue, $sformatf("response %0d %s %s corrected %0d result %h", request,
                                            opcode_name(entry.command.opcode), status_name(response.status),
                                            response.corrected, response.result[67:0]));
-      if (!model.check(entry.command, response, cycle, message)) begin
+      if (!entry.unchecked && !model.check(entry.command, response, cycle, message)) begin
         fail($sformatf("request %0d issued at cycle %0d: %s", request, entry.command.issue_cycle, message));
       end
       if (entry.expected_status >= 0 && response.status != 4'(entry.expected_status)) begin
@@ -762,8 +771,8 @@ module aqe_tb;
     endfunction
 
     // DOORBELL GENERATOR
-    function void plan_doorbell(int queue, logic [15:0] value);
-      doorbell_plan.push_back('{queue: queue, value: value});
+    function void plan_doorbell(int queue, logic [15:0] value, bit probe = 0);
+      doorbell_plan.push_back('{queue: queue, value: value, probe: probe});
       doorbell_last_planned[queue] = value;
       trace(queue, $sformatf("doorbell %0d planned (settled ctail %0d, latest head %0d, %0d waiting)", value,
                              model.settled_ctail(queue), model.latest_head(queue), model.waiting_doorbells(queue)));
@@ -972,7 +981,7 @@ module aqe_tb;
       if (db_valid === 1'b1 && db_ready === 1'b1 && doorbell_offered) begin
         lossy = doorbell_lossy || host_rst_n !== 1'b1 || core_in_reset || now < core_fall_time + 10.0;
         trace(doorbell_offer.queue, $sformatf("doorbell %0d taken%s", doorbell_offer.value, lossy ? ", may be lost" : ""));
-      if (!model.doorbell(doorbell_offer.queue, doorbell_offer.value, cycle, lossy, message)) begin
+        if (!doorbell_offer.probe && !model.doorbell(doorbell_offer.queue, doorbell_offer.value, cycle, lossy, message)) begin
           fail(message);
         end
         if (doorbell_first_host_cycle < 0) begin
@@ -1101,7 +1110,7 @@ module aqe_tb;
     function void clear_core_agents();
       pending_send.delete();
       outstanding.delete();
-      for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int b = 0; b < BANK_LIMIT; b++) begin
         bank_order[b].delete();
       end
       enqueue_payload.delete();
@@ -1200,6 +1209,31 @@ module aqe_tb;
       if (command_credits != CMD_CREDITS) begin
         fail($sformatf("%0d command credits returned after the init walk, expected %0d", command_credits, CMD_CREDITS));
       end
+      find_banks();
+    endtask
+
+    // The design has four or eight banks. A doorbell to the unconfigured queue 4 is dropped and counted in
+    // its bank, and STAT_RD of queue 0 shows whether that bank is queue 0's.
+    task find_banks();
+      request_t request;
+      int first;
+      int second;
+      plan_doorbell(4, 16'd1, 1);
+      wait_quiet();
+      request = make(OPCODE_STAT_RD, 0, 8'd0);
+      request.unchecked = 1;
+      first = push(request);
+      request = make(OPCODE_STAT_RD, 4, 8'd0);
+      request.unchecked = 1;
+      second = push(request);
+      wait_responses();
+      if (ticket_response[second].result[15:0] != 16'd1) begin
+        fail($sformatf("a doorbell to an unconfigured queue was counted %0d times, expected once",
+                       ticket_response[second].result[15:0]));
+      end
+      aqe_model::bank_count = (ticket_response[first].result[15:0] == 16'd1) ? 4 : 8;
+      model.drops[bank_of(11'd4)] = 1;
+      note($sformatf("the design has %0d banks", aqe_model::bank_count));
     endtask
 
     // FINAL CHECKS
@@ -1212,7 +1246,7 @@ module aqe_tb;
     endtask
 
     task check_banks();
-      for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int b = 0; b < bank_count; b++) begin
         void'(read_statistics(b));
       end
       wait_responses();
@@ -1308,12 +1342,12 @@ module aqe_tb;
       cycle_limit = 12000;
       ack_default_mode = ACK_RANDOM;
       start_block();
-      for (int b = 0; b < BANK_COUNT; b++) begin
-        queues.push_back(b + BANK_COUNT * (b + 3));
+      for (int b = 0; b < bank_count; b++) begin
+        queues.push_back(queue_at(b, b + 3));
         void'(configure(queues[b], ring_base(queues[b], 10), 10, 8'(b + 1), 1));
       end
       wait_quiet();
-      for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int b = 0; b < bank_count; b++) begin
         foreach (operations[o]) begin
           wait_quiet();
           wait_cycles(30);
@@ -1343,7 +1377,7 @@ module aqe_tb;
       ack_default_mode = ACK_RANDOM;
       start_block();
       for (int i = 0; i < 24; i++) begin
-        queues.push_back(skew_bank + BANK_COUNT * (i + 1));
+        queues.push_back(queue_at(skew_bank, i + 1));
         void'(configure(queues[i], ring_base(queues[i], 12), 12, 8'(i), 1));
       end
       wait_responses();
@@ -1385,24 +1419,24 @@ module aqe_tb;
       check_queues(queues);
 
       // LONG RUNS IN EVERY ENTRY
-      // Each bank in turn gets nine queues, each taking a burst whose acknowledgments come out of order,
-      // so every cache entry holds long fill bitmaps. CFG_RD samples ctail inside the bursts.
+      // Each bank in turn gets one queue more than it has cache entries, each taking a burst whose
+      // acknowledgments come out of order, so every entry holds long fill bitmaps. CFG_RD samples ctail.
       ack_default_mode = ACK_BLOCK;
       queues.delete();
-      for (int b = 0; b < BANK_COUNT; b++) begin
-        for (int i = 0; i < 9; i++) begin
-          queues.push_back(b + BANK_COUNT * (100 + i));
-          void'(configure(b + BANK_COUNT * (100 + i), ring_base(b + BANK_COUNT * (100 + i), 12), 12, 8'(i + 1), 1));
+      for (int b = 0; b < bank_count; b++) begin
+        for (int i = 0; i <= QSC_TOTAL / bank_count; i++) begin
+          queues.push_back(queue_at(b, 100 + i));
+          void'(configure(queue_at(b, 100 + i), ring_base(queue_at(b, 100 + i), 12), 12, 8'(i + 1), 1));
         end
       end
       wait_responses();
-      for (int b = 0; b < BANK_COUNT; b++) begin
-        for (int i = 0; i < 9; i++) begin
+      for (int b = 0; b < bank_count; b++) begin
+        for (int i = 0; i <= QSC_TOTAL / bank_count; i++) begin
           for (int k = 0; k < 40; k++) begin
             if (k % 8 == 7) begin
-              void'(read_config(b + BANK_COUNT * (100 + i), STATUS_OK));
+              void'(read_config(queue_at(b, 100 + i), STATUS_OK));
             end else begin
-              void'(enqueue(b + BANK_COUNT * (100 + i), STATUS_OK));
+              void'(enqueue(queue_at(b, 100 + i), STATUS_OK));
             end
           end
         end
@@ -1460,8 +1494,8 @@ module aqe_tb;
 
       // DEQ STREAMS AGAINST A DOORBELL
       // A DEQ every cycle must not hold a doorbell of the same queue back for long.
-      for (int b = 0; b < BANK_COUNT; b++) begin
-        queue = b + BANK_COUNT * 26;
+      for (int b = 0; b < bank_count; b++) begin
+        queue = queue_at(b, 26);
         queues.push_back(queue);
         void'(configure(queue, ring_base(queue, 10), 10, 8'(b + 40), 1, STATUS_OK));
         wait_responses();
@@ -1489,11 +1523,11 @@ module aqe_tb;
       cycle_limit = 30000;
       ack_default_mode = ACK_RANDOM;
       start_block();
-      for (int b = 0; b < BANK_COUNT; b++) begin
-        queues.push_back(b + BANK_COUNT * 5);
+      for (int b = 0; b < bank_count; b++) begin
+        queues.push_back(queue_at(b, 5));
       end
       for (int i = 1; i <= 4; i++) begin
-        queues.push_back(BANK_COUNT * (20 + i));
+        queues.push_back(queue_at(0, 20 + i));
       end
       foreach (queues[i]) begin
         void'(configure(queues[i], ring_base(queues[i], 7), (i % 3 == 0) ? 4 : 9, 8'(i * 7), 1));
@@ -1546,16 +1580,16 @@ module aqe_tb;
       ack_default_mode = ACK_RANDOM;
       ack_random_high = 20;
       start_block();
-      for (int b = 0; b < BANK_COUNT; b++) begin
-        for (int i = 1; i <= 4; i++) begin
-          queues.push_back(b + BANK_COUNT * i);
-          void'(configure(b + BANK_COUNT * i, ring_base(b + BANK_COUNT * i, 8), 8, 8'(b * 16 + i), 1));
+      for (int b = 0; b < bank_count; b++) begin
+        for (int i = 1; i <= 21; i++) begin
+          queues.push_back(queue_at(b, i));
+          void'(configure(queue_at(b, i), ring_base(queue_at(b, i), 8), 8, 8'(b * 16 + i), 1));
         end
       end
       wait_quiet();
 
       // DESCRIPTOR SINGLE ERROR
-      damaged = 1 + BANK_COUNT * 1;
+      damaged = queue_at(1, 1);
       void'(inject(damaged, TABLE_DESCRIPTOR, 64'd1 << 5));
       void'(configure(damaged, ring_base(damaged, 8), 8, 8'h31, 1));
       ticket_number = enqueue(damaged, STATUS_OK);
@@ -1565,33 +1599,33 @@ module aqe_tb;
       expect_flag(ticket_number, 1);
       ticket_number = dequeue(damaged, STATUS_OK);
       expect_flag(ticket_number, 1);
-      void'(read_statistics(1 + BANK_COUNT * 2));
+      void'(read_statistics(queue_at(1, 2)));
       wait_quiet();
       void'(configure(damaged, ring_base(damaged, 8), 8, 8'h31, 1));
       ticket_number = enqueue(damaged, STATUS_OK);
       expect_flag(ticket_number, 0);
       wait_quiet();
-      void'(read_statistics(1 + BANK_COUNT * 2));
+      void'(read_statistics(queue_at(1, 2)));
       wait_quiet();
 
       // DESCRIPTOR DOUBLE ERROR
-      damaged = 2 + BANK_COUNT * 1;
+      damaged = queue_at(2, 3);
       void'(inject(damaged, TABLE_DESCRIPTOR, (64'd1 << 3) | (64'd1 << 40)));
       void'(configure(damaged, ring_base(damaged, 8), 8, 8'h32, 1));
       void'(enqueue(damaged, STATUS_ECC));
       void'(dequeue(damaged, STATUS_ECC));
       void'(read_config(damaged, STATUS_ECC));
-      void'(read_statistics(2 + BANK_COUNT * 2));
+      void'(read_statistics(queue_at(2, 4)));
       wait_quiet();
       void'(configure(damaged, ring_base(damaged, 8), 8, 8'h32, 1));
       ticket_number = enqueue(damaged, STATUS_OK);
       expect_flag(ticket_number, 0);
       wait_quiet();
-      void'(read_statistics(2 + BANK_COUNT * 2));
+      void'(read_statistics(queue_at(2, 4)));
       wait_quiet();
 
       // POINTER SINGLE ERROR ON A CHECK BIT
-      damaged = 3 + BANK_COUNT * 1;
+      damaged = queue_at(3, 5);
       void'(inject(damaged, TABLE_POINTER, 64'd1 << 60));
       void'(configure(damaged, ring_base(damaged, 8), 8, 8'h33, 1));
       ticket_number = enqueue(damaged, STATUS_OK);
@@ -1600,12 +1634,12 @@ module aqe_tb;
       expect_flag(ticket_number, 0);
       wait_quiet();
       void'(read_config(damaged, STATUS_OK));
-      void'(read_statistics(3 + BANK_COUNT * 2));
+      void'(read_statistics(queue_at(3, 6)));
       wait_quiet();
 
       // POINTER DOUBLE ERROR, CASE C
-      damaged = 4 + BANK_COUNT * 1;
-      helper = 4 + BANK_COUNT * 2;
+      damaged = queue_at(4, 7);
+      helper = queue_at(4, 8);
       void'(inject(damaged, TABLE_POINTER, (64'd1 << 0) | (64'd1 << 17)));
       void'(configure(damaged, ring_base(damaged, 8), 8, 8'h34, 1));
       wait_responses();
@@ -1614,7 +1648,7 @@ module aqe_tb;
       void'(enqueue(damaged, STATUS_ECC, 1));
       void'(read_config(damaged, STATUS_ECC));
       void'(dequeue(damaged, STATUS_ECC));
-      void'(read_statistics(4 + BANK_COUNT * 3));
+      void'(read_statistics(queue_at(4, 9)));
       wait_responses();
       plan_doorbell(damaged, 16'd1);
       wait_quiet();
@@ -1629,58 +1663,58 @@ module aqe_tb;
       expect_flag(ticket_number, 0);
       wait_quiet();
       void'(read_config(damaged, STATUS_OK));
-      void'(read_statistics(4 + BANK_COUNT * 3));
+      void'(read_statistics(queue_at(4, 9)));
       wait_quiet();
 
       // FILL SINGLE ERROR
-      damaged = 5 + BANK_COUNT * 1;
+      damaged = queue_at(5, 10);
       void'(inject(damaged, TABLE_FILL, 64'd1 << 50));
       void'(configure(damaged, ring_base(damaged, 8), 8, 8'h35, 1));
       ticket_number = enqueue(damaged, STATUS_OK);
       expect_flag(ticket_number, 1);
       wait_quiet();
-      void'(read_statistics(5 + BANK_COUNT * 2));
+      void'(read_statistics(queue_at(5, 11)));
       wait_quiet();
 
       // FILL DOUBLE ERROR
-      damaged = 6 + BANK_COUNT * 1;
+      damaged = queue_at(6, 12);
       void'(inject(damaged, TABLE_FILL, 64'h0000_0000_0000_0C00));
       void'(configure(damaged, ring_base(damaged, 8), 8, 8'h36, 1));
       void'(enqueue(damaged, STATUS_ECC));
-      void'(read_statistics(6 + BANK_COUNT * 2));
+      void'(read_statistics(queue_at(6, 13)));
       wait_quiet();
       void'(configure(damaged, ring_base(damaged, 8), 8, 8'h36, 1, STATUS_OK));
       void'(enqueue(damaged, STATUS_OK));
       wait_quiet();
 
       // A LATER INJECTION REPLACES AN ARMED ONE
-      void'(inject(7 + BANK_COUNT * 1, TABLE_DESCRIPTOR, 64'h0000_0000_0000_0003));
-      void'(inject(7 + BANK_COUNT * 2, TABLE_DESCRIPTOR, 64'h0000_0000_0001_0000));
-      void'(configure(7 + BANK_COUNT * 1, ring_base(7 + BANK_COUNT, 8), 8, 8'h37, 1));
-      ticket_number = enqueue(7 + BANK_COUNT * 1, STATUS_OK);
+      void'(inject(queue_at(7, 14), TABLE_DESCRIPTOR, 64'h0000_0000_0000_0003));
+      void'(inject(queue_at(7, 15), TABLE_DESCRIPTOR, 64'h0000_0000_0001_0000));
+      void'(configure(queue_at(7, 14), ring_base(queue_at(7, 14), 8), 8, 8'h37, 1));
+      ticket_number = enqueue(queue_at(7, 14), STATUS_OK);
       expect_flag(ticket_number, 0);
-      void'(configure(7 + BANK_COUNT * 2, ring_base(7 + BANK_COUNT * 2, 8), 8, 8'h38, 1));
-      ticket_number = enqueue(7 + BANK_COUNT * 2, STATUS_OK);
+      void'(configure(queue_at(7, 15), ring_base(queue_at(7, 15), 8), 8, 8'h38, 1));
+      ticket_number = enqueue(queue_at(7, 15), STATUS_OK);
       expect_flag(ticket_number, 1);
       wait_quiet();
 
       // ONLY THE ARMED WORD IS HIT
-      void'(inject(0 + BANK_COUNT * 1, TABLE_DESCRIPTOR, 64'd1 << 33));
-      void'(configure(0 + BANK_COUNT * 2, ring_base(BANK_COUNT * 2, 8), 8, 8'h39, 1));
-      ticket_number = enqueue(0 + BANK_COUNT * 2, STATUS_OK);
+      void'(inject(queue_at(0, 16), TABLE_DESCRIPTOR, 64'd1 << 33));
+      void'(configure(queue_at(0, 17), ring_base(queue_at(0, 17), 8), 8, 8'h39, 1));
+      ticket_number = enqueue(queue_at(0, 17), STATUS_OK);
       expect_flag(ticket_number, 0);
-      void'(configure(0 + BANK_COUNT * 1, ring_base(BANK_COUNT * 1, 8), 8, 8'h3A, 1));
-      ticket_number = enqueue(0 + BANK_COUNT * 1, STATUS_OK);
+      void'(configure(queue_at(0, 16), ring_base(queue_at(0, 16), 8), 8, 8'h3A, 1));
+      ticket_number = enqueue(queue_at(0, 16), STATUS_OK);
       expect_flag(ticket_number, 1);
-      void'(inject(0 + BANK_COUNT * 3, 3, 64'd1));
+      void'(inject(queue_at(0, 18), 3, 64'd1));
       wait_quiet();
 
       // SINGLE-BIT SWEEP
       // Every bit of every table word in every bank, each corrected on the read that follows.
       for (int table_select = 0; table_select < 3; table_select++) begin
         for (int bit_index = 0; bit_index < CODE_BITS; bit_index++) begin
-          for (int b = 0; b < BANK_COUNT; b++) begin
-            damaged = b + BANK_COUNT * 5;
+          for (int b = 0; b < bank_count; b++) begin
+            damaged = queue_at(b, 20);
             void'(configure(damaged, ring_base(damaged, 8), 8, 8'(b + 64), 1, STATUS_OK));
             void'(inject(damaged, table_select, 64'd1 << bit_index));
             void'(configure(damaged, ring_base(damaged, 8), 8, 8'(b + 64), 1, STATUS_OK));
@@ -1690,13 +1724,13 @@ module aqe_tb;
           wait_responses();
         end
       end
-      for (int b = 0; b < BANK_COUNT; b++) begin
-        queues.push_back(b + BANK_COUNT * 5);
+      for (int b = 0; b < bank_count; b++) begin
+        queues.push_back(queue_at(b, 20));
       end
 
       check_queues(queues);
-      for (int b = 0; b < BANK_COUNT; b++) begin
-        void'(read_statistics(b + BANK_COUNT * 4));
+      for (int b = 0; b < bank_count; b++) begin
+        void'(read_statistics(queue_at(b, 21)));
       end
       wait_responses();
     endtask
@@ -1704,10 +1738,10 @@ module aqe_tb;
     // RUN: CONFIG
     task config_bases();
       int ticket_number;
-      int tiny = 1 + BANK_COUNT * 10;
-      int huge = 2 + BANK_COUNT * 10;
-      int top = 3 + BANK_COUNT * 10;
-      int small_top = 4 + BANK_COUNT * 10;
+      int tiny = queue_at(1, 10);
+      int huge = queue_at(2, 10);
+      int top = queue_at(3, 10);
+      int small_top = queue_at(4, 10);
 
       // LEGAL EXTREMES
       void'(configure(huge, 64'h000F_FFFF_FFE0_0000, 15, 8'h11, 1, STATUS_OK));
@@ -1740,23 +1774,23 @@ module aqe_tb;
       wait_quiet();
 
       // ALIGNMENT OF EVERY RING SIZE IN EVERY BANK
-      for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int b = 0; b < bank_count; b++) begin
         for (int log2_size = 0; log2_size < 16; log2_size++) begin
           int shift = (log2_size + 6 > 12) ? log2_size + 6 : 12;
-          int queue = b + BANK_COUNT * 25;
+          int queue = queue_at(b, 63);
           void'(configure(queue, (64'd5 << shift) | 64'h0008_0000_0000_0000, log2_size, 8'(log2_size), 1, STATUS_OK));
           void'(configure(queue, (64'd5 << shift) | (64'd1 << (shift - 1)), log2_size, 8'h77, 1, STATUS_BAD_CFG));
         end
-        void'(read_config(b + BANK_COUNT * 25, STATUS_OK));
+        void'(read_config(queue_at(b, 63), STATUS_OK));
       end
       wait_quiet();
     endtask
 
     task config_refusals();
-      int plain = 5 + BANK_COUNT * 11;
-      int off = 6 + BANK_COUNT * 11;
-      int ring = 7 + BANK_COUNT * 11;
-      int never = 0 + BANK_COUNT * 11;
+      int plain = queue_at(5, 11);
+      int off = queue_at(6, 11);
+      int ring = queue_at(7, 11);
+      int never = queue_at(0, 11);
       int waiting;
 
       // OWNER, DISABLED, EMPTY, FULL
@@ -1802,7 +1836,7 @@ module aqe_tb;
     endtask
 
     task config_doorbells();
-      int queue = 2 + BANK_COUNT * 12;
+      int queue = queue_at(2, 12);
       int ticket_number;
       logic [15:0] dropped;
       void'(configure(queue, 64'h0000_0000_7000_0000, 6, 8'h41, 1, STATUS_OK));
@@ -1838,7 +1872,7 @@ module aqe_tb;
 
     // CFG_WR followed at each gap by an ENQ and, with the old ring committed, by a DEQ.
     task config_serialization();
-      int queue = 6 + BANK_COUNT * 13;
+      int queue = queue_at(6, 13);
       int ticket_number;
       for (int gap = 1; gap <= 6; gap++) begin
         void'(configure(queue, 64'h0000_0001_0000_0000, 9, 8'h50, 1, STATUS_OK));
@@ -1862,7 +1896,7 @@ module aqe_tb;
 
     // Acknowledgments in the order 1, 2, 3, 4, 0 and then in reverse, each followed by idle cycles.
     task config_commit();
-      int queue = 2 + BANK_COUNT * 14;
+      int queue = queue_at(2, 14);
       int tickets[$];
       int ticket_number;
       int order[5] = '{1, 2, 3, 4, 0};
@@ -1905,15 +1939,16 @@ module aqe_tb;
 
     // Case A: a stale bitmap left in the fill word by an eviction must not come back.
     task config_stale_bitmap();
-      int bank = 5;
-      int queue = bank + BANK_COUNT * 15;
+      int bank = 5 % bank_count;
+      int queue = queue_at(bank, 15);
+      int entries = QSC_TOTAL / bank_count;
       int first[$];
       int second[$];
       int fillers[$];
       int ticket_number;
       longint deadline;
-      for (int i = 0; i < 24; i++) begin
-        void'(configure(bank + BANK_COUNT * (16 + i), 64'h0000_0010_0000_0000 + 64'(i) * 64'h0100_0000, 6, 8'h80, 1,
+      for (int i = 0; i < 2 * entries + 6; i++) begin
+        void'(configure(queue_at(bank, 16 + i), 64'h0000_0010_0000_0000 + 64'(i) * 64'h0100_0000, 6, 8'h80, 1,
                         STATUS_OK));
       end
       void'(configure(queue, 64'h0000_0005_0000_0000, 6, 8'h81, 1, STATUS_OK));
@@ -1926,19 +1961,19 @@ module aqe_tb;
       wait_write(first[2]);
       release_ack(first[1]);
       release_ack(first[2]);
-      for (int i = 0; i < 10; i++) begin
-        fillers.push_back(enqueue(bank + BANK_COUNT * (16 + i), STATUS_OK, 0, ACK_EXACT, 40));
+      for (int i = 0; i < entries + 2; i++) begin
+        fillers.push_back(enqueue(queue_at(bank, 16 + i), STATUS_OK, 0, ACK_EXACT, 40));
       end
       deadline = writes[ticket_request[first[0]]].write_cycle + 42;
-      while (!(ticket_finished.exists(fillers[9])) && cycle < deadline) begin
+      while (!(ticket_finished.exists(fillers[entries + 1])) && cycle < deadline) begin
         @(cycle_done);
       end
       release_ack(first[0]);
       wait_quiet();
 
       // EVICT AGAIN, THEN RESERVE 3 TO 5 AND ACKNOWLEDGE 3 ONLY
-      for (int i = 10; i < 22; i++) begin
-        void'(enqueue(bank + BANK_COUNT * (16 + i), STATUS_OK, 0, ACK_EXACT, 30));
+      for (int i = entries + 2; i < 2 * entries + 6; i++) begin
+        void'(enqueue(queue_at(bank, 16 + i), STATUS_OK, 0, ACK_EXACT, 30));
       end
       wait_quiet();
       for (int i = 0; i < 3; i++) begin
@@ -1961,9 +1996,9 @@ module aqe_tb;
 
     // Case B: a commit-pending queue advances while another queue of its bank takes an acknowledgment every cycle.
     task config_hot_neighbor();
-      int bank = 7;
-      int first = bank + BANK_COUNT * 17;
-      int second = bank + BANK_COUNT * 18;
+      int bank = 7 % bank_count;
+      int first = queue_at(bank, 60);
+      int second = queue_at(bank, 61);
       int held_tickets[$];
       int ticket_number;
       void'(configure(first, 64'h0000_0006_0000_0000, 15, 8'h91, 1, STATUS_OK));
@@ -2002,7 +2037,7 @@ module aqe_tb;
     // WINDOW cannot be reached while every acknowledgment comes within 48 cycles, so this case holds one
     // acknowledgment longer, on purpose. Ring of 64 slots: ctail stays at 8 while rtail reaches 64.
     task config_window();
-      int queue = 4 + BANK_COUNT * 19;
+      int queue = queue_at(4, 62);
       int late;
       void'(configure(queue, 64'h0000_0008_0000_0000, 6, 8'hA1, 1, STATUS_OK));
       for (int i = 0; i < 8; i++) begin
@@ -2082,9 +2117,9 @@ module aqe_tb;
       cycle_limit = 20000;
       ack_default_mode = ACK_RANDOM;
       start_block();
-      for (int b = 0; b < BANK_COUNT; b++) begin
-        earlier.push_back(b + BANK_COUNT * 30);
-        later.push_back(b + BANK_COUNT * 40);
+      for (int b = 0; b < bank_count; b++) begin
+        earlier.push_back(queue_at(b, 30));
+        later.push_back(queue_at(b, 40));
       end
       foreach (earlier[i]) begin
         void'(configure(earlier[i], ring_base(earlier[i], 10), 10, 8'(i + 1), 1));
@@ -2125,7 +2160,7 @@ module aqe_tb;
                        doorbell_first_host_cycle, doorbell_rise_host_cycle));
       end
       for (int i = 0; i < 200; i++) begin
-        void'(enqueue(later[pick(0, BANK_COUNT - 1)], STATUS_OK));
+        void'(enqueue(later[pick(0, bank_count - 1)], STATUS_OK));
       end
       doorbell_queues = '{later[2]};
       doorbell_mode = DOORBELL_RANDOM;
@@ -2146,11 +2181,11 @@ module aqe_tb;
       cycle_limit = 20000;
       ack_default_mode = ACK_RANDOM;
       start_block();
-      for (int b = 0; b < BANK_COUNT; b++) begin
-        queues.push_back(b + BANK_COUNT * 50);
+      for (int b = 0; b < bank_count; b++) begin
+        queues.push_back(queue_at(b, 50));
         void'(configure(queues[b], ring_base(queues[b], 10), 10, 8'(b + 1), 1));
       end
-      still = 7 + BANK_COUNT * 60;
+      still = queue_at(7, 60);
       void'(configure(still, ring_base(still, 10), 10, 8'h77, 1));
       for (int i = 0; i < 6; i++) begin
         void'(enqueue(still, STATUS_OK));
