@@ -2,8 +2,8 @@ Khovsgol-AQE testbench plan
 ===========================
 
 The top-level testbench ``aqe_tb`` (``tb/aqe_tb.sv``) holds one instance of
-``aqe_top``, named ``dut``, at its default of eight banks, and plays every
-neighbour of the block. Every response and every host write is checked
+``aqe_top``, named ``dut``, at its default size, and plays every neighbour of
+the block. Every response and every host write is checked
 against the reference model ``aqe_model`` (``model/aqe_model.sv``), which was
 written from the Khovsgol-AQE interface specification and never from the RTL.
 The bench reads nothing inside the design, writes no files and uses no
@@ -64,6 +64,13 @@ orders gated clocks.
 After reset every control output must be known, and ``rsp_data`` and the
 write fields must be known whenever their valid is high. This matters in the
 four-state simulator.
+
+The bench works at four and at eight banks and finds out which at power-up:
+a doorbell to the unconfigured queue 4 is dropped and counted in its bank,
+and ``STAT_RD`` of queue 0 shows whether that bank is also queue 0's. Every
+case then picks its queues as a bank and an index of its own, so the cases
+keep apart at either size, and the eviction cases size their filler queues
+from the cache entries of a bank (8 or 16).
 
 Reference model
 ---------------
@@ -131,16 +138,20 @@ Runs
    * - ``skew``
      - 24 queues of bank 3, 1,600 random ``ENQ`` and ``DEQ``, random
        acknowledgments, draining doorbells, so the bank evicts pending
-       entries all the time
+       entries all the time; then nine queues of each bank in turn, each a
+       burst of ``ENQ`` with out-of-order acknowledgments, so every cache
+       entry holds long fill bitmaps, sampled by ``CFG_RD``
      - ctail equals rtail on every queue at the end, and an acknowledgment
        of each of the 64 tags is then dropped and counted, so every tag was
        free
    * - ``mixed``
      - one 16-slot queue and five others (1 to 2^15 slots) in three banks,
        2,500 random ``ENQ``, ``DEQ``, ``CFG_RD``, ``STAT_RD``, owner
-       mismatches and ``CFG_WR``, random doorbells around the window
+       mismatches and ``CFG_WR``, random doorbells around the window; then in
+       each bank a ``DEQ`` every cycle with a doorbell far ahead arriving in
+       the stream
      - every ``FULL``, ``EMPTY``, ``BUSY`` and doorbell outcome against the
-       model
+       model, the doorbell lands within 100 cycles of the stream
    * - ``backpressure``
      - 12 queues, random commands and unknown opcodes, ``rsp_ready`` high
        40% of cycles with long low bursts, credits returned 1 to 40 cycles
@@ -149,8 +160,10 @@ Runs
    * - ``ecc``
      - ``ECC_INJ``, ``CFG_WR`` and a command for a single and a double error
        in each table, a second ``ECC_INJ`` replacing an armed one, an
-       injection into another word of the bank, table 3
-     - corrected bit and status of each command, ``STAT_RD`` counts, case C
+       injection into another word of the bank, table 3; then a single-bit
+       error at each of the 64 bits of each table word in every bank
+     - corrected bit and status of each command, corrected fields,
+       ``STAT_RD`` counts, case C
    * - ``config``
      - the directed cases listed below
      - as listed
@@ -170,7 +183,9 @@ The ``config`` run holds these cases, each ending at a quiet point:
 - Bases: the highest legal base of a 2^15 ring and of a 64-slot ring, rings
   of 1 and 2^15 slots, and ``BAD_CFG`` for bit 52 or 63 set, for bases that
   miss the 4 KiB or the ring alignment, and for a misaligned base of a
-  configured queue, which keeps its old descriptor.
+  configured queue, which keeps its old descriptor. Every ring size in every
+  bank gets an aligned base with bit 51 set and one that misses its
+  alignment by half.
 - Refusals: ``OWNER`` for ``ENQ`` and ``DEQ``, ``DISABLED`` before
   ``OWNER``, a queue never configured, ``CFG_RD`` of a disabled queue,
   ``EMPTY`` with an acknowledgment not yet sent, ``FULL`` of an 8-slot ring
@@ -246,7 +261,7 @@ Running and debugging
 
 The sign-off bench check builds the bench with Verilator and runs each
 entry of the bench's plusargs once, ``+test=NAME``. All ten runs take about
-4 seconds together. ``+seed=N`` changes the random traffic.
+5 seconds together. ``+seed=N`` changes the random traffic.
 ``+trace_queue=Q`` prints every event of queue ``Q`` and the model's doorbell
 decisions, and ``+trace_from=C`` prints the ports for 40 cycles from cycle
 ``C``.
@@ -254,7 +269,6 @@ decisions, and ``+trace_from=C`` prints the ports for 40 cycles from cycle
 Not covered
 -----------
 
-- Four banks: the bench maps queues to banks as eight banks do.
 - Scan: ``scan_en`` stays low, so the test enable of the clock gates is not
   exercised.
 - Both resets together are seen only at power-up.
