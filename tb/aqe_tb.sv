@@ -1370,30 +1370,46 @@ module aqe_tb;
     // RUN: SKEW
     task run_skew();
       int queues[$];
+      int crowd[$];
       int tickets[$];
       int skew_bank = 3;
       int ticket_number;
-      cycle_limit = 20000;
+      int entries;
+      int queue;
+      cycle_limit = 60000;
       ack_default_mode = ACK_RANDOM;
       start_block();
-      for (int i = 0; i < 24; i++) begin
-        queues.push_back(queue_at(skew_bank, i + 1));
-        void'(configure(queues[i], ring_base(queues[i], 12), 12, 8'(i), 1));
-      end
-      wait_responses();
-      doorbell_mode = DOORBELL_DRAIN;
+      entries = QSC_TOTAL / bank_count;
+
+      // CROWDED BANKS
+      // Each bank in turn takes every command, on 24 queues, so pending entries are evicted all the time.
+      // A CFG_WR of a spare queue of the bank now and then must leave the cached queues alone.
       doorbell_limit = 1;
       doorbell_batch = 2;
-      for (int i = 0; i < 1600; i++) begin
-        if (pick(0, 9) == 0) begin
-          void'(dequeue(queues[pick(0, 23)]));
-        end else begin
-          void'(enqueue(queues[pick(0, 23)], STATUS_OK));
+      for (int b = 0; b < bank_count; b++) begin
+        crowd.delete();
+        for (int i = 0; i < 24; i++) begin
+          crowd.push_back(queue_at(b, i + 1));
+          queues.push_back(queue_at(b, i + 1));
+          void'(configure(crowd[i], ring_base(crowd[i], 12), 12, 8'(i), 1));
         end
+        wait_responses();
+        doorbell_mode = DOORBELL_DRAIN;
+        for (int i = 0; i < 500; i++) begin
+          if (i % 50 == 49) begin
+            queue = queue_at(b, 30);
+            void'(configure(queue, ring_base(queue, 6), 6, 8'h66, 1, STATUS_OK));
+          end else if (pick(0, 9) == 0) begin
+            void'(dequeue(crowd[pick(0, 23)]));
+          end else begin
+            void'(enqueue(crowd[pick(0, 23)], STATUS_OK));
+          end
+        end
+        wait_quiet();
+        doorbell_mode = DOORBELL_NONE;
+        wait_quiet();
       end
-      wait_quiet();
-      doorbell_mode = DOORBELL_NONE;
-      wait_quiet();
+      tickets.delete();
       foreach (queues[i]) begin
         tickets.push_back(read_config(queues[i], STATUS_OK));
       end
@@ -1420,21 +1436,25 @@ module aqe_tb;
 
       // LONG RUNS IN EVERY ENTRY
       // Each bank in turn gets one queue more than it has cache entries, each taking a burst whose
-      // acknowledgments come out of order, so every entry holds long fill bitmaps. CFG_RD samples ctail.
+      // acknowledgments come out of order, so every entry holds long fill bitmaps. CFG_RD samples the
+      // ctail of the queue before, whose acknowledgments are arriving, and a CFG_WR of a spare queue
+      // lands between the bursts.
       ack_default_mode = ACK_BLOCK;
       queues.delete();
       for (int b = 0; b < bank_count; b++) begin
-        for (int i = 0; i <= QSC_TOTAL / bank_count; i++) begin
+        for (int i = 0; i <= entries; i++) begin
           queues.push_back(queue_at(b, 100 + i));
           void'(configure(queue_at(b, 100 + i), ring_base(queue_at(b, 100 + i), 12), 12, 8'(i + 1), 1));
         end
       end
       wait_responses();
       for (int b = 0; b < bank_count; b++) begin
-        for (int i = 0; i <= QSC_TOTAL / bank_count; i++) begin
+        for (int i = 0; i <= entries; i++) begin
           for (int k = 0; k < 40; k++) begin
-            if (k % 8 == 7) begin
-              void'(read_config(queue_at(b, 100 + i), STATUS_OK));
+            if (k % 8 == 7 && i > 0) begin
+              void'(read_config(queue_at(b, 100 + i - 1), STATUS_OK));
+            end else if (k == 20) begin
+              void'(configure(queue_at(b, 30), ring_base(queue_at(b, 30), 6), 6, 8'h66, 1, STATUS_OK));
             end else begin
               void'(enqueue(queue_at(b, 100 + i), STATUS_OK));
             end
@@ -1442,6 +1462,9 @@ module aqe_tb;
         end
       end
       wait_quiet();
+      for (int b = 0; b < bank_count; b++) begin
+        queues.push_back(queue_at(b, 30));
+      end
       check_queues(queues);
       check_banks();
     endtask
@@ -1576,7 +1599,7 @@ module aqe_tb;
       int ticket_number;
       int helper;
       int damaged;
-      cycle_limit = 20000;
+      cycle_limit = 60000;
       ack_default_mode = ACK_RANDOM;
       ack_random_high = 20;
       start_block();
@@ -1710,11 +1733,12 @@ module aqe_tb;
       wait_quiet();
 
       // SINGLE-BIT SWEEP
-      // Every bit of every table word in every bank, each corrected on the read that follows.
+      // Every bit of every table word in two words of every bank, which at four banks lie in the two macros
+      // of a pair, each corrected on the read that follows.
       for (int table_select = 0; table_select < 3; table_select++) begin
         for (int bit_index = 0; bit_index < CODE_BITS; bit_index++) begin
-          for (int b = 0; b < bank_count; b++) begin
-            damaged = queue_at(b, 20);
+          for (int b = 0; b < 2 * bank_count; b++) begin
+            damaged = queue_at(b, 20 + b / bank_count);
             void'(configure(damaged, ring_base(damaged, 8), 8, 8'(b + 64), 1, STATUS_OK));
             void'(inject(damaged, table_select, 64'd1 << bit_index));
             void'(configure(damaged, ring_base(damaged, 8), 8, 8'(b + 64), 1, STATUS_OK));
