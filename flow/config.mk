@@ -32,15 +32,16 @@ export FOOTPRINT_TCL = $(flow_dir)/pins.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 1.08
+# Rows stop 2.16 um short of the columns' sides, which leaves the router room
+# to reach the macros' M4 pins; at 1.08 um the global routes overflowed there.
+export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(flow_dir)/tapcell.tcl
 export PDN_TCL = $(flow_dir)/pdn.tcl
 
 # ROUTING LAYERS
-# Signals stay on M1 to M7; M8 and M9 belong to the NIC's supply. M1 serves
-# only for pin access, as on the stock platform.
-export MIN_ROUTING_LAYER = M2
+# Signals stay on M1 to M7; M8 and M9 belong to the NIC's supply.
+export MIN_ROUTING_LAYER = M1
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
@@ -50,3 +51,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(flow_dir)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl
+
+# LATER STAGES
+# Each stage keeps its settings in a file of its own, so that a change there
+# restarts the flow from that stage.
+include $(flow_dir)/cts.mk
+include $(flow_dir)/global_route.mk
+include $(flow_dir)/detail_route.mk
+include $(flow_dir)/final.mk

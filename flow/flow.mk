@@ -5,6 +5,7 @@ flow_root := $(patsubst %/,%,$(dir $(abspath $(dir $(lastword $(MAKEFILE_LIST)))
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_EXE ?= $(shell command -v openroad)
 PICTURE_EXE ?= $(shell command -v openroad)
+KLAYOUT_EXE ?= $(shell command -v klayout)
 FLOW_THREADS ?= 8
 FLOW_NETLIST ?= $(flow_root)/build/synth/aqe_top.v
 FLOW_SDC ?= $(flow_root)/constraints/aqe_func.sdc
@@ -23,10 +24,14 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: floorplan place place-picture check-floorplan check-floorplan-cases
+.PHONY: floorplan place cts route droute final place-picture check-floorplan check-floorplan-cases
 
 floorplan: $(FLOW_WORK)/aqe_top_2_floorplan.def
 place: $(FLOW_WORK)/aqe_top_3_place.def
+cts: $(FLOW_WORK)/aqe_top_4_cts.def
+route: $(FLOW_WORK)/aqe_top_5_1_grt.def
+droute: $(FLOW_WORK)/aqe_top_5_2_route.def
+final: $(FLOW_WORK)/aqe_top_6_final.def $(flow_results)/6_final.gds $(FLOW_WORK)/aqe_top_6_final.png
 
 # STAGES
 # Each stage writes its database in the results folder and depends on the
@@ -68,6 +73,35 @@ $(flow_results)/3_4_place_resized.odb: $(flow_results)/3_3_place_gp.odb $(flow_r
 $(flow_results)/3_place.odb: $(flow_results)/3_4_place_resized.odb $(flow_root)/flow/place_repair.tcl
 	$(flow_make) do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(FLOW_SDC) $(flow_root)/flow/cts.mk \
+  $(flow_root)/flow/cts.tcl $(flow_root)/flow/cts_repair.tcl \
+  $(flow_root)/flow/report.tcl
+	$(flow_make) do-4_1_cts do-4_cts
+
+$(flow_results)/5_1_grt.odb: $(flow_results)/4_cts.odb $(flow_root)/flow/global_route.mk $(flow_root)/flow/global_route.tcl \
+  $(flow_root)/flow/global_route_report.tcl $(flow_root)/flow/report.tcl
+	$(flow_make) do-5_1_grt
+
+$(flow_results)/5_2_route.odb: $(flow_results)/5_1_grt.odb $(flow_root)/flow/detail_route.mk \
+  $(flow_root)/flow/detail_route_report.tcl
+	$(flow_make) do-5_2_route
+
+$(flow_results)/5_route.odb: $(flow_results)/5_2_route.odb $(flow_root)/flow/final.mk
+	$(flow_make) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_root)/flow/final_report.tcl \
+  $(flow_root)/flow/report.tcl
+	$(flow_make) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The GDS is streamed from the final report's DEF, which is also the final
+# DEF of the flow, so the two hold the same layout.
+$(flow_results)/6_final.gds: $(flow_results)/6_final.odb $(flow_root)/flow/gds_pins.py
+	$(flow_make) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	$(KLAYOUT_EXE) -zz -rd in_gds=$(flow_results)/6_1_merged.gds -rd out_gds=$@ -r $(flow_root)/flow/gds_pins.py
+
+$(FLOW_WORK)/aqe_top_6_final.def: $(flow_results)/6_final.odb
+	cp $(flow_results)/6_final.def $@
+
 # VIEWS
 # The router's database is read by the same tool only, so the layout leaves
 # the flow as DEF, and the picture is drawn from that.
@@ -95,3 +129,26 @@ check-floorplan-cases:
 	! python3 $(flow_root)/scripts/check_floorplan.py --config $(flow_root)/flow/config.mk \
 	  $(flow_root)/tests/cases/floorplan_rectangle.def > $(FLOW_WORK)/floorplan_rectangle.txt
 	grep -q "^FAIL outline:" $(FLOW_WORK)/floorplan_rectangle.txt
+
+# ROUTED FLOW CHECK
+# The routed design must have every net wired, no router violation, and no
+# negative slack that the pending list does not name.
+FLOW_PENDING ?= $(flow_root)/signoff/pending
+
+.PHONY: check-flow check-flow-cases
+check-flow: $(FLOW_WORK)/aqe_top_5_2_route.def
+	python3 $(flow_root)/scripts/check_flow.py --drc $(flow_reports)/5_route_drc.rpt \
+	  --timing $(flow_reports)/5_2_route_timing.rpt --pending $(FLOW_PENDING)
+
+# The bad case must fail on each count but the listed hold, the good one pass
+check-flow-cases:
+	mkdir -p $(FLOW_WORK)
+	! python3 $(flow_root)/scripts/check_flow.py --drc $(flow_root)/tests/cases/flow_drc_bad.rpt \
+	  --timing $(flow_root)/tests/cases/flow_timing_bad.rpt --pending $(flow_root)/tests/cases/flow_pending_bad \
+	  > $(FLOW_WORK)/flow_bad.txt
+	for rule in unrouted drc "setup slow"; do grep -q "^FAIL $$rule:" $(FLOW_WORK)/flow_bad.txt || exit 1; done
+	grep -q "^PASS hold fast: .*listed" $(FLOW_WORK)/flow_bad.txt
+	python3 $(flow_root)/scripts/check_flow.py --drc $(flow_root)/tests/cases/flow_drc_clean.rpt \
+	  --timing $(flow_root)/tests/cases/flow_timing_good.rpt --pending $(flow_root)/tests/cases/flow_pending_bad
+	python3 $(flow_root)/scripts/check_flow.py --drc $(flow_root)/tests/cases/flow_drc_clean.rpt \
+	  --timing $(flow_root)/tests/cases/flow_drc_bad.rpt > $(FLOW_WORK)/flow_unreadable.txt; test $$? -eq 2
