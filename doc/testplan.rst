@@ -136,11 +136,13 @@ Runs
      - ``FIGURE idle_latency_cycles`` (largest, ``cmd_valid`` to first
        ``rsp_valid``), fails above 9
    * - ``skew``
-     - 24 queues of bank 3, 1,600 random ``ENQ`` and ``DEQ``, random
-       acknowledgments, draining doorbells, so the bank evicts pending
-       entries all the time; then nine queues of each bank in turn, each a
-       burst of ``ENQ`` with out-of-order acknowledgments, so every cache
-       entry holds long fill bitmaps, sampled by ``CFG_RD``
+     - each bank in turn takes every command: 500 random ``ENQ`` and ``DEQ``
+       on 24 of its queues, random acknowledgments, draining doorbells and a
+       ``CFG_WR`` of a spare queue every 50 commands, so pending entries are
+       evicted all the time; then one queue more than a bank has cache
+       entries, in every bank, each two bursts of ``ENQ`` with out-of-order
+       acknowledgments, so every entry holds long fill bitmaps, with
+       ``CFG_RD`` sampling the queue whose acknowledgments are arriving
      - ctail equals rtail on every queue at the end, and an acknowledgment
        of each of the 64 tags is then dropped and counted, so every tag was
        free
@@ -161,7 +163,8 @@ Runs
      - ``ECC_INJ``, ``CFG_WR`` and a command for a single and a double error
        in each table, a second ``ECC_INJ`` replacing an armed one, an
        injection into another word of the bank, table 3; then a single-bit
-       error at each of the 64 bits of each table word in every bank
+       error at each of the 64 bits of each table word of two queues in
+       every bank (at four banks one in each macro of a pair)
      - corrected bit and status of each command, corrected fields,
        ``STAT_RD`` counts, case C
    * - ``config``

@@ -1435,10 +1435,10 @@ module aqe_tb;
       check_queues(queues);
 
       // LONG RUNS IN EVERY ENTRY
-      // Each bank in turn gets one queue more than it has cache entries, each taking a burst whose
-      // acknowledgments come out of order, so every entry holds long fill bitmaps. CFG_RD samples the
+      // Each bank in turn gets one queue more than it has cache entries, and each queue takes two bursts
+      // whose acknowledgments come out of order, so every entry holds long fill bitmaps. CFG_RD samples the
       // ctail of the queue before, whose acknowledgments are arriving, and a CFG_WR of a spare queue
-      // lands between the bursts.
+      // lands in every burst.
       ack_default_mode = ACK_BLOCK;
       queues.delete();
       for (int b = 0; b < bank_count; b++) begin
@@ -1449,14 +1449,14 @@ module aqe_tb;
       end
       wait_responses();
       for (int b = 0; b < bank_count; b++) begin
-        for (int i = 0; i <= entries; i++) begin
-          for (int k = 0; k < 40; k++) begin
+        for (int i = 0; i <= 2 * entries + 1; i++) begin
+          for (int k = 0; k < 48; k++) begin
             if (k % 8 == 7 && i > 0) begin
-              void'(read_config(queue_at(b, 100 + i - 1), STATUS_OK));
+              void'(read_config(queue_at(b, 100 + (i - 1) % (entries + 1)), STATUS_OK));
             end else if (k == 20) begin
               void'(configure(queue_at(b, 30), ring_base(queue_at(b, 30), 6), 6, 8'h66, 1, STATUS_OK));
             end else begin
-              void'(enqueue(queue_at(b, 100 + i), STATUS_OK));
+              void'(enqueue(queue_at(b, 100 + i % (entries + 1)), STATUS_OK));
             end
           end
         end
