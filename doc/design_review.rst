@@ -60,8 +60,9 @@ First review
      - A commit-pending flag on the entry, set when bit 0 is still set after
        an advance or a refill, and a sub-slot that advances flagged entries
        without an acknowledgment.
-     - messages model with five outstanding reservations, ``mixed``
-       (reverse-order acknowledgments followed by idle cycles)
+     - messages model with five outstanding reservations, ``config``
+       (acknowledgments 1, 2, 3, 4, 0 and in reverse order, then idle
+       cycles)
    * - R4
      - A hot queue with every acknowledgment at 48 cycles filled the 56-slot
        window exactly, so one more cycle anywhere on the loop (a payload
@@ -130,7 +131,7 @@ The fixed design had a second review of the same kind.
      - serious
      - Every write-back, by eviction or by the cleaner, writes the pointer
        word and the current bitmap together, a zero bitmap included.
-     - bank pipeline model, ``skew``
+     - bank pipeline model, ``config`` case A, ``skew``
    * - B
      - The commit of a long run was done in the acknowledgment sub-slot, in
        a cycle without an acknowledgment for the bank. A hot queue that is
@@ -141,8 +142,8 @@ The fixed design had a second review of the same kind.
      - A fourth FA sub-slot, commit, advances one commit-pending entry by up
        to four slots every cycle, choosing one that the acknowledgment
        sub-slot does not touch. A commit-pending entry is never evicted.
-     - messages model, ``mixed`` (a hot queue beside a queue with a long
-       run in one bank)
+     - messages model, ``config`` case B (a hot queue beside a queue with
+       a long run in one bank)
    * - C
      - A double-bit error in a pointer word was reported once, but the bad
        pointers stayed in the cache. ``ENQ`` then wrote to wrong host
