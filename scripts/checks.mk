@@ -1,0 +1,51 @@
+CHECK_DIR ?= build/checks
+CLOCK_CHECK_LIB_DIR ?= build/lib
+
+# The placed layout is read for the gates, and the clock tree needs a layout
+# from the tree builder on, with its SPEF once the design is routed.
+CLOCK_GATE_DEF ?= build/flow/aqe_top_3_place.def
+CLOCK_TREE_DEF ?= build/flow/aqe_top_4_cts.def
+CLOCK_TREE_SPEF ?=
+
+# LIMITS
+# The skew bound is the one the tree builder is given. The insertion delay
+# is held to half a period, because the NIC top balances to the clock pin and
+# every picosecond inside the block is variation that the top must carry.
+CLOCK_MAX_SKEW_PS ?= clk 30 host_clk 30
+CLOCK_MAX_INSERTION_PS ?= clk 455 host_clk 500
+
+# Gates every bank must hold, named within the bank
+CLOCK_PIPELINE_GATES ?= rd_gate.gate ec_gate.gate fa_gate.gate entries[*].entry.gate.gate \
+  input_fifo.entries[*].gate.gate output_fifo.entries[*].gate.gate
+
+clock_check = ( mkdir -p $(CHECK_DIR) && \
+  CHECKS='$(1)' DEF_FILE=$(2) SPEF_FILE='$(3)' SDC_FILE=constraints/aqe_func.sdc \
+  LIB_FILES="$$(ls $(CLOCK_CHECK_LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
+  CLOCK_PORTS='clk host_clk' BANKS=$(NUM_BANKS) PIPELINE_GATES='$(CLOCK_PIPELINE_GATES)' \
+  MAX_SKEW_PS='$(CLOCK_MAX_SKEW_PS)' MAX_INSERTION_PS='$(CLOCK_MAX_INSERTION_PS)' \
+  openroad -no_init -exit -threads 4 scripts/clock_tree.tcl > $(4) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|clock|bank|domain|other|[0-9]+ |  |clk|host_clk)' $(4); test $$status -eq 0 )
+
+.PHONY: clock-gates clock-tree clock-faults
+
+clock-gates:
+	$(call clock_check,gates,$(CLOCK_GATE_DEF),,$(CHECK_DIR)/clock_gates.log)
+
+clock-tree:
+	$(call clock_check,tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SPEF),$(CHECK_DIR)/clock_tree.log)
+
+# A layout with one bank's FA gate bypassed must fail the gate check, and one
+# register moved to the root of the tree must fail the skew check.
+clock-faults:
+	mkdir -p $(CHECK_DIR)/clock_faults
+	DEF_FILE=$(CLOCK_GATE_DEF) FAULT=gate FAULT_DEF=$(CHECK_DIR)/clock_faults/gate.def \
+	  openroad -no_init -exit -threads 4 scripts/clock_fault.tcl > $(CHECK_DIR)/clock_faults/gate_fault.log 2>&1
+	! $(call clock_check,gates,$(CHECK_DIR)/clock_faults/gate.def,,$(CHECK_DIR)/clock_faults/gate.log)
+	grep -q '^FAIL bank 2 holds every bank gate, lacks fa_gate.gate' $(CHECK_DIR)/clock_faults/gate.log
+	DEF_FILE=$(CLOCK_TREE_DEF) FAULT=root FAULT_DEF=$(CHECK_DIR)/clock_faults/root.def \
+	  openroad -no_init -exit -threads 4 scripts/clock_fault.tcl > $(CHECK_DIR)/clock_faults/root_fault.log 2>&1
+	! $(call clock_check,tree,$(CHECK_DIR)/clock_faults/root.def,,$(CHECK_DIR)/clock_faults/root.log)
+	grep -q '^FAIL clk skew at the registers' $(CHECK_DIR)/clock_faults/root.log
+	moved=$$(sed -n 's/.*FLW-0992\] Moved \(.*\) to the clock root\./\1/p' $(CHECK_DIR)/clock_faults/root_fault.log); \
+	  test -n "$$moved" && grep -qF "earliest $$moved/CLK" $(CHECK_DIR)/clock_faults/root.log
+	@echo "clock-faults: 2 passed, 0 failed"
