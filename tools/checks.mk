@@ -1,0 +1,80 @@
+POPPY ?= poppy
+CHECK_DIR ?= build/checks
+
+# The last layout of the flow, read as DEF by the scan and equivalence checks
+CHECK_DEF ?= build/flow/aqe_top_3_place.def
+
+.PHONY: scan-shift scan-shift-faults reset-known reset-known-fault eqcheck eqcheck-fault
+
+# SCAN SHIFT
+# The verdict is the judge's, which fails a run that printed no result.
+scan_simulate = cd $(1) && $(POPPY) sim -f sources.f -f plusargs.f --top scan_shift_tb \
+  -nospecify --timescale 1ns/1ps --threads 4 > sim.log 2>&1 || true
+scan_judge = python3 scripts/scan_shift.py judge --chains $(1)/chains.tsv --log $(1)/sim.log
+
+scan-shift:
+	rm -rf $(CHECK_DIR)/scan
+	python3 scripts/scan_shift.py prepare --def $(CHECK_DEF) --out $(CHECK_DIR)/scan
+	$(call scan_simulate,$(CHECK_DIR)/scan)
+	$(call scan_judge,$(CHECK_DIR)/scan)
+
+# A flop of chain 5 that ignores scan_en must fail that chain alone, and a cut
+# in chain 7 must stop the trace there.
+scan-shift-faults:
+	rm -rf $(CHECK_DIR)/scan_faults
+	python3 scripts/scan_shift.py prepare --def $(CHECK_DEF) --out $(CHECK_DIR)/scan_faults/enable --fault enable:5
+	$(call scan_simulate,$(CHECK_DIR)/scan_faults/enable)
+	! $(call scan_judge,$(CHECK_DIR)/scan_faults/enable) > $(CHECK_DIR)/scan_faults/enable.txt
+	cat $(CHECK_DIR)/scan_faults/enable.txt
+	grep -Eq '^ +5 .* FAIL$$' $(CHECK_DIR)/scan_faults/enable.txt
+	grep -q '15 passed, 1 failed' $(CHECK_DIR)/scan_faults/enable.txt
+	! python3 scripts/scan_shift.py prepare --def $(CHECK_DEF) --out $(CHECK_DIR)/scan_faults/cut --fault cut:7 \
+	  > $(CHECK_DIR)/scan_faults/cut.txt
+	cat $(CHECK_DIR)/scan_faults/cut.txt
+	grep -q '^FAIL chain 7 stops' $(CHECK_DIR)/scan_faults/cut.txt
+	@echo "scan-shift-faults: 2 passed, 0 failed"
+
+# KNOWN OUTPUTS AFTER RESET
+reset_model = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+reset_simulate = $(POPPY) sim -f $(1)/rtl/files.f $(1)/tb/models/fakeram_256x64.sv $(reset_model) \
+  $(1)/tests/reset_known_tb.sv --top reset_known_tb --threads 4
+
+reset-known:
+	mkdir -p $(CHECK_DIR)/reset
+	$(call reset_simulate,.) > $(CHECK_DIR)/reset/sim.log 2>&1; status=$$?; \
+	  grep -E 'unknown|RESET KNOWN|ERROR' $(CHECK_DIR)/reset/sim.log | head -12; \
+	  test $$status -eq 0 && grep -q '^RESET KNOWN PASS' $(CHECK_DIR)/reset/sim.log
+
+# A copy of the sources whose response valid register has lost its reset must
+# fail. The copy is made at run time and never kept.
+reset-known-fault:
+	rm -rf $(CHECK_DIR)/reset_fault
+	mkdir -p $(CHECK_DIR)/reset_fault
+	cp -r rtl tb tests $(CHECK_DIR)/reset_fault/
+	sed -i '0,/^      head_valid <= 1.b0;$$/{/^      head_valid <= 1.b0;$$/d}' $(CHECK_DIR)/reset_fault/rtl/aqe_retire.sv
+	! cmp -s rtl/aqe_retire.sv $(CHECK_DIR)/reset_fault/rtl/aqe_retire.sv
+	cd $(CHECK_DIR)/reset_fault && ! $(call reset_simulate,.) > sim.log 2>&1
+	grep -q '^RESET KNOWN FAIL' $(CHECK_DIR)/reset_fault/sim.log
+	grep -m 3 'rsp_valid is unknown' $(CHECK_DIR)/reset_fault/sim.log
+	@echo "reset-known-fault: 1 passed, 0 failed"
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, in functional mode.
+EQCHECK_DEF ?= $(CHECK_DEF)
+EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
+EQCHECK_WALL_S ?= 1800
+EQCHECK_THREADS ?= 8
+
+eqcheck_run = EQCHECK_DEF=$(EQCHECK_DEF) EQCHECK_DIR=$(CHECK_DIR)/$(1) EQCHECK_HINTS=$(EQCHECK_HINTS) \
+  EQCHECK_WALL_S=$(EQCHECK_WALL_S) EQCHECK_THREADS=$(EQCHECK_THREADS) LIB_DIR=$(LIB_DIR) \
+  NUM_BANKS=$(NUM_BANKS) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_VT='$(SYNTH_VT)' SYNTH_SDC=$(SYNTH_SDC) \
+  SYNTH_FILES=$(SYNTH_FILES) SYNTH_EFFORT=$(SYNTH_EFFORT) EQCHECK_FAULT=$(2) bash tools/eqcheck.sh
+
+eqcheck:
+	$(call eqcheck_run,eqcheck,)
+
+# The same netlist with an inverted output must be found unequal (exit 1).
+eqcheck-fault:
+	$(call eqcheck_run,eqcheck_fault,1) > $(CHECK_DIR)/eqcheck_fault.txt 2>&1; status=$$?; \
+	  cat $(CHECK_DIR)/eqcheck_fault.txt; test $$status -eq 1 && grep -q 'NOT-EQUIVALENT' $(CHECK_DIR)/eqcheck_fault.txt
+	@echo "eqcheck-fault: 1 passed, 0 failed"
