@@ -72,9 +72,11 @@ while {$high - $low > 0.01} {
 }
 set height $high
 
-# The band under the notch line must hold a bank column of three macros with
-# 2.16 um clearance above and below, whatever the cell area asks.
-set band_needed [expr {3 * $macro_height + 2 * $margin_y + 2 * $margin_step}]
+# The band under the notch line must hold a bank column of three macros, ten
+# M4 tracks apart, with 2.16 um clearance above and below, whatever the cell
+# area asks.
+set stack_gap [expr {10.0 * [[[$db getTech] findLayer M4] getPitch] / $dbu}]
+set band_needed [expr {3 * $macro_height + 2 * $stack_gap + 2 * $margin_y + 2 * $margin_step}]
 set height_for_columns [expr {$band_needed / (1 - $notch_height_share)}]
 if {$height_for_columns > $height} {
   utl::warn FLW 901 [format "Bank columns need a box %.1f um high, above the %.1f um of the utilization target." \

@@ -1,12 +1,10 @@
 # CAPACITY
-# The stock quarter of every layer is kept back for the detailed router, but
-# less of the horizontal layers, which carry the bank results west through
-# the strip under the macro columns. M6 is the only horizontal layer over the
-# macros, where no pin needs room, and keeps back 5%. At the stock value a
-# few gcells at the column edges overflowed by a track.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M2 0.15
-set_global_routing_layer_adjustment M4 0.15
+# The global routes leave 10% of every layer to the detailed router, against
+# the platform's quarter, and 5% of M6, the only horizontal layer over the
+# macros, where no pin needs room. Usage is about 30% over the die, but at the
+# quarter, and still at 15%, a few gcells overflowed by a track or two at the
+# mouths of the channels, under the macro columns and at the notch's corner.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 set_global_routing_layer_adjustment M6 0.05
 
 # Reports of an earlier run would be read as this one's

@@ -30,7 +30,12 @@ if {[llength $columns] % 2 != 0} {
 set master [[lindex $columns 0 1 0] getMaster]
 set macro_width [$master getWidth]
 set macro_height [$master getHeight]
-set column_height [expr {3 * $macro_height}]
+
+# Macros of a column stand ten M4 tracks apart. Abutted, the pins at the top
+# edge of one lie closer to the shapes at the bottom edge of the next than
+# the M4 spacing allows, and the wires into them break it.
+set stack_gap [expr {10 * [[$tech findLayer M4] getPitch]}]
+set column_height [expr {3 * $macro_height + 2 * $stack_gap}]
 
 # CELLS OF EACH BANK
 # Cells with a bank path are counted to their bank. Synthesis names most
@@ -152,7 +157,7 @@ for {set pair 0} {$pair < [llength $columns]} {incr pair 2} {
     foreach inst [lindex $columns [expr {$pair + $side}] 1] {
       place_macro -macro_name [$inst getName] -orientation $orientation -exact \
         -location [list [expr {$column_x / double($dbu)}] [expr {$y / double($dbu)}]]
-      incr y $macro_height
+      incr y [expr {$macro_height + $stack_gap}]
     }
   }
   incr x $pair_width

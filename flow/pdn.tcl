@@ -77,8 +77,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # MACRO GRID
 # The macro's supply pins are M4 bars across its width. Its own M5 straps,
 # four of each net over the 16.7 um width, join them to the core M6 straps.
+# The core grid joins M6 to M7 over the macros too; a second connection here
+# would put vias 8 nm from the core grid's at every crossing.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch 4.032 -offset 1.008 -snap_to_grid
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
