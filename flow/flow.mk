@@ -132,23 +132,29 @@ check-floorplan-cases:
 
 # ROUTED FLOW CHECK
 # The routed design must have every net wired, no router violation, and no
-# negative slack that the pending list does not name.
+# negative slack that the pending list does not name. Slack is read from the
+# final report, on extracted parasitics.
 FLOW_PENDING ?= $(flow_root)/signoff/pending
 
 .PHONY: check-flow check-flow-cases
-check-flow: $(FLOW_WORK)/aqe_top_5_2_route.def
+check-flow: $(FLOW_WORK)/aqe_top_6_final.def
 	python3 $(flow_root)/scripts/check_flow.py --drc $(flow_reports)/5_route_drc.rpt \
-	  --timing $(flow_reports)/5_2_route_timing.rpt --pending $(FLOW_PENDING)
+	  --timing $(flow_reports)/6_final_timing.rpt --def $< --pending $(FLOW_PENDING)
 
-# The bad case must fail on each count but the listed hold, the good one pass
+# The bad case must fail on each count but the listed hold and the notch
+# marker, the good one pass, and an unreadable report stop the check.
+check_flow_case = python3 $(flow_root)/scripts/check_flow.py --def $(flow_root)/tests/cases/flow_notch.def
+
 check-flow-cases:
 	mkdir -p $(FLOW_WORK)
-	! python3 $(flow_root)/scripts/check_flow.py --drc $(flow_root)/tests/cases/flow_drc_bad.rpt \
+	! $(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_bad.rpt \
 	  --timing $(flow_root)/tests/cases/flow_timing_bad.rpt --pending $(flow_root)/tests/cases/flow_pending_bad \
 	  > $(FLOW_WORK)/flow_bad.txt
-	for rule in unrouted drc "setup slow"; do grep -q "^FAIL $$rule:" $(FLOW_WORK)/flow_bad.txt || exit 1; done
+	grep -q "^FAIL unrouted:" $(FLOW_WORK)/flow_bad.txt
+	grep -q "^FAIL drc: 2 router violations .*, and 1 between notch ports" $(FLOW_WORK)/flow_bad.txt
+	grep -q "^FAIL setup slow:" $(FLOW_WORK)/flow_bad.txt
 	grep -q "^PASS hold fast: .*listed" $(FLOW_WORK)/flow_bad.txt
-	python3 $(flow_root)/scripts/check_flow.py --drc $(flow_root)/tests/cases/flow_drc_clean.rpt \
+	$(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_notch.rpt \
 	  --timing $(flow_root)/tests/cases/flow_timing_good.rpt --pending $(flow_root)/tests/cases/flow_pending_bad
-	python3 $(flow_root)/scripts/check_flow.py --drc $(flow_root)/tests/cases/flow_drc_clean.rpt \
+	$(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_notch.rpt \
 	  --timing $(flow_root)/tests/cases/flow_drc_bad.rpt > $(FLOW_WORK)/flow_unreadable.txt; test $$? -eq 2
