@@ -1,11 +1,13 @@
 CHECK_DIR ?= build/checks
 CLOCK_CHECK_LIB_DIR ?= build/lib
+CLOCK_BANKS ?= $(or $(NUM_BANKS),4)
 
 # The placed layout is read for the gates, and the clock tree needs a layout
-# from the tree builder on, with its SPEF once the design is routed.
+# from the tree builder on. Its parasitics are estimated from placement, or
+# extracted from routed wires (extract), or read from a SPEF file.
 CLOCK_GATE_DEF ?= build/flow/aqe_top_3_place.def
 CLOCK_TREE_DEF ?= build/flow/aqe_top_4_cts.def
-CLOCK_TREE_SPEF ?=
+CLOCK_TREE_PARASITICS ?= estimate
 
 # LIMITS
 # The skew bound is the one the tree builder is given. The insertion delay
@@ -19,9 +21,9 @@ CLOCK_PIPELINE_GATES ?= rd_gate.gate ec_gate.gate fa_gate.gate entries[*].entry.
   input_fifo.entries[*].gate.gate output_fifo.entries[*].gate.gate
 
 clock_check = ( mkdir -p $(CHECK_DIR) && \
-  CHECKS='$(1)' DEF_FILE=$(2) SPEF_FILE='$(3)' SDC_FILE=constraints/aqe_func.sdc \
+  CHECKS='$(1)' DEF_FILE=$(2) PARASITICS='$(3)' SDC_FILE=constraints/aqe_func.sdc \
   LIB_FILES="$$(ls $(CLOCK_CHECK_LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
-  CLOCK_PORTS='clk host_clk' BANKS=$(NUM_BANKS) PIPELINE_GATES='$(CLOCK_PIPELINE_GATES)' \
+  CLOCK_PORTS='clk host_clk' BANKS=$(CLOCK_BANKS) PIPELINE_GATES='$(CLOCK_PIPELINE_GATES)' \
   MAX_SKEW_PS='$(CLOCK_MAX_SKEW_PS)' MAX_INSERTION_PS='$(CLOCK_MAX_INSERTION_PS)' \
   openroad -no_init -exit -threads 4 scripts/clock_tree.tcl > $(4) 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|clock|bank|domain|other|[0-9]+ |  |clk|host_clk)' $(4); test $$status -eq 0 )
@@ -32,7 +34,7 @@ clock-gates:
 	$(call clock_check,gates,$(CLOCK_GATE_DEF),,$(CHECK_DIR)/clock_gates.log)
 
 clock-tree:
-	$(call clock_check,tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SPEF),$(CHECK_DIR)/clock_tree.log)
+	$(call clock_check,tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_PARASITICS),$(CHECK_DIR)/clock_tree.log)
 
 # A layout with one bank's FA gate bypassed must fail the gate check, and one
 # register moved to the root of the tree must fail the skew check.
@@ -44,7 +46,7 @@ clock-faults:
 	grep -q '^FAIL bank 2 holds every bank gate, lacks fa_gate.gate' $(CHECK_DIR)/clock_faults/gate.log
 	DEF_FILE=$(CLOCK_TREE_DEF) FAULT=root FAULT_DEF=$(CHECK_DIR)/clock_faults/root.def \
 	  openroad -no_init -exit -threads 4 scripts/clock_fault.tcl > $(CHECK_DIR)/clock_faults/root_fault.log 2>&1
-	! $(call clock_check,tree,$(CHECK_DIR)/clock_faults/root.def,,$(CHECK_DIR)/clock_faults/root.log)
+	! $(call clock_check,tree,$(CHECK_DIR)/clock_faults/root.def,estimate,$(CHECK_DIR)/clock_faults/root.log)
 	grep -q '^FAIL clk skew at the registers' $(CHECK_DIR)/clock_faults/root.log
 	moved=$$(sed -n 's/.*FLW-0992\] Moved \(.*\) to the clock root\./\1/p' $(CHECK_DIR)/clock_faults/root_fault.log); \
 	  test -n "$$moved" && grep -qF "earliest $$moved/CLK" $(CHECK_DIR)/clock_faults/root.log

@@ -269,20 +269,37 @@ if {"gates" in $checks} {
 }
 
 # CLOCK TREE
-# Skew and insertion delay are taken from the late arrival of the rising
-# clock at every register's clock pin, with the clocks propagated.
+# Skew and insertion delay are taken from the arrival of the rising clock at
+# every register's clock pin, with the clocks propagated.
 if {"tree" in $checks} {
   read_sdc $::env(SDC_FILE)
-  if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) != ""} {
-    read_spef $::env(SPEF_FILE)
-    set parasitics "from $::env(SPEF_FILE)"
-  } else {
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
+
+  # The figures are nominal, as the tree builder's bound is, so the derates
+  # of the constraints are taken off.
+  unset_timing_derate
+  # PARASITICS is a SPEF file, extract (routed wires) or estimate (placement)
+  set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "estimate"}]
+  switch $parasitics {
+    estimate {
+      source $platform/setRC.tcl
+      estimate_parasitics -placement
+      set parasitics "estimated from placement"
+    }
+    extract {
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      set parasitics "extracted from the routed wires"
+    }
+    default {
+      read_spef $parasitics
+      set parasitics "from $parasitics"
+    }
   }
   set_propagated_clock [all_clocks]
   puts "clock tree of $::env(DEF_FILE), parasitics $parasitics"
+
+  # A property query on a graph that was never timed crashes this version of
+  # the timer, so a report times it first.
+  report_worst_slack -max
 
   puts [format "%-9s %9s %7s %9s %9s %9s %8s %8s %10s" domain registers buffers min_ps max_ps mean_ps skew_ps \
     limit max_insert]
@@ -295,11 +312,13 @@ if {"tree" in $checks} {
     set arrivals {}
     set latest ""
     set earliest ""
+    set unknown {}
     foreach iterm $registers {
       set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-      set arrival [get_property [get_pins $name] arrival_max_rise]
-      if {$arrival == "" || $arrival == "INF" || $arrival == "-INF"} {
-        verdict 0 "$name has no clock arrival"
+      set pin [get_pins -quiet $name]
+      set arrival [expr {[llength $pin] == 1 ? [get_property $pin arrival_max_rise] : ""}]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+        lappend unknown $name
         continue
       }
       lappend arrivals $arrival
@@ -309,6 +328,9 @@ if {"tree" in $checks} {
       if {$earliest == "" || $arrival < [lindex $earliest 0]} {
         set earliest [list $arrival $name]
       }
+    }
+    if {[llength $unknown]} {
+      verdict 0 "$port reaches [llength $unknown] register clock pins without an arrival, such as [join [lrange $unknown 0 2] {, }]"
     }
     if {![llength $arrivals]} {
       verdict 0 "$port reaches no register"
@@ -323,13 +345,15 @@ if {"tree" in $checks} {
     puts [format "%-9s %9d %7d %9.1f %9.1f %9.1f %8.1f %8.1f %10.1f" $port [llength $arrivals] $tree \
       $low $high $mean $skew $skew_limit $insertion_limit]
     puts "  earliest [lindex $earliest 1], latest [lindex $latest 1]"
-    if {[llength $macros]} {
-      set macro_arrivals {}
-      foreach iterm $macros {
-        set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-        lappend macro_arrivals [get_property [get_pins $name] arrival_max_rise]
+    set macro_arrivals {}
+    foreach iterm $macros {
+      set pin [get_pins -quiet "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        lappend macro_arrivals [get_property $pin arrival_max_rise]
       }
-      puts [format "  %d macro clock pins from %.1f to %.1f ps" [llength $macros] \
+    }
+    if {[llength $macro_arrivals]} {
+      puts [format "  %d macro clock pins from %.1f to %.1f ps" [llength $macro_arrivals] \
         [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
     }
     verdict [expr {$skew <= $skew_limit}] [format "%s skew at the registers %.1f ps, limit %.1f ps" $port $skew $skew_limit]

@@ -131,21 +131,15 @@ class Netlist:
     def __init__(self, instances, assigns, outputs):
         self.instances = instances
         self.loads = {}
-        self.driver = {}
         missing = sorted({master for master, _ in instances.values() if master not in outputs})
         if missing:
             raise ChainError("no model for " + ", ".join(missing))
         for name, (master, pins) in instances.items():
             for pin, net in pins.items():
-                if pin in outputs[master]:
-                    self.driver[net] = (name, pin)
-                else:
+                if pin not in outputs[master]:
                     self.loads.setdefault(net, []).append((name, pin))
         for left, right in assigns:
             self.loads.setdefault(right, []).append(("assign", left))
-
-    def master(self, name):
-        return self.instances[name][0]
 
     def next_stage(self, net, end_port):
         """The one scan pin that a net reaches through buffers and inverters."""
