@@ -347,7 +347,9 @@ status. A refused command changes nothing, and its result field is zero.
   (rtail before the add) and its host address, and the payload leaves as a
   host write to that address with a fresh tag.
 - ``DEQ`` accepted: head advances by one. The response carries the slot
-  (head before the add) and its host address. No host write is made.
+  (head before the add) and its host address. No host write is made. The
+  slot is free for producers from that response on, so a remote consumer
+  must read it before the producers can lap the ring.
 - ``CFG_WR`` accepted: the descriptor is written from the payload, the
   pointers and the fill word are set to zero, and any error flag of the
   queue is cleared.
