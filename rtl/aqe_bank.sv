@@ -42,7 +42,9 @@ module aqe_bank
   localparam int MACROS = 8 / NUM_BANKS;
   localparam int ENTRY_BITS = (ENTRIES > 8) ? 4 : 3;
   localparam int QUEUE_KEY_BITS = WORD_BITS + 1;
-  localparam int REFETCH_DEPTH = 2;
+  localparam int REFETCH_DEPTH = 8;
+  localparam int APPLY_DEPTH = 4;
+  localparam int REFETCH_YIELDS = 3;
 
   localparam logic [1:0] KIND_COMMAND = 2'd0;
   localparam logic [1:0] KIND_ACK = 2'd1;
@@ -117,7 +119,6 @@ module aqe_bank
   entry_vector_t entry_filling;
   entry_vector_t entry_dirty;
   entry_vector_t entry_error;
-  entry_vector_t entry_evicting;
   entry_vector_t entry_busy;
   queue_key_t entry_key [ENTRIES];
   logic [PTR_BITS-1:0] entry_head [ENTRIES];
@@ -205,10 +206,17 @@ module aqe_bank
   logic ack_ready_q;
   logic ack_look_valid_q;
   bank_ack_t ack_look_q;
-  logic ack_apply_valid_q;
-  entry_index_t ack_apply_entry_q;
-  logic [PTR_BITS-1:0] ack_apply_slot_q;
-  logic [TAG_BITS-1:0] ack_apply_tag_q;
+  logic [APPLY_DEPTH-1:0] apply_valid_q;
+  entry_index_t apply_entry_q [APPLY_DEPTH];
+  logic [PTR_BITS-1:0] apply_slot_q [APPLY_DEPTH];
+  logic [TAG_BITS-1:0] apply_tag_q [APPLY_DEPTH];
+  logic apply_push;
+  logic apply_pop;
+  logic [2:0] apply_count;
+  logic [2:0] apply_count_next;
+  entry_vector_t apply_hold;
+  logic apply_clk;
+  logic ack_from_fa;
   logic ack_accept;
   entry_vector_t ack_look_hit;
   logic ack_look_resident;
@@ -234,9 +242,49 @@ module aqe_bank
 
   always_ff @(posedge ack_clk) begin
     ack_look_q <= ack;
-    ack_apply_entry_q <= first_index(ack_look_hit);
-    ack_apply_slot_q <= ack_look_q.slot;
-    ack_apply_tag_q <= ack_look_q.tag;
+  end
+
+  // ACKNOWLEDGMENT APPLY QUEUE
+  // A resident acknowledgment waits here while a refetched one has the acknowledgment sub-slot, so
+  // ack_ready need not drop when a refetch enters LK. A queued acknowledgment holds its entry.
+  assign apply_push = ack_look_valid_q && ack_look_resident;
+  assign apply_pop = apply_valid_q[0] && !ack_from_fa;
+  assign apply_count_next = apply_count + 3'(apply_push) - 3'(apply_pop);
+
+  always_comb begin
+    apply_count = '0;
+    apply_hold = '0;
+    for (int position = 0; position < APPLY_DEPTH; position++) begin
+      apply_count = apply_count + 3'(apply_valid_q[position]);
+      if (apply_valid_q[position]) begin
+        apply_hold = apply_hold | one_hot(apply_entry_q[position]);
+      end
+    end
+  end
+
+  aqe_clock_gate apply_gate (
+    .clk(clk),
+    .enable(apply_push || apply_pop || core_rst),
+    .test_enable(scan_en),
+    .gated_clk(apply_clk)
+  );
+
+  always_ff @(posedge apply_clk) begin
+    for (int position = 0; position < APPLY_DEPTH; position++) begin
+      if (core_rst) begin
+        apply_valid_q[position] <= 1'b0;
+      end else if (apply_push && (3'(position) == apply_count - 3'(apply_pop))) begin
+        apply_valid_q[position] <= 1'b1;
+        apply_entry_q[position] <= first_index(ack_look_hit);
+        apply_slot_q[position] <= ack_look_q.slot;
+        apply_tag_q[position] <= ack_look_q.tag;
+      end else if (apply_pop) begin
+        apply_valid_q[position] <= (position + 1 < APPLY_DEPTH) ? apply_valid_q[(position + 1) % APPLY_DEPTH] : 1'b0;
+        apply_entry_q[position] <= apply_entry_q[(position + 1) % APPLY_DEPTH];
+        apply_slot_q[position] <= apply_slot_q[(position + 1) % APPLY_DEPTH];
+        apply_tag_q[position] <= apply_tag_q[(position + 1) % APPLY_DEPTH];
+      end
+    end
   end
 
   // ACKNOWLEDGMENT REFETCH FIFO
@@ -323,23 +371,32 @@ module aqe_bank
   // PORT ARBITRATION
   logic cfg_write_valid_q;
   queue_key_t cfg_write_key_q;
-  logic evict_valid_q;
-  entry_index_t evict_entry_q;
   logic [2:0] reserve_count_q;
+  logic refetch_yield_q;
+  logic [1:0] refetch_yielded_q;
   logic port_write;
   logic lookup_free;
+  logic refetch_waiting;
+  logic command_ready;
   logic pick_ack;
   logic pick_doorbell;
+  logic pick_refetch;
   logic pick_command;
   logic lookup_attempt;
 
-  assign port_write = walk_active_q || cfg_write_valid_q || evict_valid_q;
+  assign port_write = walk_active_q || cfg_write_valid_q;
   assign lookup_free = !port_write && !serial_busy_q;
-  assign pick_ack = lookup_free && !refetch_empty;
-  assign pick_doorbell = lookup_free && refetch_empty && db_refetch_valid_q;
-  assign pick_command = lookup_free && refetch_empty && !db_refetch_valid_q && command_present
-                        && (reserve_count_q < 3'(OUTPUT_FIFO_DEPTH)) && (!command_needs_aux || aux_have_q || aux_valid);
-  assign lookup_attempt = pick_ack || pick_doorbell || pick_command;
+  assign refetch_waiting = !refetch_empty || db_refetch_valid_q;
+  assign command_ready = command_present && (reserve_count_q < 3'(OUTPUT_FIFO_DEPTH)) && (!command_needs_aux || aux_have_q || aux_valid);
+
+  // A refetch lets a command waiting in the input FIFO go first, at most REFETCH_YIELDS times in a row,
+  // so that it mostly takes an idle LK cycle. The choice is registered, which keeps the lookup key select
+  // off the command path.
+  assign pick_ack = lookup_free && !refetch_empty && !refetch_yield_q;
+  assign pick_doorbell = lookup_free && refetch_empty && db_refetch_valid_q && !refetch_yield_q;
+  assign pick_refetch = pick_ack || pick_doorbell;
+  assign pick_command = lookup_free && (!refetch_waiting || refetch_yield_q) && command_ready;
+  assign lookup_attempt = pick_refetch || pick_command;
 
   // LOOKUP
   queue_key_t lookup_key;
@@ -412,8 +469,10 @@ module aqe_bank
   entry_vector_t entry_free;
   entry_vector_t entry_pending;
   entry_vector_t entry_commit_pending;
+  entry_vector_t db_look_holds;
   entry_vector_t entry_held;
   entry_vector_t entry_candidate;
+  entry_vector_t settled_candidate;
   entry_vector_t eligible;
   entry_vector_t clean_eligible;
   entry_vector_t victim_vector;
@@ -425,21 +484,28 @@ module aqe_bank
   logic victim_clean;
   entry_index_t victim_entry;
 
-  assign ack_apply_vector = ack_apply_valid_q ? one_hot(ack_apply_entry_q) : '0;
+  assign ack_apply_vector = apply_hold;
   assign db_apply_vector = db_apply_valid_q ? one_hot(db_apply_entry_q) : '0;
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      entry_free[index] = !entry_valid[index] && !entry_evicting[index];
-      entry_pending[index] = entry_valid[index] && !entry_error[index] && (entry_rtail[index] != entry_ctail[index]);
+      entry_free[index] = !entry_valid[index];
+      entry_pending[index] = entry_valid[index] && !entry_filling[index] && !entry_error[index] && (entry_rtail[index] != entry_ctail[index]);
       entry_commit_pending[index] = entry_valid[index] && !entry_filling[index] && !entry_error[index] && entry_bitmap[index][0];
     end
   end
 
-  assign entry_held = entry_busy | entry_filling | entry_commit_pending | ack_look_hit | ack_apply_vector | db_look_hit | db_apply_vector;
+  // A doorbell that waits behind an older doorbell refetch does not hold its entry, since that refetch
+  // may itself wait for a victim.
+  assign db_look_holds = db_look_hit & {ENTRIES{!db_refetch_valid_q && !db_refetch_in_flight}};
+  assign entry_held = entry_busy | entry_filling | entry_commit_pending | ack_look_hit | ack_apply_vector | db_look_holds | db_apply_vector;
+  // A refill's pointers are not known, so a filling entry counts as settled. A command, but never a
+  // refetch, may evict a pending entry when every entry that could go is pending: a refetch that did so
+  // would start another refetch.
   assign entry_candidate = entry_valid & ~entry_held;
+  assign settled_candidate = entry_candidate & ~entry_pending;
   assign all_pending = &entry_pending;
-  assign eligible = all_pending ? entry_candidate : (entry_candidate & ~entry_pending);
+  assign eligible = all_pending ? entry_candidate : settled_candidate;
   assign clean_eligible = eligible & ~entry_dirty;
   assign free_any = |entry_free;
   assign victim_found = free_any || (|eligible);
@@ -457,6 +523,76 @@ module aqe_bank
 
   assign victim_entry = first_index(victim_vector);
 
+  // EVICTED ENTRY
+  // A dirty victim is refilled at once and written back in the next cycle, in which its macro's port
+  // belongs to the write and a refill from that macro waits. The write takes the victim's key and error
+  // flag from here and its pointers and bitmap from the entry, which the refill overwrites only at FA.
+  logic evicted_valid_q;
+  entry_index_t evicted_entry_q;
+  queue_key_t evicted_key_q;
+  logic evicted_error_q;
+  logic evicted_blocks;
+  logic evicted_clk;
+
+  assign evicted_blocks = evicted_valid_q && macro_selected(lookup_key, evicted_key_q[WORD_BITS]);
+
+  aqe_clock_gate evicted_gate (
+    .clk(clk),
+    .enable(lookup_attempt && lookup_uses_entry && !victim_clean),
+    .test_enable(scan_en),
+    .gated_clk(evicted_clk)
+  );
+
+  always_ff @(posedge evicted_clk) begin
+    evicted_entry_q <= victim_entry;
+    evicted_key_q <= entry_key[victim_entry];
+    evicted_error_q <= entry_error[victim_entry];
+  end
+
+  // CLEANER
+  entry_vector_t cleaner_dirty;
+  entry_vector_t cleaner_victims;
+  entry_vector_t cleaner_set;
+  entry_index_t cleaner_next;
+  logic cleaner_valid_q;
+  entry_index_t cleaner_entry_q;
+  logic cleaner_macro_q;
+  logic [MACROS-1:0] lookup_port;
+  logic [MACROS-1:0] cleaner_port;
+  logic cleaner_fire;
+  entry_vector_t cleaner_vector;
+
+  // Entries that can be evicted come first, since a pending entry is dirtied again by its acknowledgments.
+  assign cleaner_dirty = entry_valid & entry_dirty & ~entry_filling & ~entry_busy & ~cleaner_vector;
+  assign cleaner_victims = cleaner_dirty & ~entry_commit_pending & (all_pending ? '1 : ~entry_pending);
+  assign cleaner_set = (|cleaner_victims) ? cleaner_victims : cleaner_dirty;
+  assign cleaner_next = first_index(oldest(cleaner_set));
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      cleaner_valid_q <= 1'b0;
+      cleaner_entry_q <= '0;
+      cleaner_macro_q <= 1'b0;
+    end else begin
+      cleaner_valid_q <= |cleaner_set;
+      cleaner_entry_q <= cleaner_next;
+      cleaner_macro_q <= (MACROS > 1) ? entry_key[cleaner_next][WORD_BITS] : 1'b0;
+    end
+  end
+
+  // The cleaner takes a macro port in every cycle that LK and the eviction buffer leave it. LK is taken
+  // to use the port of its key's macro whenever it attempts an entry, hit or miss, so the port select
+  // stays off the tag compare. The candidate is one cycle old and is checked again against the live flags.
+  for (genvar macro = 0; macro < MACROS; macro++) begin : ports
+    assign lookup_port[macro] = lookup_attempt && lookup_uses_entry && macro_selected(lookup_key, 1'(macro));
+    assign cleaner_port[macro] = cleaner_fire && (cleaner_macro_q == 1'(macro));
+  end
+
+  assign cleaner_fire = !port_write && !evicted_valid_q && cleaner_valid_q && entry_valid[cleaner_entry_q]
+                        && entry_dirty[cleaner_entry_q] && !entry_filling[cleaner_entry_q]
+                        && !lookup_port[(MACROS > 1) ? int'(cleaner_macro_q) : 0];
+  assign cleaner_vector = cleaner_fire ? one_hot(cleaner_entry_q) : '0;
+
   // LOOKUP DECISION
   logic lookup_take;
   logic lookup_allocate;
@@ -470,9 +606,9 @@ module aqe_bank
   logic hold_dequeue;
 
   assign hold_dequeue = db_waited_q && pick_command && (command.op == OP_DEQ) && lookup_hit_vector[db_apply_entry_q];
-  assign lookup_take = lookup_attempt && !hold_dequeue && (!lookup_uses_entry || lookup_hit || (victim_found && victim_clean));
+  assign lookup_take = lookup_attempt && !hold_dequeue && (!lookup_uses_entry || lookup_hit || (victim_found && !evicted_blocks));
   assign lookup_allocate = lookup_take && lookup_uses_entry && !lookup_hit;
-  assign lookup_evict = lookup_attempt && lookup_uses_entry && !lookup_hit && victim_found && !victim_clean;
+  assign lookup_evict = lookup_allocate && !victim_clean && !(cleaner_fire && victim_vector[cleaner_entry_q]);
   assign lookup_entry = lookup_hit ? first_index(lookup_hit_vector) : victim_entry;
   assign lookup_touch_vector = (lookup_attempt && lookup_uses_entry) ? (lookup_hit ? lookup_hit_vector : victim_vector) : '0;
 
@@ -483,36 +619,17 @@ module aqe_bank
   assign input_pop = !input_empty && pick_command && lookup_take;
   assign input_push = cmd_valid && !(input_empty && pick_command && lookup_take);
 
-  // CLEANER
-  entry_vector_t cleaner_set;
-  logic cleaner_valid_q;
-  entry_index_t cleaner_entry_q;
-  logic cleaner_fire;
-  logic write_back_fire;
-  entry_index_t write_back_entry;
+  // REFETCH YIELD
+  // A yield that did not let a command in is not repeated, so a stalled command cannot hold a refetch back.
+  logic yield_used;
+  logic yield_wasted;
+  logic input_waiting_next;
+  logic [1:0] refetch_yielded_next;
 
-  assign cleaner_set = entry_valid & entry_dirty & ~entry_filling & ~entry_busy;
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      cleaner_valid_q <= 1'b0;
-      cleaner_entry_q <= '0;
-    end else begin
-      cleaner_valid_q <= |cleaner_set;
-      cleaner_entry_q <= first_index(oldest(cleaner_set));
-    end
-  end
-
-  // The cleaner runs only when nothing waits for LK, which is known from registers and cmd_valid alone,
-  // so the pointer address select stays off the lookup decision. Its candidate is one cycle old and
-  // is checked again against the live flags before it writes.
-  logic bank_idle;
-
-  assign bank_idle = !port_write && refetch_empty && !db_refetch_valid_q && !command_present;
-  assign cleaner_fire = bank_idle && cleaner_valid_q && entry_valid[cleaner_entry_q] && entry_dirty[cleaner_entry_q]
-                        && !entry_filling[cleaner_entry_q];
-  assign write_back_fire = evict_valid_q || cleaner_fire;
-  assign write_back_entry = evict_valid_q ? evict_entry_q : cleaner_entry_q;
+  assign yield_used = refetch_waiting && refetch_yield_q && lookup_free;
+  assign yield_wasted = yield_used && !(pick_command && lookup_take);
+  assign input_waiting_next = (input_count + 5'(input_push) - 5'(input_pop)) != '0;
+  assign refetch_yielded_next = (!refetch_waiting || (pick_refetch && lookup_take)) ? '0 : refetch_yielded_q + 2'(yield_used);
 
   // ERROR INJECTION REGISTER
   logic inject_valid_q;
@@ -521,10 +638,13 @@ module aqe_bank
   logic [CODE_BITS-1:0] inject_mask_q;
 
   // MACRO WRITE DATA
+  logic write_back_fire;
+  entry_index_t write_back_entry;
   queue_key_t write_key;
   logic [DATA_BITS-1:0] descriptor_word;
   logic [DATA_BITS-1:0] pointer_word;
   logic [DATA_BITS-1:0] fill_word;
+  logic write_error;
   logic [CODE_BITS-1:0] descriptor_code;
   logic [CODE_BITS-1:0] pointer_code;
   logic [CODE_BITS-1:0] fill_code;
@@ -532,13 +652,29 @@ module aqe_bank
   logic inject_descriptor;
   logic inject_pointer;
   logic inject_fill;
+  logic inject_used;
   logic [CODE_BITS-1:0] descriptor_write_data;
   logic [CODE_BITS-1:0] pointer_write_data;
   logic [CODE_BITS-1:0] fill_write_data;
 
-  assign write_key = cfg_write_valid_q ? cfg_write_key_q : entry_key[write_back_entry];
+  assign write_back_fire = evicted_valid_q || cleaner_fire;
+  assign write_back_entry = evicted_valid_q ? evicted_entry_q : cleaner_entry_q;
   assign descriptor_word = {3'b0, aux_data_q[CFG_ENABLE_BIT], aux_data_q[CFG_OWNER_LSB +: 8],
                             aux_data_q[CFG_LOG2_SIZE_LSB +: 4], aux_data_q[CFG_BASE_LSB + 12 +: 40]};
+
+  always_comb begin
+    if (cfg_write_valid_q) begin
+      write_key = cfg_write_key_q;
+      write_error = 1'b0;
+    end else if (evicted_valid_q) begin
+      write_key = evicted_key_q;
+      write_error = evicted_error_q;
+    end else begin
+      write_key = entry_key[cleaner_entry_q];
+      write_error = entry_error[cleaner_entry_q];
+    end
+  end
+
   assign pointer_word = cfg_write_valid_q ? '0 : {8'b0, entry_ctail[write_back_entry], entry_rtail[write_back_entry], entry_head[write_back_entry]};
   assign fill_word = cfg_write_valid_q ? '0 : entry_bitmap[write_back_entry];
 
@@ -558,11 +694,15 @@ module aqe_bank
   );
 
   // An error-flagged entry is written back with inverted check bits, so the word stays uncorrectable.
-  assign error_inversion = (!cfg_write_valid_q && entry_error[write_back_entry]) ? {8'hff, 56'b0} : '0;
+  assign error_inversion = write_error ? {8'hff, 56'b0} : '0;
 
-  assign inject_descriptor = inject_valid_q && cfg_write_valid_q && (inject_table_q == TABLE_DESCRIPTOR) && (inject_key_q == write_key);
-  assign inject_pointer = inject_valid_q && (cfg_write_valid_q || write_back_fire) && (inject_table_q == TABLE_POINTER) && (inject_key_q == write_key);
-  assign inject_fill = inject_valid_q && (cfg_write_valid_q || write_back_fire) && (inject_table_q == TABLE_FILL) && (inject_key_q == write_key);
+  // The mask goes into the write word whenever the key matches, and disarms only on a write that takes place,
+  // so the write data does not wait for the cleaner's port decision.
+  assign inject_descriptor = inject_valid_q && (inject_table_q == TABLE_DESCRIPTOR) && (inject_key_q == write_key);
+  assign inject_pointer = inject_valid_q && (inject_table_q == TABLE_POINTER) && (inject_key_q == write_key);
+  assign inject_fill = inject_valid_q && (inject_table_q == TABLE_FILL) && (inject_key_q == write_key);
+  assign inject_used = (cfg_write_valid_q && (inject_descriptor || inject_pointer || inject_fill))
+                       || (write_back_fire && (inject_pointer || inject_fill));
 
   assign descriptor_write_data = walk_active_q ? '0 : (descriptor_code ^ (inject_descriptor ? inject_mask_q : '0));
   assign pointer_write_data = walk_active_q ? '0 : (pointer_code ^ error_inversion ^ (inject_pointer ? inject_mask_q : '0));
@@ -570,7 +710,7 @@ module aqe_bank
 
   // MACRO ADDRESSES AND ENABLES
   logic [WORD_BITS-1:0] descriptor_address;
-  logic [WORD_BITS-1:0] pointer_address;
+  logic [WORD_BITS-1:0] pointer_address [MACROS];
   logic descriptor_read;
   logic pointer_read;
   logic [MACROS-1:0] descriptor_enable;
@@ -584,16 +724,10 @@ module aqe_bank
   always_comb begin
     if (walk_active_q) begin
       descriptor_address = walk_count_q;
-      pointer_address = walk_count_q;
     end else if (cfg_write_valid_q) begin
       descriptor_address = cfg_write_key_q[WORD_BITS-1:0];
-      pointer_address = cfg_write_key_q[WORD_BITS-1:0];
-    end else if (evict_valid_q || bank_idle) begin
-      descriptor_address = lookup_key[WORD_BITS-1:0];
-      pointer_address = write_key[WORD_BITS-1:0];
     end else begin
       descriptor_address = lookup_key[WORD_BITS-1:0];
-      pointer_address = lookup_key[WORD_BITS-1:0];
     end
   end
 
@@ -603,13 +737,25 @@ module aqe_bank
   for (genvar macro = 0; macro < MACROS; macro++) begin : macros
     logic lookup_here;
     logic write_here;
+    logic write_back_here;
 
     assign lookup_here = macro_selected(lookup_key, 1'(macro));
     assign write_here = macro_selected(write_key, 1'(macro));
+    assign write_back_here = (evicted_valid_q && write_here) || cleaner_port[macro];
+
+    always_comb begin
+      if (walk_active_q) begin
+        pointer_address[macro] = walk_count_q;
+      end else if (cfg_write_valid_q || write_back_here) begin
+        pointer_address[macro] = write_key[WORD_BITS-1:0];
+      end else begin
+        pointer_address[macro] = lookup_key[WORD_BITS-1:0];
+      end
+    end
 
     assign descriptor_write[macro] = walk_active_q || (cfg_write_valid_q && write_here);
     assign descriptor_enable[macro] = descriptor_write[macro] || (descriptor_read && lookup_here);
-    assign pointer_write[macro] = walk_active_q || ((cfg_write_valid_q || write_back_fire) && write_here);
+    assign pointer_write[macro] = walk_active_q || (cfg_write_valid_q && write_here) || write_back_here;
     assign pointer_enable[macro] = pointer_write[macro] || (pointer_read && lookup_here);
 
     aqe_sram_256x64 descriptor_memory (
@@ -625,7 +771,7 @@ module aqe_bank
       .clk(clk),
       .chip_enable(pointer_enable[macro]),
       .write_enable(pointer_write[macro]),
-      .address(pointer_address),
+      .address(pointer_address[macro]),
       .write_data(pointer_write_data),
       .read_data(pointer_read_data[macro])
     );
@@ -634,7 +780,7 @@ module aqe_bank
       .clk(clk),
       .chip_enable(pointer_enable[macro]),
       .write_enable(pointer_write[macro]),
-      .address(pointer_address),
+      .address(pointer_address[macro]),
       .write_data(fill_write_data),
       .read_data(fill_read_data[macro])
     );
@@ -1004,7 +1150,6 @@ module aqe_bank
   end
 
   // FA: ACKNOWLEDGMENT SUB-SLOT
-  logic ack_from_fa;
   logic ack_refill;
   logic ack_active;
   entry_index_t ack_entry;
@@ -1020,10 +1165,10 @@ module aqe_bank
   logic [WINDOW_SLOTS-1:0] ack_next_bitmap;
 
   assign ack_from_fa = fa_valid_q && (fa_q.kind == KIND_ACK);
-  assign ack_active = ack_from_fa || ack_apply_valid_q;
-  assign ack_entry = ack_from_fa ? fa_q.entry : ack_apply_entry_q;
+  assign ack_active = ack_from_fa || apply_valid_q[0];
+  assign ack_entry = ack_from_fa ? fa_q.entry : apply_entry_q[0];
   assign ack_vector = ack_active ? one_hot(ack_entry) : '0;
-  assign ack_slot = ack_from_fa ? fa_q.value : ack_apply_slot_q;
+  assign ack_slot = ack_from_fa ? fa_q.value : apply_slot_q[0];
   assign ack_refill = ack_from_fa && fa_q.refill;
   assign ack_ctail = ack_refill ? fa_refill_ctail_q : entry_ctail[ack_entry];
   assign ack_bitmap = ack_refill ? fa_refill_bitmap_q : entry_bitmap[ack_entry];
@@ -1040,7 +1185,7 @@ module aqe_bank
   );
 
   assign ack_done = ack_active;
-  assign ack_done_tag = ack_from_fa ? fa_q.tag : ack_apply_tag_q;
+  assign ack_done_tag = ack_from_fa ? fa_q.tag : apply_tag_q[0];
 
   // FA: COMMIT SUB-SLOT
   entry_vector_t commit_candidates;
@@ -1126,7 +1271,7 @@ module aqe_bank
                       || (db_applies && db_vector[index]) || (ack_applies && ack_vector[index]) || commit_vector[index];
 
     assign touch = lookup_touch_vector[index] || fa_vector[index] || ack_vector[index] || commit_vector[index]
-                   || db_vector[index] || (write_back_fire && (write_back_entry == ENTRY_BITS'(index)));
+                   || db_vector[index] || cleaner_vector[index];
 
     aqe_bank_entry #(
       .QUEUE_KEY_BITS(QUEUE_KEY_BITS)
@@ -1137,7 +1282,6 @@ module aqe_bank
       .touch(touch),
       .allocate(lookup_allocate && victim_vector[index]),
       .allocate_key(lookup_key),
-      .evict(lookup_evict && victim_vector[index]),
       .enter(lookup_take && lookup_touch_vector[index]),
       .finish(fa_vector[index]),
       .refill(fa_vector[index] && fa_q.refill),
@@ -1156,12 +1300,11 @@ module aqe_bank
       .commit_ctail(commit_bus_ctail),
       .commit_bitmap(commit_bus_bitmap),
       .invalidate(cfg_accept && fa_vector[index]),
-      .written_back(write_back_fire && (write_back_entry == ENTRY_BITS'(index))),
+      .written_back(cleaner_vector[index]),
       .valid(entry_valid[index]),
       .filling(entry_filling[index]),
       .dirty(entry_dirty[index]),
       .error(entry_error[index]),
-      .evicting(entry_evicting[index]),
       .busy(entry_busy[index]),
       .key(entry_key[index]),
       .head(entry_head[index]),
@@ -1208,10 +1351,13 @@ module aqe_bank
       aux_have_q <= 1'b0;
       cfg_write_valid_q <= 1'b0;
       cfg_write_key_q <= '0;
-      evict_valid_q <= 1'b0;
-      evict_entry_q <= '0;
+      evicted_valid_q <= 1'b0;
       reserve_count_q <= '0;
+      refetch_yielded_q <= '0;
+      refetch_yield_q <= 1'b0;
     end else begin
+      refetch_yield_q <= 1'b0;
+      refetch_yielded_q <= refetch_yielded_next;
       rd_valid_q <= lookup_take;
       ec_valid_q <= rd_valid_q;
       fa_valid_q <= ec_valid_q;
@@ -1229,10 +1375,7 @@ module aqe_bank
         cfg_write_key_q <= fa_q.key;
       end
 
-      evict_valid_q <= lookup_evict;
-      if (lookup_evict) begin
-        evict_entry_q <= victim_entry;
-      end
+      evicted_valid_q <= lookup_evict;
 
       reserve_count_q <= reserve_count_q + 3'(lookup_take && pick_command) - 3'(res_pop);
     end
@@ -1250,7 +1393,7 @@ module aqe_bank
       inject_table_q <= fa_q.table_sel;
       inject_key_q <= fa_q.key;
       inject_mask_q <= aux_data_q[CODE_BITS-1:0];
-    end else if (walk_active_q || inject_descriptor || inject_pointer || inject_fill) begin
+    end else if (walk_active_q || inject_used) begin
       inject_valid_q <= 1'b0;
     end
   end
@@ -1260,7 +1403,6 @@ module aqe_bank
     if (core_rst) begin
       ack_ready_q <= 1'b0;
       ack_look_valid_q <= 1'b0;
-      ack_apply_valid_q <= 1'b0;
       db_ready_q <= 1'b0;
       db_waited_q <= 1'b0;
       db_look_valid_q <= 1'b0;
@@ -1269,9 +1411,9 @@ module aqe_bank
     end else begin
       // A refetch that enters LK now reaches the acknowledgment sub-slot in three cycles, where
       // an acknowledgment accepted in the next cycle would land too.
-      ack_ready_q <= walk_done_q && ((refetch_count_next + 5'(ack_accept)) < 5'(REFETCH_DEPTH)) && !refetch_pop;
+      ack_ready_q <= walk_done_q && ((refetch_count_next + 5'(ack_accept)) < 5'(REFETCH_DEPTH))
+                     && ((apply_count_next + 3'(ack_accept)) < 3'(APPLY_DEPTH));
       ack_look_valid_q <= ack_accept;
-      ack_apply_valid_q <= ack_look_valid_q && ack_look_resident;
 
       db_ready_q <= walk_done_q && !db_look_next_valid;
       db_look_valid_q <= db_look_next_valid;
@@ -1303,7 +1445,7 @@ module aqe_bank
   // CHECKS
   always_ff @(posedge clk) begin
     if (!core_rst) begin
-      assert (!(ack_from_fa && ack_apply_valid_q));
+      assert (!(apply_push && (apply_count == 3'(APPLY_DEPTH)) && !apply_pop));
       assert (!(input_push && (input_count == 5'(INPUT_FIFO_DEPTH))));
       assert (!(refetch_push && (refetch_count == 5'(REFETCH_DEPTH))));
       assert (!(fa_command && (output_count == 5'(OUTPUT_FIFO_DEPTH))));

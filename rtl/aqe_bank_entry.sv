@@ -12,7 +12,6 @@ module aqe_bank_entry
   // LOOKUP
   input  logic                      allocate,
   input  logic [QUEUE_KEY_BITS-1:0] allocate_key,
-  input  logic                      evict,
   input  logic                      enter,
 
   // FETCH-ADD
@@ -42,7 +41,6 @@ module aqe_bank_entry
   output logic                      filling,
   output logic                      dirty,
   output logic                      error,
-  output logic                      evicting,
   output logic                      busy,
   output logic [QUEUE_KEY_BITS-1:0] key,
   output logic [PTR_BITS-1:0]       head,
@@ -74,21 +72,14 @@ module aqe_bank_entry
       filling <= 1'b0;
       dirty <= 1'b0;
       error <= 1'b0;
-      evicting <= 1'b0;
       in_flight <= '0;
     end else begin
       in_flight <= in_flight_base + 3'(enter) - 3'(finish);
 
       if (allocate) begin
         valid <= 1'b1;
-      end else if (evict || invalidate) begin
+      end else if (invalidate) begin
         valid <= 1'b0;
-      end
-
-      if (evict) begin
-        evicting <= 1'b1;
-      end else if (written_back) begin
-        evicting <= 1'b0;
       end
 
       if (allocate) begin
