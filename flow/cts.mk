@@ -4,7 +4,12 @@
 # trunks route on M5 and above, as their estimate assumes. The SRAMs stay on
 # the clock net: the tree builder gives each a leaf of its own inside the
 # register tree, which the post-tree hook holds to the registers' latency.
-export CTS_ARGS = -max_skew 30 -max_slew 60
+# The tree is built of LVT buffers, which took the insertion delay of clk
+# from 482-503 ps to 311-335 ps at the slow corner, with half the buffers.
+# The port budgets count from the registers' clock arrival, so a long tree
+# eats into the paths from the ports.
+clock_buffers = BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+export CTS_ARGS = -max_skew 30 -max_slew 60 -buf_list {$(addsuffix _ASAP7_75t_L,$(clock_buffers))}
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_CTS_TCL = $(flow_dir)/cts.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_repair.tcl
@@ -14,6 +19,10 @@ export POST_CTS_TCL = $(flow_dir)/cts_repair.tcl
 # flow clears SDC_FILE by then, so the path goes under a name of its own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# Shift mode is repaired for hold after the tree, and timed at the end, each
+# time in a session of its own.
+export SHIFT_SDC = $(root_dir)/constraints/aqe_shift.sdc
 
 # TIMING REPAIR
 # Hold is repaired at both corners with a margin for the difference between

@@ -9,6 +9,43 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# HOST CLOCK TREE AT THE CORE TREE'S LATENCY
+# In shift both clocks come from the tester's one source and the host_clk
+# registers pass data to clk registers, but the host_clk tree is far shorter.
+# Buffers go in at its root, one at a time, until its mean arrival at the
+# slow corner is within half a stage of the clk tree's.
+set scene [lindex $::env(CORNERS) 0]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set root [[$block findBTerm host_clk] getNet]
+set target [mean_clock_arrival clk $scene]
+set stage 0.0
+set count 0
+while {[set host [mean_clock_arrival host_clk $scene]] + $stage / 2 < $target && $count < 40} {
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block $delay_master "host_clock_delay_$count"]
+  set net [odb::dbNet_create $block "host_clock_delay_$count"]
+  $net setSigType CLOCK
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  estimate_parasitics -placement
+  set stage [expr {[mean_clock_arrival host_clk $scene] - $host}]
+  incr count
+}
+utl::info FLW 983 [format "%d buffers at the host_clk root bring its mean arrival to %.1f ps, against %.1f ps for clk, at the %s corner." \
+  $count $host $target $scene]
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

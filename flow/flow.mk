@@ -31,7 +31,8 @@ place: $(FLOW_WORK)/aqe_top_3_place.def
 cts: $(FLOW_WORK)/aqe_top_4_cts.def
 route: $(FLOW_WORK)/aqe_top_5_1_grt.def
 droute: $(FLOW_WORK)/aqe_top_5_2_route.def
-final: $(FLOW_WORK)/aqe_top_6_final.def $(flow_results)/6_final.gds $(FLOW_WORK)/aqe_top_6_final.png
+final: $(FLOW_WORK)/aqe_top_6_final.def $(flow_results)/6_final.gds $(FLOW_WORK)/aqe_top_6_final.png \
+  $(flow_reports)/6_final_shift_timing.rpt
 
 # STAGES
 # Each stage writes its database in the results folder and depends on the
@@ -75,8 +76,12 @@ $(flow_results)/3_place.odb: $(flow_results)/3_4_place_resized.odb $(flow_root)/
 
 $(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(FLOW_SDC) $(flow_root)/flow/cts.mk \
   $(flow_root)/flow/cts.tcl $(flow_root)/flow/cts_repair.tcl \
-  $(flow_root)/flow/report.tcl
-	$(flow_make) do-4_1_cts do-4_cts
+  $(flow_root)/flow/report.tcl $(flow_root)/flow/shift_hold.tcl $(flow_root)/constraints/aqe_shift.sdc
+	$(flow_make) do-4_1_cts
+	rm -f $(flow_results)/4_2_shift_hold.odb
+	$(flow_make) RUN_SCRIPT=$(flow_root)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold run
+	test -s $(flow_results)/4_2_shift_hold.odb
+	cp $(flow_results)/4_2_shift_hold.odb $@
 
 $(flow_results)/5_1_grt.odb: $(flow_results)/4_cts.odb $(flow_root)/flow/global_route.mk $(flow_root)/flow/global_route.tcl \
   $(flow_root)/flow/global_route_report.tcl $(flow_root)/flow/report.tcl
@@ -101,6 +106,12 @@ $(flow_results)/6_final.gds: $(flow_results)/6_final.odb $(flow_root)/flow/gds_p
 
 $(FLOW_WORK)/aqe_top_6_final.def: $(flow_results)/6_final.odb
 	cp $(flow_results)/6_final.def $@
+
+$(flow_reports)/6_final_shift_timing.rpt: $(flow_results)/6_final.odb $(flow_root)/constraints/aqe_shift.sdc \
+  $(flow_root)/flow/shift_report.tcl $(flow_root)/flow/report.tcl
+	rm -f $@
+	$(flow_make) RUN_SCRIPT=$(flow_root)/flow/shift_report.tcl RUN_LOG_NAME_STEM=6_shift_report run
+	test -s $@
 
 # VIEWS
 # The router's database is read by the same tool only, so the layout leaves
@@ -137,9 +148,10 @@ check-floorplan-cases:
 FLOW_PENDING ?= $(flow_root)/signoff/pending
 
 .PHONY: check-flow check-flow-cases
-check-flow: $(FLOW_WORK)/aqe_top_6_final.def
+check-flow: $(FLOW_WORK)/aqe_top_6_final.def $(flow_reports)/6_final_shift_timing.rpt
 	python3 $(flow_root)/scripts/check_flow.py --drc $(flow_reports)/5_route_drc.rpt \
-	  --timing $(flow_reports)/6_final_timing.rpt --def $< --pending $(FLOW_PENDING)
+	  --timing $(flow_reports)/6_final_timing.rpt --timing $(flow_reports)/6_final_shift_timing.rpt \
+	  --def $< --pending $(FLOW_PENDING)
 
 # The bad case must fail on each count but the listed hold and the notch
 # marker, the good one pass, and an unreadable report stop the check.
@@ -148,12 +160,14 @@ check_flow_case = python3 $(flow_root)/scripts/check_flow.py --def $(flow_root)/
 check-flow-cases:
 	mkdir -p $(FLOW_WORK)
 	! $(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_bad.rpt \
-	  --timing $(flow_root)/tests/cases/flow_timing_bad.rpt --pending $(flow_root)/tests/cases/flow_pending_bad \
+	  --timing $(flow_root)/tests/cases/flow_timing_bad.rpt --timing $(flow_root)/tests/cases/flow_timing_bad_shift.rpt \
+	  --pending $(flow_root)/tests/cases/flow_pending_bad \
 	  > $(FLOW_WORK)/flow_bad.txt
 	grep -q "^FAIL unrouted:" $(FLOW_WORK)/flow_bad.txt
 	grep -q "^FAIL drc: 2 router violations .*, and 1 between notch ports" $(FLOW_WORK)/flow_bad.txt
 	grep -q "^FAIL setup slow:" $(FLOW_WORK)/flow_bad.txt
 	grep -q "^PASS hold fast: .*listed" $(FLOW_WORK)/flow_bad.txt
+	grep -q "^FAIL hold slow shift:" $(FLOW_WORK)/flow_bad.txt
 	$(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_notch.rpt \
 	  --timing $(flow_root)/tests/cases/flow_timing_good.rpt --pending $(flow_root)/tests/cases/flow_pending_bad
 	$(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_notch.rpt \

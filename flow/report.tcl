@@ -26,8 +26,11 @@ proc unrouted_nets {} {
   return $count
 }
 
-proc write_stage_report {stage {routed 0}} {
-  set file [open "$::env(REPORTS_DIR)/${stage}_timing.rpt" w]
+# A mode other than the functional one gets a report of its own, and its
+# slack figures name it.
+proc write_stage_report {stage {routed 0} {mode func}} {
+  set suffix [expr {$mode == "func" ? "" : "_$mode"}]
+  set file [open "$::env(REPORTS_DIR)/${stage}${suffix}_timing.rpt" w]
   puts $file "figure stage $stage"
   if {$routed} {
     puts $file "figure unrouted_nets [unrouted_nets]"
@@ -35,7 +38,7 @@ proc write_stage_report {stage {routed 0}} {
   foreach scene $::env(CORNERS) {
     foreach {side name} {max setup min hold} {
       set slack [worst_slack_at $scene $side]
-      puts $file "figure ${name}_slack_ps $scene [expr {$slack == "" ? "none" : $slack}]"
+      puts $file "figure ${name}_slack_ps $scene[expr {$mode == "func" ? "" : " $mode"}] [expr {$slack == "" ? "none" : $slack}]"
     }
   }
   with_output_to_variable text {report_tns -max -digits 2}
@@ -76,5 +79,5 @@ proc write_stage_report {stage {routed 0}} {
     }
   }
   close $file
-  utl::info FLW 990 "Wrote $::env(REPORTS_DIR)/${stage}_timing.rpt."
+  utl::info FLW 990 "Wrote $::env(REPORTS_DIR)/${stage}${suffix}_timing.rpt."
 }
