@@ -6,7 +6,6 @@ import sys
 
 # Corners of the flow by the names that sign-off gives them
 CORNERS = {"slow": "SS", "fast": "FF"}
-MODE = "func"
 
 
 class Failure(Exception):
@@ -115,7 +114,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--name", default="aqe", help="the design's name in sign-off keys")
     parser.add_argument("--drc", required=True, help="the detailed router's violation report")
-    parser.add_argument("--timing", required=True, help="the stage report with figure lines")
+    parser.add_argument("--timing", required=True, action="append",
+                        help="a stage report with figure lines, once for each mode")
     parser.add_argument("--def", dest="design", required=True, help="the routed DEF, for the die outline and ports")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
@@ -127,22 +127,26 @@ def main():
         print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
 
     try:
-        figures = read_figures(arguments.timing)
+        figures = {}
+        for path in arguments.timing:
+            figures.update(read_figures(path))
         edges, ports = read_outline(arguments.design)
         violations, notch = read_violations(arguments.drc, edges, ports)
         unrouted = figures.get(("unrouted_nets",))
         if unrouted is None or not unrouted.isdigit():
-            raise Failure(f"{arguments.timing} gives no count of unrouted nets")
+            raise Failure("no report gives a count of unrouted nets")
         slacks = {}
         for key, value in figures.items():
-            if len(key) == 2 and key[0] in ("setup_slack_ps", "hold_slack_ps"):
-                if key[1] not in CORNERS:
-                    raise Failure(f"corner {key[1]} has no sign-off name")
+            if key[0] in ("setup_slack_ps", "hold_slack_ps") and len(key) in (2, 3):
+                corner = key[1]
+                mode = key[2] if len(key) == 3 else "func"
+                if corner not in CORNERS:
+                    raise Failure(f"corner {corner} has no sign-off name")
                 if value == "none":
-                    raise Failure(f"{key[0]} at {key[1]} was not timed")
-                slacks[(key[0].split("_")[0], key[1])] = float(value)
+                    raise Failure(f"{key[0]} at {corner} in {mode} was not timed")
+                slacks[(mode, key[0].split("_")[0], corner)] = float(value)
         if not slacks:
-            raise Failure(f"{arguments.timing} gives no slack")
+            raise Failure("no report gives slack")
     except (OSError, ValueError, Failure) as error:
         print(f"FAIL inputs: {error}")
         print("0 passed, 1 failed")
@@ -155,14 +159,15 @@ def main():
     # is outside the die, and these markers alone are left out.
     record("drc", violations == 0, f"{violations} router violations in {arguments.drc}"
            + (f", and {notch} between notch ports and the notch edge left out" if notch else ""))
-    for (side, corner), slack in sorted(slacks.items()):
-        item = f"{arguments.name}:slack:{side}/{MODE}/{CORNERS[corner]}"
+    for (mode, side, corner), slack in sorted(slacks.items()):
+        name = f"{side} {corner}" + ("" if mode == "func" else f" {mode}")
+        item = f"{arguments.name}:slack:{side}/{mode}/{CORNERS[corner]}"
         if slack >= 0:
-            record(f"{side} {corner}", True, f"worst slack {slack:+.2f} ps")
+            record(name, True, f"worst slack {slack:+.2f} ps")
         elif is_listed(item, keys):
-            record(f"{side} {corner}", True, f"worst slack {slack:+.2f} ps, listed as {item} in {arguments.pending}")
+            record(name, True, f"worst slack {slack:+.2f} ps, listed as {item} in {arguments.pending}")
         else:
-            record(f"{side} {corner}", False, f"worst slack {slack:+.2f} ps, and {item} is not in {arguments.pending}")
+            record(name, False, f"worst slack {slack:+.2f} ps, and {item} is not in {arguments.pending}")
 
     failed = len(results) - sum(results)
     print(f"{sum(results)} passed, {failed} failed")
