@@ -44,7 +44,8 @@ module aqe_bank
   localparam int QUEUE_KEY_BITS = WORD_BITS + 1;
   localparam int REFETCH_DEPTH = 8;
   localparam int APPLY_DEPTH = 4;
-  localparam int REFETCH_YIELDS = 3;
+  localparam int DOORBELL_YIELDS = 8;
+  localparam int YIELD_COUNT_BITS = $clog2(DOORBELL_YIELDS + 1);
 
   localparam logic [1:0] KIND_COMMAND = 2'd0;
   localparam logic [1:0] KIND_ACK = 2'd1;
@@ -372,11 +373,12 @@ module aqe_bank
   logic cfg_write_valid_q;
   queue_key_t cfg_write_key_q;
   logic [2:0] reserve_count_q;
-  logic refetch_yield_q;
-  logic [1:0] refetch_yielded_q;
+  logic [YIELD_COUNT_BITS-1:0] db_yields_q;
+  logic [YIELD_COUNT_BITS-1:0] db_yields_next;
+  logic db_yield_allowed_q;
+  logic db_yield;
   logic port_write;
   logic lookup_free;
-  logic refetch_waiting;
   logic command_ready;
   logic pick_ack;
   logic pick_doorbell;
@@ -386,16 +388,16 @@ module aqe_bank
 
   assign port_write = walk_active_q || cfg_write_valid_q;
   assign lookup_free = !port_write && !serial_busy_q;
-  assign refetch_waiting = !refetch_empty || db_refetch_valid_q;
   assign command_ready = command_present && (reserve_count_q < 3'(OUTPUT_FIFO_DEPTH)) && (!command_needs_aux || aux_have_q || aux_valid);
 
-  // A refetch lets a command waiting in the input FIFO go first, at most REFETCH_YIELDS times in a row,
-  // so that it mostly takes an idle LK cycle. The choice is registered, which keeps the lookup key select
-  // off the command path.
-  assign pick_ack = lookup_free && !refetch_empty && !refetch_yield_q;
-  assign pick_doorbell = lookup_free && refetch_empty && db_refetch_valid_q && !refetch_yield_q;
+  // A doorbell refetch lets a command waiting in the input FIFO go first, at most DOORBELL_YIELDS times
+  // in a row, so that it mostly takes an idle LK cycle. An acknowledgment refetch never yields. The yield
+  // reads registered state only, which keeps the lookup key select off the command bypass.
+  assign db_yield = !input_empty && (reserve_count_q < 3'(OUTPUT_FIFO_DEPTH)) && db_yield_allowed_q;
+  assign pick_ack = lookup_free && !refetch_empty;
+  assign pick_doorbell = lookup_free && refetch_empty && db_refetch_valid_q && !db_yield;
   assign pick_refetch = pick_ack || pick_doorbell;
-  assign pick_command = lookup_free && (!refetch_waiting || refetch_yield_q) && command_ready;
+  assign pick_command = lookup_free && refetch_empty && (!db_refetch_valid_q || db_yield) && command_ready;
   assign lookup_attempt = pick_refetch || pick_command;
 
   // LOOKUP
@@ -619,17 +621,14 @@ module aqe_bank
   assign input_pop = !input_empty && pick_command && lookup_take;
   assign input_push = cmd_valid && !(input_empty && pick_command && lookup_take);
 
-  // REFETCH YIELD
-  // A yield that did not let a command in is not repeated, so a stalled command cannot hold a refetch back.
-  logic yield_used;
-  logic yield_wasted;
-  logic input_waiting_next;
-  logic [1:0] refetch_yielded_next;
-
-  assign yield_used = refetch_waiting && refetch_yield_q && lookup_free;
-  assign yield_wasted = yield_used && !(pick_command && lookup_take);
-  assign input_waiting_next = (input_count + 5'(input_push) - 5'(input_pop)) != '0;
-  assign refetch_yielded_next = (!refetch_waiting || (pick_refetch && lookup_take)) ? '0 : refetch_yielded_q + 2'(yield_used);
+  // DOORBELL YIELD COUNT
+  always_comb begin
+    if (!db_refetch_valid_q || (pick_doorbell && lookup_take)) begin
+      db_yields_next = '0;
+    end else begin
+      db_yields_next = db_yields_q + YIELD_COUNT_BITS'(lookup_free && refetch_empty && db_yield);
+    end
+  end
 
   // ERROR INJECTION REGISTER
   logic inject_valid_q;
@@ -1353,11 +1352,11 @@ module aqe_bank
       cfg_write_key_q <= '0;
       evicted_valid_q <= 1'b0;
       reserve_count_q <= '0;
-      refetch_yielded_q <= '0;
-      refetch_yield_q <= 1'b0;
+      db_yields_q <= '0;
+      db_yield_allowed_q <= 1'b1;
     end else begin
-      refetch_yield_q <= 1'b0;
-      refetch_yielded_q <= refetch_yielded_next;
+      db_yields_q <= db_yields_next;
+      db_yield_allowed_q <= db_yields_next != YIELD_COUNT_BITS'(DOORBELL_YIELDS);
       rd_valid_q <= lookup_take;
       ec_valid_q <= rd_valid_q;
       fa_valid_q <= ec_valid_q;
