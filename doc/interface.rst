@@ -675,6 +675,9 @@ cycles.
   the doorbell crosses from ``host_clk``. When both take effect in one cycle,
   the ``DEQ`` goes first and the doorbell a cycle later, checked against the
   advanced head, so it can be dropped where it would otherwise apply.
+- Doorbell against a command of the same queue: the order is free. A
+  doorbell that missed the cache can let later commands of its bank go first,
+  up to eight times in a row.
 - Doorbell against an acknowledgment or an ``ENQ`` of the same queue: the
   order is free. The doorbell's range check uses the ctail from before an
   acknowledgment that takes effect in its cycle.

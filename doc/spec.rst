@@ -128,25 +128,35 @@ banks and 16 at 4. An entry holds the tag, valid, dirty, filling,
 commit-pending and error flags, an in-flight count, head, rtail, ctail and
 the fill bitmap. The rules are:
 
-- The descriptor macro is read for every ``ENQ``, ``DEQ`` and ``CFG_RD``
-  and written only by ``CFG_WR`` and the init walker. The pointer and fill macros are read only
+- The descriptor macro is read for every command and written only by
+  ``CFG_WR`` and the init walker. The pointer and fill macros are read only
   on a miss.
 - An entry is allocated at LK, not at FA, so a second command to a queue
   hits the entry that is still filling.
 - A victim has no operation in flight and no commit pending. An entry with
   pending reservations is evicted only when every entry has them, and its
   bitmap then goes to the fill macro.
-- Only a clean entry is evicted at once. A dirty victim is written back
-  before its slot is refilled, on the same port, so a later refill of that
-  queue reads what was written.
+- A dirty victim is refilled at once and written back in the next cycle,
+  from the entry, which the refill overwrites only at FA. A refill from that
+  macro waits for the write-back, so a later refill of the evicted queue
+  reads what was written.
 - Every write-back, by eviction or by the cleaner, writes the pointer word
   and the current bitmap together, a zero bitmap included.
-- The cleaner writes dirty, least recently used entries back on idle port
-  cycles, so an uncontended miss finds a clean victim.
+- Each pointer and fill macro has its own address. The cleaner writes a
+  dirty, least recently used entry back in any cycle in which LK leaves that
+  macro's port free, so most misses find a clean victim. At four banks a
+  write-back to one macro of a pair can share a cycle with a refill read of
+  the other.
 - An acknowledgment or doorbell whose queue is not resident, or is still
-  filling, becomes a refetch. It enters LK ahead of waiting commands,
-  carries its own data through RD and EC, takes effect at FA and needs no
-  output FIFO place.
+  filling, becomes a refetch. It carries its own data through RD and EC,
+  takes effect at FA and needs no output FIFO place. An acknowledgment
+  refetch enters LK ahead of every waiting command, which keeps the
+  acknowledgment loop free of command traffic (review finding R2).
+- A doorbell refetch is not part of that loop. It lets a command waiting in
+  the bank's input FIFO, with an output FIFO place free, go first, at most
+  eight times in a row, and then enters LK ahead of commands. Every doorbell
+  therefore completes, and while one waits the bank takes no further
+  doorbell, so ``db_ready`` can stay low on the host side.
 - ``CFG_WR`` and ``ECC_INJ`` hold their bank: no younger command of the bank
   enters LK until their words or their mask are in place. Their payload
   comes over the shared port of the payload buffer.
