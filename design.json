@@ -64,7 +64,9 @@
       "+test=ecc",
       "+test=config",
       "+test=reset_core",
-      "+test=reset_host"
+      "+test=reset_host",
+      "+test=wrap_even",
+      "+test=wrap_odd"
     ]
   },
   "spec": "doc/spec.rst",

@@ -132,9 +132,13 @@ Runs
      - the same two figures
    * - ``latency``
      - one queue in every bank, ``ENQ``, ``CFG_RD``, ``DEQ`` and ``STAT_RD``
-       one at a time on an idle block
+       one at a time on an idle block; then in every bank one queue more
+       than it has cache entries, all made dirty, and each touched in turn
+       after 40 idle cycles, so that every command misses and evicts the
+       least recently used entry
      - ``FIGURE idle_latency_cycles`` (largest, ``cmd_valid`` to first
-       ``rsp_valid``), fails above 9
+       ``rsp_valid``), fails above 9; every miss after an idle spell
+       answers in exactly 7 cycles, as an uncontended command must
    * - ``skew``
      - each bank in turn takes every command: 500 random ``ENQ`` and ``DEQ``
        on 24 of its queues, random acknowledgments, draining doorbells and a
@@ -142,10 +146,15 @@ Runs
        evicted all the time; then one queue more than a bank has cache
        entries, in every bank, each two bursts of ``ENQ`` with out-of-order
        acknowledgments, so every entry holds long fill bitmaps, with
-       ``CFG_RD`` sampling the queue whose acknowledgments are arriving
-     - ctail equals rtail on every queue at the end, and an acknowledgment
-       of each of the 64 tags is then dropped and counted, so every tag was
-       free
+       ``CFG_RD`` sampling the queue whose acknowledgments are arriving.
+       Last, 40 queues of a bank take one ``ENQ`` each in turn with every
+       acknowledgment at exactly 48 cycles, so acknowledgments of evicted
+       queues arrive one a cycle while commands keep the lookup busy. This
+       runs in each bank alone, in banks of both parities together and in
+       all banks at once.
+     - ctail equals rtail on every queue at the end of each part, and an
+       acknowledgment of each of the 64 tags is then dropped and counted, so
+       every tag was free
    * - ``mixed``
      - one 16-slot queue and five others (1 to 2^15 slots) in three banks,
        2,500 random ``ENQ``, ``DEQ``, ``CFG_RD``, ``STAT_RD``, owner
@@ -161,8 +170,10 @@ Runs
      - response held while not taken, no write without a credit
    * - ``ecc``
      - ``ECC_INJ``, ``CFG_WR`` and a command for a single and a double error
-       in each table, a second ``ECC_INJ`` replacing an armed one, an
-       injection into another word of the bank, table 3; then a single-bit
+       in each table, a second ``ECC_INJ`` replacing an armed one, in every
+       bank an injection that a ``CFG_WR`` of another word (at four banks
+       also the same word of the other macro of the pair) leaves armed,
+       table 3; then a single-bit
        error at each of the 64 bits of each table word of two queues in
        every bank (at four banks one in each macro of a pair)
      - corrected bit and status of each command, corrected fields,
@@ -170,6 +181,15 @@ Runs
    * - ``config``
      - the directed cases listed below
      - as listed
+   * - ``wrap_even``, ``wrap_odd``
+     - a queue of 512 slots and one of 256 in banks 0 and 2 (1 and 3) take
+       alternate ``ENQ`` at one a cycle with draining doorbells until both
+       pointers pass 2^15; each queue then visits every cache entry of its
+       bank, moved by one filler queue more than the bank has entries; in
+       ``wrap_even`` the first queue goes on past 2^16
+     - every response against the model, ``CFG_RD`` every 1,024 commands,
+       ``DEQ`` to ``EMPTY`` and ``ENQ`` at each stop, ctail below 2^15 again
+       after the full turn
    * - ``reset_core``
      - core reset for 12 cycles in mid-traffic, doorbells waiting through it
      - outputs low in reset, credits from the first legal cycle, the first
@@ -195,6 +215,9 @@ The ``config`` run holds these cases, each ending at a quiet point:
   before and after ``DEQ``, opcodes 0, 7, 8, 12 and 15, ``ECC_INJ`` table 3.
 - Doorbells outside the window: beyond ctail, equal to head and behind head
   are dropped and counted, the others applied.
+- Doorbell lookup: in every bank, doorbells to evicted queues whose table
+  word differs in bit 0 or bit 1 from that of a cached queue, once for each
+  cache entry. Only the evicted queue's head may move.
 - ``CFG_WR`` followed by ``ENQ``, and ``CFG_WR`` over a committed ring
   followed by ``DEQ``, at gaps of 1 to 6 cycles: the ``ENQ`` writes into the
   new ring and the ``DEQ`` answers ``EMPTY``.
@@ -233,8 +256,8 @@ Review findings
        every later ``ENQ`` completes)
    * - R2
      - ``workload`` (spread traffic at one a cycle), ``skew`` (more queues
-       than cache entries in one bank, every tag free at the end),
-       ``backpressure``
+       than cache entries in one bank, back-to-back refetches, every tag
+       free at the end), ``backpressure``
    * - R3
      - ``config`` (acknowledgments 1, 2, 3, 4, 0 and in reverse, then idle
        cycles), ``config`` ``WINDOW`` case (a run of 56 after the late
@@ -263,8 +286,9 @@ Running and debugging
 ---------------------
 
 The sign-off bench check builds the bench with Verilator and runs each
-entry of the bench's plusargs once, ``+test=NAME``. All ten runs take about
-5 seconds together. ``+seed=N`` changes the random traffic.
+entry of the bench's plusargs once, ``+test=NAME``. All twelve runs take
+about 16 seconds together, most of it in the two ``wrap`` runs, which need
+one ``ENQ`` a cycle for every step of the pointers. ``+seed=N`` changes the random traffic.
 ``+trace_queue=Q`` prints every event of queue ``Q`` and the model's doorbell
 decisions, and ``+trace_from=C`` prints the ports for 40 cycles from cycle
 ``C``.
@@ -275,6 +299,11 @@ Not covered
 - Scan: ``scan_en`` stays low, so the test enable of the clock gates is not
   exercised.
 - Both resets together are seen only at power-up.
-- A ring of 2^15 slots is never filled, and pointers never wrap past 2^16.
+- A ring of 2^15 slots is never filled. Pointers pass 2^15 in every bank,
+  but pass 2^16 only in bank 0.
+- Which cache entry is evicted or cleaned is seen at the ports only through
+  the latency of a miss after an idle spell. Any victim choice that keeps
+  that latency and evicts no entry with work in flight gives the same
+  responses, so the choice itself is not checked.
 - The order of a ``DEQ`` and a doorbell that meet in one cycle is accepted
   either way, as the specification allows. The case itself is not forced.

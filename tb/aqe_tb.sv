@@ -11,6 +11,7 @@ module aqe_tb;
   localparam int LATE_ACK_LIMIT = 200;
   localparam int FAILURE_LIMIT = 20;
   localparam int LATENCY_LIMIT = 9;
+  localparam int UNCONTENDED_LATENCY = 7;
   localparam int WALK_CYCLES_MIN = 200;
   localparam int STEADY_WINDOW = 2000;
 
@@ -1339,7 +1340,10 @@ module aqe_tb;
       int ticket_number;
       int worst = 0;
       logic [3:0] operations[4] = '{OPCODE_ENQ, OPCODE_CFG_RD, OPCODE_DEQ, OPCODE_STAT_RD};
-      cycle_limit = 12000;
+      int crowd[$];
+      int misses[$];
+      int entries;
+      cycle_limit = 30000;
       ack_default_mode = ACK_RANDOM;
       start_block();
       for (int b = 0; b < bank_count; b++) begin
@@ -1363,6 +1367,37 @@ module aqe_tb;
       if (worst > LATENCY_LIMIT) begin
         fail($sformatf("idle latency %0d cycles is above the specification's limit of %0d", worst, LATENCY_LIMIT));
       end
+
+      // MISSES ON AN IDLE BLOCK
+      // One queue more than a bank has cache entries, all made dirty, then each touched in turn after an
+      // idle spell, so every command misses and evicts the least recently used entry. The cleaner has
+      // had the idle cycles to write that entry back, so the miss is uncontended and answers in cycle 7.
+      entries = QSC_TOTAL / bank_count;
+      for (int b = 0; b < bank_count; b++) begin
+        crowd.delete();
+        for (int i = 0; i <= entries; i++) begin
+          crowd.push_back(queue_at(b, 70 + i));
+          void'(configure(crowd[i], ring_base(crowd[i], 6), 6, 8'(i + 20), 1));
+        end
+        wait_quiet();
+        foreach (crowd[i]) begin
+          void'(enqueue(crowd[i], STATUS_OK));
+        end
+        for (int r = 0; r < 2 * entries + 2; r++) begin
+          wait_quiet();
+          wait_cycles(40);
+          ticket_number = access(operations[r % 3], crowd[r % (entries + 1)]);
+          wait_ticket(ticket_number);
+          if (ticket_latency[ticket_number] != UNCONTENDED_LATENCY) begin
+            fail($sformatf("bank %0d: %s of queue %0d after an idle spell took %0d cycles, expected %0d", b,
+                           opcode_name(operations[r % 3]), crowd[r % (entries + 1)], ticket_latency[ticket_number],
+                           UNCONTENDED_LATENCY));
+          end
+          misses.push_back(int'(ticket_latency[ticket_number]));
+        end
+        queues = {queues, crowd};
+      end
+      $display("latency of %0d misses after idle spells: largest %0d cycles", misses.size(), misses.max()[0]);
       check_queues(queues);
       check_banks();
     endtask
@@ -1466,6 +1501,69 @@ module aqe_tb;
         queues.push_back(queue_at(b, 30));
       end
       check_queues(queues);
+
+      // BACK-TO-BACK REFETCHES
+      // Forty queues of a bank take an ENQ each in turn, so every command misses, and every acknowledgment
+      // comes exactly 48 cycles later to a queue that has been evicted meanwhile. Refetches then arrive one
+      // a cycle while commands keep the lookup busy, and acknowledgments wait in the tag table for the
+      // drain. Pairs of banks of both parities, and all banks at once, load both drain lanes together.
+      ack_default_mode = ACK_EXACT;
+      ack_default_delay = ACK_LIMIT;
+      queues.delete();
+      for (int b = 0; b < bank_count; b++) begin
+        for (int i = 0; i < 40; i++) begin
+          queues.push_back(queue_at(b, 200 + i));
+          void'(configure(queue_at(b, 200 + i), ring_base(queue_at(b, 200 + i), 12), 12, 8'(i + 7), 1));
+        end
+      end
+      wait_quiet();
+      for (int pattern = 0; pattern < bank_count + 3; pattern++) begin
+        int chosen[$];
+        if (pattern < bank_count) begin
+          chosen = '{pattern};
+        end else if (pattern == bank_count) begin
+          chosen = '{0, 1};
+        end else if (pattern == bank_count + 1) begin
+          chosen = '{2 % bank_count, 3 % bank_count, 1};
+        end else begin
+          for (int b = 0; b < bank_count; b++) begin
+            chosen.push_back(b);
+          end
+        end
+        for (int i = 0; i < 480; i++) begin
+          while (pending_send.size() >= 8) begin
+            @(cycle_done);
+          end
+          queue = queue_at(chosen[i % chosen.size()], 200 + (i / chosen.size()) % 40);
+          if (i % 16 == 15) begin
+            void'(read_config(queue_at(chosen[i % chosen.size()], 200 + (i / chosen.size() + 2) % 40), STATUS_OK));
+          end else begin
+            void'(enqueue(queue, STATUS_OK));
+          end
+        end
+        wait_quiet();
+      end
+      tickets.delete();
+      foreach (queues[i]) begin
+        tickets.push_back(read_config(queues[i], STATUS_OK));
+      end
+      wait_responses();
+      foreach (tickets[i]) begin
+        if (ticket_response[tickets[i]].result[31:16] != ticket_response[tickets[i]].result[47:32]) begin
+          fail($sformatf("queue %0d: ctail %0d short of rtail %0d after back-to-back refetches", queues[i],
+                         ticket_response[tickets[i]].result[47:32], ticket_response[tickets[i]].result[31:16]));
+        end
+      end
+      for (int t = 0; t < TAG_COUNT; t++) begin
+        bogus_ack(t);
+      end
+      wait_cycles(TAG_COUNT + 20);
+      ticket_number = read_statistics(skew_bank);
+      wait_ticket(ticket_number);
+      if (ticket_response[ticket_number].result[63:48] != 16'(2 * TAG_COUNT)) begin
+        fail($sformatf("%0d of %0d acknowledgments of free tags were dropped after the refetches",
+                       16'(ticket_response[ticket_number].result[63:48] - 16'(TAG_COUNT)), TAG_COUNT));
+      end
       check_banks();
     endtask
 
@@ -1722,15 +1820,20 @@ module aqe_tb;
       wait_quiet();
 
       // ONLY THE ARMED WORD IS HIT
-      void'(inject(queue_at(0, 16), TABLE_DESCRIPTOR, 64'd1 << 33));
-      void'(configure(queue_at(0, 17), ring_base(queue_at(0, 17), 8), 8, 8'h39, 1));
-      ticket_number = enqueue(queue_at(0, 17), STATUS_OK);
-      expect_flag(ticket_number, 0);
-      void'(configure(queue_at(0, 16), ring_base(queue_at(0, 16), 8), 8, 8'h3A, 1));
-      ticket_number = enqueue(queue_at(0, 16), STATUS_OK);
-      expect_flag(ticket_number, 1);
-      void'(inject(queue_at(0, 18), 3, 64'd1));
-      wait_quiet();
+      // The CFG_WR of another word of the bank, at four banks the same word of the other macro of the pair,
+      // must leave the injection armed.
+      for (int b = 0; b < bank_count; b++) begin
+        void'(inject(queue_at(b, 16), TABLE_DESCRIPTOR, 64'd1 << (33 + b)));
+        void'(configure(queue_at(b, 17), ring_base(queue_at(b, 17), 8), 8, 8'h39, 1));
+        ticket_number = enqueue(queue_at(b, 17), STATUS_OK);
+        expect_flag(ticket_number, 0);
+        void'(configure(queue_at(b, 18), ring_base(queue_at(b, 18), 8), 8, 8'h3B, 1));
+        void'(configure(queue_at(b, 16), ring_base(queue_at(b, 16), 8), 8, 8'h3A, 1));
+        ticket_number = enqueue(queue_at(b, 16), STATUS_OK);
+        expect_flag(ticket_number, 1);
+        void'(inject(queue_at(b, 18), 3, 64'd1));
+        wait_quiet();
+      end
 
       // SINGLE-BIT SWEEP
       // Every bit of every table word in two words of every bank, which at four banks lie in the two macros
@@ -1892,6 +1995,45 @@ module aqe_tb;
       end
       void'(dequeue(queue, STATUS_EMPTY));
       wait_quiet();
+    endtask
+
+    // Doorbells to evicted queues whose table word differs in one bit from that of a cached queue, so a
+    // lookup that matched a wrong entry would move the cached queue's head instead.
+    task config_doorbell_lookup();
+      int entries = QSC_TOTAL / bank_count;
+      int evicted[$];
+      int cached[$];
+      for (int b = 0; b < bank_count; b++) begin
+        for (int offset = 1; offset <= 2; offset++) begin
+          evicted.delete();
+          cached.delete();
+          for (int i = 0; i < entries; i++) begin
+            evicted.push_back(queue_at(b, 200 + 4 * i));
+            cached.push_back(queue_at(b, 200 + 4 * i + offset));
+            void'(configure(evicted[i], 64'h0000_0020_0000_0000 + 64'(i) * 64'h0001_0000, 6, 8'hD0, 1, STATUS_OK));
+            void'(configure(cached[i], 64'h0000_0030_0000_0000 + 64'(i) * 64'h0001_0000, 6, 8'hD1, 1, STATUS_OK));
+          end
+          foreach (evicted[i]) begin
+            void'(enqueue(evicted[i], STATUS_OK));
+            void'(enqueue(evicted[i], STATUS_OK));
+          end
+          wait_quiet();
+          foreach (cached[i]) begin
+            void'(enqueue(cached[i], STATUS_OK));
+            void'(enqueue(cached[i], STATUS_OK));
+          end
+          wait_quiet();
+          foreach (evicted[i]) begin
+            plan_doorbell(evicted[i], 16'd1);
+          end
+          wait_quiet();
+          foreach (evicted[i]) begin
+            void'(read_config(evicted[i], STATUS_OK));
+            void'(read_config(cached[i], STATUS_OK));
+          end
+          wait_quiet();
+        end
+      end
     endtask
 
     // CFG_WR followed at each gap by an ENQ and, with the old ring committed, by a DEQ.
@@ -2095,6 +2237,7 @@ module aqe_tb;
       config_bases();
       config_refusals();
       config_doorbells();
+      config_doorbell_lookup();
       config_serialization();
       config_commit();
       config_stale_bitmap();
@@ -2258,6 +2401,111 @@ module aqe_tb;
       check_banks();
     endtask
 
+    // RUN: POINTER WRAP
+    // Moves a queue of each named bank past 2^15 and the first of them past 2^16 as well, so every pointer
+    // bit of the cache entries and table words is exercised. Small rings keep the host address masked.
+    task rotate_entries(int hot, int fillers[$], int rounds);
+      // With one queue more than the bank has cache entries, each round in the same order misses on every
+      // access and moves each queue, the hot one included, to the entry of the queue after it.
+      for (int r = 0; r < rounds; r++) begin
+        foreach (fillers[i]) begin
+          void'(read_config(fillers[i], STATUS_OK));
+        end
+        void'(read_config(hot, STATUS_OK));
+        void'(dequeue(hot));
+        wait_responses();
+      end
+    endtask
+
+    task wrap_stream(int first, int second, int count);
+      for (int i = 0; i < count; i++) begin
+        while (pending_send.size() >= 24) begin
+          @(cycle_done);
+        end
+        if (i % 2048 == 1023) begin
+          void'(read_config(first, STATUS_OK));
+        end else if (second >= 0 && i % 2048 == 2047) begin
+          void'(read_config(second, STATUS_OK));
+        end else if (second >= 0 && i % 2 == 1) begin
+          void'(enqueue(second));
+        end else begin
+          void'(enqueue(first));
+        end
+      end
+    endtask
+
+    task wrap_settle(int queue);
+      doorbell_mode = DOORBELL_NONE;
+      wait_quiet();
+      void'(read_config(queue, STATUS_OK));
+      for (int i = 0; i < 3; i++) begin
+        void'(dequeue(queue));
+      end
+      for (int i = 0; i < 4; i++) begin
+        void'(enqueue(queue, STATUS_OK));
+      end
+      wait_quiet();
+      for (int i = 0; i < 6; i++) begin
+        void'(dequeue(queue));
+      end
+      void'(read_config(queue, STATUS_OK));
+      wait_quiet();
+    endtask
+
+    task run_wrap(int first_bank, int second_bank, bit full_turn);
+      int queues[$];
+      int first_fillers[$];
+      int second_fillers[$];
+      int first = queue_at(first_bank, 7);
+      int second = queue_at(second_bank, 7);
+      int entries;
+      int ticket_number;
+      cycle_limit = 110000;
+      ack_default_mode = ACK_RANDOM;
+      ack_random_high = 24;
+      start_block();
+      entries = QSC_TOTAL / bank_count;
+      void'(configure(first, ring_base(first, 9), 9, 8'hC1, 1, STATUS_OK));
+      void'(configure(second, ring_base(second, 8), 8, 8'hC2, 1, STATUS_OK));
+      queues = '{first, second};
+      for (int i = 0; i < entries; i++) begin
+        first_fillers.push_back(queue_at(first_bank, 40 + i));
+        second_fillers.push_back(queue_at(second_bank, 40 + i));
+        void'(configure(first_fillers[i], ring_base(first_fillers[i], 6), 6, 8'(i), 1, STATUS_OK));
+        void'(configure(second_fillers[i], ring_base(second_fillers[i], 6), 6, 8'(i), 1, STATUS_OK));
+      end
+      wait_quiet();
+
+      // BOTH QUEUES PAST 2^15
+      doorbell_mode = DOORBELL_DRAIN;
+      doorbell_limit = 2;
+      doorbell_batch = 8;
+      wrap_stream(first, second, 2 * 33600);
+      wrap_settle(first);
+      wrap_settle(second);
+
+      // EVERY CACHE ENTRY WITH THE UPPER HALF
+      rotate_entries(first, first_fillers, entries + 2);
+      rotate_entries(second, second_fillers, entries + 2);
+      wait_quiet();
+
+      // FIRST QUEUE PAST 2^16
+      if (full_turn) begin
+        doorbell_mode = DOORBELL_DRAIN;
+        wrap_stream(first, -1, 32200);
+        wrap_settle(first);
+        rotate_entries(first, first_fillers, 3);
+      end
+      ticket_number = read_config(first, STATUS_OK);
+      wait_ticket(ticket_number);
+      if (full_turn && ticket_response[ticket_number].result[47:32] >= 16'd32768) begin
+        fail($sformatf("queue %0d: ctail %0d after more than 2^16 acknowledgments, expected it past the wrap", first,
+                       ticket_response[ticket_number].result[47:32]));
+      end
+      check_queues(queues);
+      check_banks();
+    endtask
+
   endclass
 
   bench_suite suite = new();
@@ -2297,6 +2545,8 @@ module aqe_tb;
       "config": suite.run_config();
       "reset_core": suite.run_reset_core();
       "reset_host": suite.run_reset_host();
+      "wrap_even": suite.run_wrap(0, 2, 1);
+      "wrap_odd": suite.run_wrap(1, 3, 0);
       default: suite.fail($sformatf("unknown test %s", test_name));
     endcase
     suite.wait_quiet();
