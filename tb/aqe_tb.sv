@@ -1506,7 +1506,8 @@ module aqe_tb;
       // Forty queues of a bank take an ENQ each in turn, so every command misses, and every acknowledgment
       // comes exactly 48 cycles later to a queue that has been evicted meanwhile. Refetches then arrive one
       // a cycle while commands keep the lookup busy, and acknowledgments wait in the tag table for the
-      // drain. Pairs of banks of both parities, and all banks at once, load both drain lanes together.
+      // drain. Pairs of banks of equal and of different parity, and all banks at once, load the drain lanes together,
+      // while doorbells drain the queues and a DEQ now and then takes a slot.
       ack_default_mode = ACK_EXACT;
       ack_default_delay = ACK_LIMIT;
       queues.delete();
@@ -1517,14 +1518,19 @@ module aqe_tb;
         end
       end
       wait_quiet();
-      for (int pattern = 0; pattern < bank_count + 3; pattern++) begin
+      doorbell_mode = DOORBELL_DRAIN;
+      for (int pattern = 0; pattern < bank_count + 5; pattern++) begin
         int chosen[$];
         if (pattern < bank_count) begin
           chosen = '{pattern};
         end else if (pattern == bank_count) begin
           chosen = '{0, 1};
         end else if (pattern == bank_count + 1) begin
-          chosen = '{2 % bank_count, 3 % bank_count, 1};
+          chosen = '{0, 2};
+        end else if (pattern == bank_count + 2) begin
+          chosen = '{1, 3};
+        end else if (pattern == bank_count + 3) begin
+          chosen = '{2, 3, 1};
         end else begin
           for (int b = 0; b < bank_count; b++) begin
             chosen.push_back(b);
@@ -1537,12 +1543,16 @@ module aqe_tb;
           queue = queue_at(chosen[i % chosen.size()], 200 + (i / chosen.size()) % 40);
           if (i % 16 == 15) begin
             void'(read_config(queue_at(chosen[i % chosen.size()], 200 + (i / chosen.size() + 2) % 40), STATUS_OK));
+          end else if (i % 16 == 7) begin
+            void'(dequeue(queue_at(chosen[i % chosen.size()], 200 + (i / chosen.size() + 20) % 40)));
           end else begin
             void'(enqueue(queue, STATUS_OK));
           end
         end
         wait_quiet();
       end
+      doorbell_mode = DOORBELL_NONE;
+      wait_quiet();
       tickets.delete();
       foreach (queues[i]) begin
         tickets.push_back(read_config(queues[i], STATUS_OK));
