@@ -149,9 +149,11 @@ Runs
        ``CFG_RD`` sampling the queue whose acknowledgments are arriving.
        Last, 40 queues of a bank take one ``ENQ`` each in turn with every
        acknowledgment at exactly 48 cycles, so acknowledgments of evicted
-       queues arrive one a cycle while commands keep the lookup busy. This
-       runs in each bank alone, in banks of both parities together and in
-       all banks at once.
+       queues arrive one a cycle while commands keep the lookup busy, with
+       draining doorbells and a ``DEQ`` now and then. This runs in each bank
+       alone, in pairs of banks of equal and of different parity and in all
+       banks at once, and again on 20 queues a bank, so that hits and misses
+       mix.
      - ctail equals rtail on every queue at the end of each part, and an
        acknowledgment of each of the 64 tags is then dropped and counted, so
        every tag was free
@@ -287,7 +289,7 @@ Running and debugging
 
 The sign-off bench check builds the bench with Verilator and runs each
 entry of the bench's plusargs once, ``+test=NAME``. All twelve runs take
-about 16 seconds together, most of it in the two ``wrap`` runs, which need
+about 17 seconds together, most of it in the two ``wrap`` runs, which need
 one ``ENQ`` a cycle for every step of the pointers. ``+seed=N`` changes the random traffic.
 ``+trace_queue=Q`` prints every event of queue ``Q`` and the model's doorbell
 decisions, and ``+trace_from=C`` prints the ports for 40 cycles from cycle

@@ -1411,7 +1411,7 @@ module aqe_tb;
       int ticket_number;
       int entries;
       int queue;
-      cycle_limit = 60000;
+      cycle_limit = 80000;
       ack_default_mode = ACK_RANDOM;
       start_block();
       entries = QSC_TOTAL / bank_count;
@@ -1504,7 +1504,8 @@ module aqe_tb;
 
       // BACK-TO-BACK REFETCHES
       // Forty queues of a bank take an ENQ each in turn, so every command misses, and every acknowledgment
-      // comes exactly 48 cycles later to a queue that has been evicted meanwhile. Refetches then arrive one
+      // comes exactly 48 cycles later to a queue that has been evicted meanwhile. A second pass on twenty
+      // queues mixes hits with the misses. Refetches then arrive one
       // a cycle while commands keep the lookup busy, and acknowledgments wait in the tag table for the
       // drain. Pairs of banks of equal and of different parity, and all banks at once, load the drain lanes together,
       // while doorbells drain the queues and a DEQ now and then takes a slot.
@@ -1519,8 +1520,10 @@ module aqe_tb;
       end
       wait_quiet();
       doorbell_mode = DOORBELL_DRAIN;
-      for (int pattern = 0; pattern < bank_count + 5; pattern++) begin
+      for (int pass = 0; pass < 2 * (bank_count + 5); pass++) begin
         int chosen[$];
+        int pattern = pass % (bank_count + 5);
+        int group = (pass < bank_count + 5) ? 40 : 20;
         if (pattern < bank_count) begin
           chosen = '{pattern};
         end else if (pattern == bank_count) begin
@@ -1540,11 +1543,11 @@ module aqe_tb;
           while (pending_send.size() >= 8) begin
             @(cycle_done);
           end
-          queue = queue_at(chosen[i % chosen.size()], 200 + (i / chosen.size()) % 40);
+          queue = queue_at(chosen[i % chosen.size()], 200 + (i / chosen.size()) % group);
           if (i % 16 == 15) begin
-            void'(read_config(queue_at(chosen[i % chosen.size()], 200 + (i / chosen.size() + 2) % 40), STATUS_OK));
+            void'(read_config(queue_at(chosen[i % chosen.size()], 200 + (i / chosen.size() + 2) % group), STATUS_OK));
           end else if (i % 16 == 7) begin
-            void'(dequeue(queue_at(chosen[i % chosen.size()], 200 + (i / chosen.size() + 20) % 40)));
+            void'(dequeue(queue_at(chosen[i % chosen.size()], 200 + (i / chosen.size() + group / 2) % group)));
           end else begin
             void'(enqueue(queue, STATUS_OK));
           end
