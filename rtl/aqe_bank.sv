@@ -391,9 +391,10 @@ module aqe_bank
   assign command_ready = command_present && (reserve_count_q < 3'(OUTPUT_FIFO_DEPTH)) && (!command_needs_aux || aux_have_q || aux_valid);
 
   // A doorbell refetch lets a command waiting in the input FIFO go first, at most DOORBELL_YIELDS times
-  // in a row, so that it mostly takes an idle LK cycle. An acknowledgment refetch never yields. The yield
-  // reads registered state only, which keeps the lookup key select off the command bypass.
-  assign db_yield = !input_empty && (reserve_count_q < 3'(OUTPUT_FIFO_DEPTH)) && db_yield_allowed_q;
+  // in a row, so that it mostly takes an idle LK cycle. It stops yielding once another doorbell waits
+  // behind it, so a run of doorbell misses cannot fall behind. An acknowledgment refetch never yields.
+  // The yield reads registered state only, which keeps the lookup key select off the command bypass.
+  assign db_yield = !input_empty && !db_look_valid_q && (reserve_count_q < 3'(OUTPUT_FIFO_DEPTH)) && db_yield_allowed_q;
   assign pick_ack = lookup_free && !refetch_empty;
   assign pick_doorbell = lookup_free && refetch_empty && db_refetch_valid_q && !db_yield;
   assign pick_refetch = pick_ack || pick_doorbell;
@@ -472,9 +473,11 @@ module aqe_bank
   entry_vector_t entry_pending;
   entry_vector_t entry_commit_pending;
   entry_vector_t db_look_holds;
+  entry_vector_t entry_blocked;
   entry_vector_t entry_held;
   entry_vector_t entry_candidate;
   entry_vector_t settled_candidate;
+  entry_vector_t settled_unblocked;
   entry_vector_t eligible;
   entry_vector_t clean_eligible;
   entry_vector_t victim_vector;
@@ -500,14 +503,18 @@ module aqe_bank
   // A doorbell that waits behind an older doorbell refetch does not hold its entry, since that refetch
   // may itself wait for a victim.
   assign db_look_holds = db_look_hit & {ENTRIES{!db_refetch_valid_q && !db_refetch_in_flight}};
-  assign entry_held = entry_busy | entry_filling | entry_commit_pending | ack_look_hit | ack_apply_vector | db_look_holds | db_apply_vector;
-  // A refill's pointers are not known, so a filling entry counts as settled. A command, but never a
-  // refetch, may evict a pending entry when every entry that could go is pending: a refetch that did so
-  // would start another refetch.
+  assign entry_blocked = entry_busy | entry_filling | entry_commit_pending | ack_apply_vector | db_apply_vector;
+  assign entry_held = entry_blocked | ack_look_hit | db_look_holds;
+
+  // An entry with pending reservations goes only when every candidate has them, on a command or a
+  // refetch miss alike. The choice leaves out the look-up registers' holds, which come from a key
+  // compare, to keep it off the victim path. A miss whose settled candidates are all held that way
+  // waits a cycle.
   assign entry_candidate = entry_valid & ~entry_held;
   assign settled_candidate = entry_candidate & ~entry_pending;
+  assign settled_unblocked = entry_valid & ~entry_blocked & ~entry_pending;
   assign all_pending = &entry_pending;
-  assign eligible = all_pending ? entry_candidate : settled_candidate;
+  assign eligible = (|settled_unblocked) ? settled_candidate : entry_candidate;
   assign clean_eligible = eligible & ~entry_dirty;
   assign free_any = |entry_free;
   assign victim_found = free_any || (|eligible);
