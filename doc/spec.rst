@@ -133,9 +133,11 @@ the fill bitmap. The rules are:
   on a miss.
 - An entry is allocated at LK, not at FA, so a second command to a queue
   hits the entry that is still filling.
-- A victim has no operation in flight and no commit pending. An entry with
-  pending reservations is evicted only when every entry has them, and its
-  bitmap then goes to the fill macro.
+- A victim is valid or free, not filling, has no operation in flight, no
+  commit pending, and is not held by an acknowledgment or doorbell in
+  flight. An entry with pending reservations is evicted only when every
+  entry that could be evicted has them, for commands and refetches alike,
+  and its bitmap then goes to the fill macro.
 - A dirty victim is refilled at once and written back in the next cycle,
   from the entry, which the refill overwrites only at FA. A refill from that
   macro waits for the write-back, so a later refill of the evicted queue
