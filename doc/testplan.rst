@@ -290,7 +290,8 @@ Running and debugging
 The sign-off bench check builds the bench with Verilator and runs each
 entry of the bench's plusargs once, ``+test=NAME``. All twelve runs take
 about 17 seconds together, most of it in the two ``wrap`` runs, which need
-one ``ENQ`` a cycle for every step of the pointers. ``+seed=N`` changes the random traffic.
+one ``ENQ`` a cycle for every step of the pointers. ``+seed=N`` changes the
+random traffic.
 ``+trace_queue=Q`` prints every event of queue ``Q`` and the model's doorbell
 decisions, and ``+trace_from=C`` prints the ports for 40 cycles from cycle
 ``C``.
@@ -301,11 +302,15 @@ Not covered
 - Scan: ``scan_en`` stays low, so the test enable of the clock gates is not
   exercised.
 - Both resets together are seen only at power-up.
-- A ring of 2^15 slots is never filled. Pointers pass 2^15 in every bank,
-  but pass 2^16 only in bank 0.
+- A ring of 2^15 slots is never filled. Pointers pass 2^15 in banks 0 to
+  3, which is every bank at four banks, and pass 2^16 only in bank 0.
 - Which cache entry is evicted or cleaned is seen at the ports only through
   the latency of a miss after an idle spell. Any victim choice that keeps
   that latency and evicts no entry with work in flight gives the same
   responses, so the choice itself is not checked.
+- Whether an acknowledgment waits in the tag table, and which drain lane
+  delivers it, is not visible at the ports. The bench crowds banks of both
+  parities so that both lanes work, but a fault in one lane for one tag is
+  met only when the random traffic happens to park that tag.
 - The order of a ``DEQ`` and a doorbell that meet in one cycle is accepted
   either way, as the specification allows. The case itself is not forced.
