@@ -3,6 +3,15 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
+include tools/checks.mk
+
+# The project's own checks read the last layout of the flow
+FINAL_DEF := $(FLOW_WORK)/aqe_top_6_final.def
+CHECK_DEF = $(FINAL_DEF)
+CLOCK_GATE_DEF = $(FINAL_DEF)
+CLOCK_TREE_DEF = $(FINAL_DEF)
+CLOCK_TREE_PARASITICS = extract
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/aqe.toml
@@ -28,15 +37,18 @@ early: $(FLOW_WORK)/aqe_top_3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES)
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci ci-function ci-flow
-ci-function: audit-selftest check-floorplan-cases
+.PHONY: ci ci-function ci-flow ci-cases
+ci-cases: audit-selftest check-floorplan-cases check-flow-cases
+
+ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
 
-ci-flow: synth place check-floorplan early
+ci-flow: synth final check-floorplan check-flow early eqcheck scan-shift reset-known clock-gates
 
-ci: ci-function ci-flow
+ci: ci-cases ci-function ci-flow
 
 # SIGN-OFF
 .PHONY: signoff
-signoff: synth place
+signoff: synth final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) check-floorplan check-flow eqcheck scan-shift reset-known clock-gates clock-tree audit AUDIT_NETLISTS="$(SYNTH_NETLIST) build/checks/scan/netlist.v"
