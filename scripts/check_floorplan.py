@@ -14,6 +14,9 @@ SHAPE_TOLERANCE = 0.01
 CHAIN_COUNT = 16
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOP_LAYER = "M7"
+# Macros of a column may stand a few M4 tracks apart, which keeps the pins at
+# the top edge of one clear of the next.
+STACK_GAP_UM = 1.0
 
 # Interface of each port pattern and the edges where it may stand
 PIN_RULES = [
@@ -356,7 +359,7 @@ def main():
         if len(banks) != 1 or None in banks:
             problems.append(f"column at x {left / dbu:.2f} mixes banks {sorted(str(b) for b in banks)}")
         for lower, upper in zip(stack, stack[1:]):
-            if upper[0][1] != lower[0][3]:
+            if not 0 <= upper[0][1] - lower[0][3] <= STACK_GAP_UM * dbu:
                 problems.append(f"column at x {left / dbu:.2f} is not stacked")
     for index, left in enumerate(edges):
         wanted = "FN" if index % 2 == 0 else "N"
