@@ -41,7 +41,7 @@ early: $(FLOW_WORK)/aqe_top_3_place.def
 ci-cases: audit-selftest check-floorplan-cases check-flow-cases
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
 
 ci-flow: synth final check-floorplan check-flow early eqcheck scan-shift reset-known clock-gates
 
