@@ -2,10 +2,15 @@ include = "signoff/aqe.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folders, which a run on another build can set with -D
+[vars]
+synth = "build/synth"
+flow = "build/flow"
+
 [files]
-synth = "build/synth/aqe_top.v"
-def = "build/flow/aqe_top_6_final.def"
-gds = "build/flow/results/asap7/aqe_top/base/6_final.gds"
+synth = "$synth/aqe_top.v"
+def = "$flow/aqe_top_6_final.def"
+gds = "$flow/results/asap7/aqe_top/base/6_final.gds"
 
 # MODES
 [[mode]]
