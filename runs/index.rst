@@ -69,3 +69,15 @@ A dash means the stage did not produce the figure.
      - 152,941
      - 40,250 (cells and macros)
      - `003 <003-placement-at-four-banks.rst>`__
+   * - route-4
+     - c071823
+     - 4
+     - final (GDS)
+     - +39.8
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (120 at the notch pins, left out)
+     - 169,845
+     - 43,059 (cells and macros)
+     - `005 <005-first-routed-layout.rst>`__
