@@ -28,7 +28,7 @@ while {[set host [mean_clock_arrival host_clk $scene]] + $stage / 2 < $target &&
     }
   }
   set buffer [odb::dbInst_create $block $delay_master "host_clock_delay_$count"]
-  set net [odb::dbNet_create $block "host_clock_delay_$count"]
+  set net [odb::dbNet_create $block "host_clock_delay_net_$count"]
   $net setSigType CLOCK
   lassign [[[lindex $loads 0] getInst] getLocation] x y
   $buffer setLocation $x $y

@@ -216,7 +216,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${index}_$lockups"]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [port_net $previous_domain]
-      set previous [odb::dbNet_create $block "scan_lockup_${index}_$lockups"]
+      set previous [odb::dbNet_create $block "scan_lockup_net_${index}_$lockups"]
       [$latch findITerm Q] connect $previous
       set box [$inst getBBox]
       $latch setLocation [$box xMin] [$box yMin]
@@ -313,7 +313,7 @@ while {[llength $points] > $fanout} {
   foreach group [clusters $points $fanout] {
     set name "scan_enable_${level}_$number"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     foreach point $group {
       [lindex $point 2] connect $net
     }
