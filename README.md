@@ -8,47 +8,56 @@ local doorbells move the heads. It is one hardened block, `aqe`, with top
 module `aqe_top`, in ASAP7 at 1.1 GHz on a restricted cell list, with four
 banks of six ECC-protected 256x64 SRAMs (24 macros).
 
-![Placed layout](doc/images/aqe_layout.png)
+![Routed layout](doc/images/aqe_layout.png)
 
-The picture is the placed design of run place-4 (commit 6873ab7): the L
+The picture is the routed design of run route-4 (RTL commit c071823): the L
 outline with the host bridge's notch at the top right, eight macro columns
 under the notch line, command and response pins on the left edge, host write
 and acknowledgment pins on the bottom edge, and doorbell pins on the notch's
 inner edges.
 
-**The design is not signed off.** No `signoff run` has given SIGNOFF PASS yet.
+**The design is not signed off.** No `signoff run` has given SIGNOFF PASS.
+The RTL is frozen at commit c071823; from there on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/index.rst`),
-at the commit given there.
+Figures come from the runs named in the last column (`runs/index.rst`), on
+the RTL of commit c071823 unless the run says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | placed WNS +5.8 ps | place-4 |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | not run (no clock tree yet) | |
-| Host clock, scan shift | 1.0 ns, 10 ns | constrained; not timed after placement | |
-| Port budgets | 365 / 455 / 450 ps | in the constraints; early check only | |
-| Placed cells | about 80,000 | 152,941 instances (128,890 synthesized) | place-4 |
-| Starting utilization | 63% | 63.0% of the L core | place-4 |
-| Sustained rate, hot queue | 1,000 per kcycle | 1,000 commands, 1,000 acknowledgments | bench hot, RTL |
-| Sustained rate, spread workload | 1,000 per kcycle | 839 commands, 841 acknowledgments (open) | bench workload, RTL |
-| Idle command-to-response latency | at most 9 cycles | 7 cycles | bench latency, RTL |
-| Unapproved cells | 0 | 0 in the synthesized netlist | synth-4 |
-| SLVT share | at most 35% | 11.7% of logic cells synthesized | synth-4 |
-| Scan | 16 balanced chains | 16 chains, lengths within one flop | place-4 |
-| Static IR drop | 2% per rail | not run | |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup WNS +39.8 ps, extracted | route-4 |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +19.3 ps at SS, +7.0 ps at FF | route-4 |
+| Scan shift | 10 ns | setup +4,532 ps, hold +5.1 ps at FF | route-4 |
+| Host clock | 1.0 ns, asynchronous | timed in the flow; crossings bounded | route-4 |
+| Port budgets | 365 / 455 / 450 ps | in the constraints, passed by the early check | route-4 |
+| Placed cells | about 80,000 | 169,845 cells after routing (131,859 synthesized) | route-4 |
+| Starting utilization | 63% | 62.9% of the L core | route-4 |
+| Sustained rate, hot queue | 1,000 per kcycle | 1,000 commands, 1,000 acknowledgments | bench hot |
+| Sustained rate, spread workload | 1,000 per kcycle | 998 and 998 (open) | bench workload, record 004 |
+| Idle command-to-response latency | at most 9 cycles | 7 cycles | bench latency |
+| Unapproved cells | 0 | 0 in the synthesized netlist | route-4 |
+| SLVT share | at most 35% | 13.2% of logic cells synthesized | route-4 |
+| Scan | 16 balanced chains | 16 chains of 1,952 or 1,953 flops, all pass the shift simulation | route-4 |
+| Static IR drop | 2% per rail | see record 006 | |
+
+The cell count is about twice the requirements' estimate at either bank
+count (record 001). Most flip-flops sit in structures whose size the
+specification fixes, and four banks is the count nearer the estimate.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the RTL of every unit at full
-size, the testbench and reference model, the restricted library and cell
-list, the constraints for both modes, synthesis, and the floorplan through
-timing-driven placement with scan stitched.
+Closed: the specification, interface and review (doc/), the Murphi models
+(`make model`, outside CI), the RTL of every unit at full size, the testbench
+and reference model (12 runs, coverage and mutants pass), the restricted
+library and cell list, the constraints for both modes, synthesis, and the
+layout flow through detailed routing, fill and GDS, with the routed netlist
+proved equivalent to the RTL and every scan chain shifted in simulation.
 
-Open: the spread workload's rate at four banks, the clock trees, routing,
-GDS, the full sign-off run, coverage, mutants, and the hand-off views. Each
-open item that a check reports stands in `signoff/pending` or `tb/pending`.
+Open: the spread workload's rate (998 per kcycle against 1,000, after three
+attempts, record 004), whatever the whole sign-off run reports (record 006),
+and the hand-off views. Each open item stands in `signoff/pending`.
 
 ## Building
 
