@@ -49,7 +49,7 @@ ci: ci-cases ci-function ci-flow
 
 # SIGN-OFF
 .PHONY: signoff
-signoff: synth final
+signoff: synth final views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) check-floorplan check-flow eqcheck scan-shift reset-known clock-gates clock-tree audit AUDIT_NETLISTS="$(SYNTH_NETLIST) build/checks/scan/netlist.v"
 

@@ -260,8 +260,38 @@ Floorplan
 
 The die is an L: a bounding box of 1.4:1, wide side horizontal, with the
 top-right 40% of the width and 35% of the height cut out for the NIC's host
-bridge controller. The outline is fixed at RTL freeze from trial synthesis,
-and the figures below are the first estimate (see `Main sizes and margins`_).
+bridge controller. The outline is fixed at RTL freeze from trial synthesis.
+The sketch below is the first estimate at eight banks (see `Main sizes and
+margins`_); the frozen outline follows it.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script sizes the die so that the cells of the synthesized
+netlist (flops at their scan-flop area) and the 24 macros fill 63% of the L
+core. At four banks, on the RTL of the freeze, that gives the polygon (in um)
+(0, 0), (0, 232.200), (195.048, 232.200), (195.048, 150.930),
+(325.080, 150.930), (325.080, 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - bounding box
+     - 325.080 x 232.200 um (1.400:1), 75,484 um2
+   * - notch
+     - 130.032 x 81.270 um (40.0% by 35.0%), 10,568 um2
+   * - L die area
+     - 64,916 um2
+   * - L core area, 2 um margin
+     - 62,527 um2
+   * - utilization of the L core at the floorplan
+     - 62.9%
+
+At four banks each bank's six macros stand in two columns of three, one for
+each macro of a pair, so the band below the notch line holds eight columns.
+
 
 ::
 
@@ -305,12 +335,14 @@ and the figures below are the first estimate (see `Main sizes and margins`_).
 - The channel width follows the bank's cells at about 60% local density plus
   room for five hold buffers on each macro input. Each macro output
   register is placed within 20 um of the macro pins.
-- The power grid has M1 and M2 rails, M5 straps 0.12 um wide at a 2.16 um
-  pitch, M6 straps 0.288 um wide at a 4.32 um pitch, and M7 straps 0.544 um
-  wide, a VDD and VSS pair over every macro column and at most 30 um apart
-  elsewhere, with four via cuts at each M6 to M7 crossing. The M7 straps are
-  the block's supply pins, on which the NIC's M8 and M9 grid lands. M5 straps
-  continue over the macros and reach their M4 supply rails.
+- The power grid has M1 and M2 rails, and M5 (0.12 um), M6 (0.288 um) and
+  M7 (0.544 um) straps. Their pitches are derived in the grid script from
+  the drop budget of each rail (a strip of width s fed from both ends by a
+  uniform load J drops J s r L^2 / 8), sharing the budget 0.4, 0.3 and 0.2
+  over M5, M6 and M7. For the frozen outline this gives 25.152, 8.576 and
+  20.544 um for 14 mV a rail. The M7 straps are the block's supply pins, on
+  which the NIC's M8 and M9 grid lands. The macros get a grid of their own
+  that reaches their M4 supply pins.
 - Signals route on M1 to M7. M8 and M9 carry only the NIC's power.
 - Macro clock pins hang on the register clock tree, not on a tree of their
   own.

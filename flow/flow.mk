@@ -172,3 +172,25 @@ check-flow-cases:
 	  --timing $(flow_root)/tests/cases/flow_timing_good.rpt --pending $(flow_root)/tests/cases/flow_pending_bad
 	$(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_notch.rpt \
 	  --timing $(flow_root)/tests/cases/flow_drc_bad.rpt > $(FLOW_WORK)/flow_unreadable.txt; test $$? -eq 2
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the routed block
+VIEW_DIR ?= $(flow_root)/build/views
+view_libs = $(sort $(wildcard $(flow_root)/build/lib/*_$(1)_*.lib)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+view_run = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  SC_LEF="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+  ADDITIONAL_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
+  VIEW_LIB_FILES="$(call view_libs,$(1))" VIEW_CORNER=$(1) VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(FLOW_SDC) \
+  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DEF_FILE=$(FLOW_WORK)/aqe_top_6_final.def \
+  openroad -exit -no_init -threads $(FLOW_THREADS) $(flow_root)/flow/views.tcl > $(VIEW_DIR)/views_$(1).log 2>&1 \
+  || { tail -20 $(VIEW_DIR)/views_$(1).log; exit 1; }
+
+.PHONY: views
+views: $(FLOW_WORK)/aqe_top_6_final.def $(flow_results)/6_final.gds $(flow_root)/flow/views.tcl
+	mkdir -p $(VIEW_DIR)
+	$(call view_run,SS)
+	$(call view_run,TT)
+	$(call view_run,FF)
+	cp $(flow_results)/6_final.gds $(VIEW_DIR)/aqe_top.gds
+	cp $(FLOW_SDC) $(VIEW_DIR)/aqe_top.sdc
+	ls -l $(VIEW_DIR)
