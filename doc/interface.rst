@@ -702,8 +702,10 @@ Resets
 
 Each clock domain has its own reset pin, synchronized in its own domain by
 two flops, so each reset is asserted and released two edges of its own
-clock after its pin changes. Both clocks run during reset. No port accepts
-a transfer while the logic behind it is in reset.
+clock after its pin changes, and the registers clear on the edge after
+that. The outputs are therefore undefined until the third edge of a clock
+after its reset pin falls, at power-up too. Both clocks run during reset. No
+port accepts a transfer while the logic behind it is in reset.
 
 - Core reset alone (``rst_n`` low): every core register clears, the cache is
   emptied, the queue state and counters are lost, and the init walk then

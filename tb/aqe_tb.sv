@@ -241,7 +241,7 @@ module aqe_tb;
   int measured_acks = 0;
 
   bit core_in_reset = 1;
-  longint core_fall_cycle = 0;
+  longint core_fall_cycle = 1;
   longint core_rise_cycle = 1000000000;
   realtime core_fall_time = 0.0;
   realtime core_rise_time = 1.0e9;
