@@ -81,3 +81,15 @@ A dash means the stage did not produce the figure.
      - 169,845
      - 43,059 (cells and macros)
      - `005 <005-first-routed-layout.rst>`__
+   * - signoff-1
+     - c071823
+     - 4
+     - whole sign-off run
+     - pass (slack)
+     - 0
+     - pass (slack)
+     - 0
+     - routing pass
+     - 169,845
+     - -
+     - `006 <006-first-signoff-run.rst>`__
