@@ -28,7 +28,7 @@ the RTL of commit c071823 unless the run says otherwise.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup WNS +39.8 ps, extracted | route-4 |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +19.3 ps at SS, +7.0 ps at FF | route-4 |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +19.3 ps at SS, +7.0 ps at FF; sign-off slack passes in both modes at every corner | route-4, signoff-1 |
 | Scan shift | 10 ns | setup +4,532 ps, hold +5.1 ps at FF | route-4 |
 | Host clock | 1.0 ns, asynchronous | timed in the flow; crossings bounded | route-4 |
 | Port budgets | 365 / 455 / 450 ps | in the constraints, passed by the early check | route-4 |
@@ -40,7 +40,7 @@ the RTL of commit c071823 unless the run says otherwise.
 | Unapproved cells | 0 | 0 in the synthesized netlist | route-4 |
 | SLVT share | at most 35% | 13.2% of logic cells synthesized | route-4 |
 | Scan | 16 balanced chains | 16 chains of 1,952 or 1,953 flops, all pass the shift simulation | route-4 |
-| Static IR drop | 2% per rail | see record 006 | |
+| Static IR drop | 2% per rail | 4.08% VDD, 3.76% VSS (open) | signoff-1 |
 
 The cell count is about twice the requirements' estimate at either bank
 count (record 001). Most flip-flops sit in structures whose size the
@@ -56,8 +56,14 @@ layout flow through detailed routing, fill and GDS, with the routed netlist
 proved equivalent to the RTL and every scan chain shifted in simulation.
 
 Open: the spread workload's rate (998 per kcycle against 1,000, after three
-attempts, record 004), whatever the whole sign-off run reports (record 006),
-and the hand-off views. Each open item stands in `signoff/pending`.
+attempts, record 004), the static IR drop (about twice the budget, record
+006), the gate-level runs from an all-ones start (a bench reset check, fixed
+in the bench and not yet run again), and the checks that the first whole
+sign-off run had not finished when it was recorded (drc, clocks, sdc,
+constrained, exceptions, faults). Each failing item stands in
+`signoff/pending`. `make views` writes the hand-off views (GDS, LEF, Liberty
+for SS, TT and FF, netlist, SPEF, SDC) into `build/views`; they are built
+from the same routed layout and not signed off.
 
 ## Building
 
