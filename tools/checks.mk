@@ -78,3 +78,7 @@ eqcheck-fault:
 	$(call eqcheck_run,eqcheck_fault,1) > $(CHECK_DIR)/eqcheck_fault.txt 2>&1; status=$$?; \
 	  cat $(CHECK_DIR)/eqcheck_fault.txt; test $$status -eq 1 && grep -q 'NOT-EQUIVALENT' $(CHECK_DIR)/eqcheck_fault.txt
 	@echo "eqcheck-fault: 1 passed, 0 failed"
+
+# The flow-facing name of the equivalence check
+.PHONY: equivalence
+equivalence: eqcheck
