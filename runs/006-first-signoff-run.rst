@@ -60,6 +60,12 @@ Diagnosis:
   at power-up, and the interface states it; the gate-level runs were not
   made again in this session.
 
+The DRC deck had written 137 of its 159 windows when the run was recorded.
+Beyond the rules that stock blocks break, those windows held GCUT.AUX.1
+(360 markers), M4.W.5 (142), M2.A.1 (61), V1.M2.EN.2 (48), M4.S.2 (40),
+M5.W.5 (26), M3.A.1 (12) and a few others, counted from the windows' marker
+files, not from the check's verdict. Where they lie was not read yet.
+
 Not finished in this run when it was recorded: drc, clocks, sdc,
 constrained, exceptions, mutants, goals (the spread workload's rate, 998
 against 1,000, record 004), faults and record. Their outcome is the next
