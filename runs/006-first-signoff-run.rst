@@ -70,3 +70,11 @@ Not finished in this run when it was recorded: drc, clocks, sdc,
 constrained, exceptions, mutants, goals (the spread workload's rate, 998
 against 1,000, record 004), faults and record. Their outcome is the next
 run's to report. Every failing item stands in ``signoff/pending``.
+
+A separate run of the layout and timing groups alone (``--only`` with the
+slack, electrical, clocks, sdc, constrained, exceptions, placement, macros,
+grid and routing checks) was made on the earlier layout of the pre-freeze
+netlist of commit 8700935. It passed clocks 16 of 16 (clock skew 36.6 ps,
+port skew 11.8 ps, clock slew 41 ps against 60 ps), sdc 21 of 21,
+constrained 19 of 19 and exceptions 3 of 3, in about two hours. These
+figures are not from the frozen layout.
