@@ -93,3 +93,15 @@ A dash means the stage did not produce the figure.
      - 169,845
      - -
      - `006 <006-first-signoff-run.rst>`__
+   * - signoff-2
+     - 6dea056
+     - 4
+     - gatesim, power, ir and drc on the rebuilt layout of 005
+     - +39.8 (flow)
+     - 0
+     - +7.0 (flow, FF)
+     - 0
+     - V0.M1.AUX.3 (8)
+     - 169,845
+     - -
+     - `007 <007-drc-gatesim-ir-rerun.rst>`__

@@ -56,11 +56,13 @@ layout flow through detailed routing, fill and GDS, with the routed netlist
 proved equivalent to the RTL and every scan chain shifted in simulation.
 
 Open: the spread workload's rate (998 per kcycle against 1,000, after three
-attempts, record 004), the static IR drop (about twice the budget, record
-006), the gate-level runs from an all-ones start (a bench reset check, fixed
-in the bench and not yet run again), and the checks that the first whole
-sign-off run had not finished when it was recorded (drc, clocks, sdc,
-constrained, exceptions, faults). Each failing item stands in
+attempts, record 004), the static IR drop (4.08% on VDD and 3.76% on VSS
+against 2% at 148 mW, record 007; a denser grid overflowed global routing by
+one gcell edge and was not adopted), DRC (rule V0.M1.AUX.3, 8 markers in the
+159 windows checked, record 007, likely from signal routing on M1), and the
+checks not yet run on this layout to a verdict (clocks, sdc, constrained,
+exceptions, faults, record). Gate-level simulation passes (record 007).
+Each failing item stands in
 `signoff/pending`. `make views` writes the hand-off views (GDS, LEF, Liberty
 for SS, TT and FF, netlist, SPEF, SDC) into `build/views`; they are built
 from the same routed layout and not signed off.
