@@ -132,7 +132,7 @@ and the NIC's M8 straps should cross them at most every 20 um. The block
 uses no signal routing above M7.
 
 The static drop limit is 2% per rail, and the drops of the two levels add.
-We share it as follows:
+It is shared as follows:
 
 .. list-table::
    :header-rows: 1

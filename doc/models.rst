@@ -191,7 +191,7 @@ Also left out:
 Results
 -------
 
-Both models pass with the design rules. We found no counterexample to the
+Both models pass with the design rules. The model checker found no counterexample to the
 rules of the working contract. The decisions above are the points that the
 rules leave open and that the RTL must follow.
 

@@ -11,7 +11,7 @@ through a doorbell. The block is one flat hardened level, ``aqe``, with top
 module ``aqe_top``, built on ASAP7 for a 1.1 GHz core clock on the restricted
 cell list.
 
-We split the 2,048 queues over ``NUM_BANKS`` banks (8 planned, 4 accepted).
+The 2,048 queues are split over ``NUM_BANKS`` banks (8 planned, 4 accepted).
 Each bank keeps its queues in three ECC-protected 256x64 macros and caches
 the queues in use in flip-flops, so that a single-port macro never has to
 serve a read and a write for every command. Everything seen at the pins is
@@ -373,7 +373,7 @@ figures rest on the kit's typical-only macro model.
 Flops
 ~~~~~
 
-We count the flops of each unit from the formats.
+The flops of each unit are counted from the formats.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +489,7 @@ full 48 cycles. A slot reserved at FA in cycle 5 is at the pins in cycle 7
 cycles) and is seen by the command sub-slot from cycle 59. The loop is thus 54
 cycles from the reserving FA to the first FA that sees the commit. In steady
 state an ``ENQ`` finds the 53 slots of the last 53 cycles pending, and the
-window refuses only at 56. The loop may therefore grow to 56 cycles. We hold
+window refuses only at 56. The loop may therefore grow to 56 cycles. The design holds
 FA to ``hw_valid`` at the pins to at most 3 cycles for every bank and the
 acknowledgment pins to the FA sub-slot to at most 3, so the far banks' result
 register still fits, and the acknowledgment path has no cycle to spare at
@@ -528,15 +528,15 @@ IR budget
 ~~~~~~~~~
 
 Static drop is judged at the typical corner (0.70 V), where 2% is 14 mV per
-rail. The drops of the block and of the NIC's grid above it add, so we keep
-the block to 7 mV (1%) measured from its M7 pins and leave the other 7 mV to
+rail. The drops of the block and of the NIC's grid above it add, so the block is
+held to 7 mV (1%) measured from its M7 pins, leaving the other 7 mV to
 the NIC (see the Khovsgol-AQE integration notes).
 
 - Power: 24 macros x 2.0 mW = 48 mW, and about 40 mW of logic (some 15,000
   flops clocked in an average cycle at about 1 fJ, the clock tree and the
   data switching). In all 88 mW, or 126 mA per rail.
 - Logic current density: 57 mA over the 41,300 um2 outside the macros is
-  1.4 uA/um2, and we take twice that, 2.8 uA/um2, for the dense channels.
+  1.4 uA/um2, and twice that is taken, 2.8 uA/um2, for the dense channels.
 - Drop in a strap fed from both ends is J x band x r x span^2 / 8. With the
   platform's layer resistances this gives 0.03 mV in the M1 and M2 rails,
   0.06 mV in M5 and 1.8 mV in M6 at a 30 um M7 pitch. The via stacks add

@@ -1,7 +1,7 @@
 001 First synthesis and the bank count
 ======================================
 
-We synthesized the complete RTL at commit f69c922 at both accepted bank
+The complete RTL at commit f69c922 was synthesized at both accepted bank
 counts, on the restricted SS libraries with the three threshold flavours
 offered and the SRAM macro's typical view last.
 
@@ -44,7 +44,7 @@ fixes (64 QSC entries, 64 tags, 16 payload entries of 512 bits), so the bank
 count moves the total by less than a third. ASAP7's flip-flops have only an
 inverted output, which adds about one inverter for every two flip-flops.
 
-We chose four banks, the count nearer 80,000. The requirements accept four
+Four banks were chosen, the count nearer 80,000. The requirements accept four
 and the one-command-per-cycle rate is required to hold there too.
 
 The worst estimated path at eight banks ran from the ingress dispatch through

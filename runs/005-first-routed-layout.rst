@@ -43,7 +43,7 @@ across the registers), because the payload buffer's clock gates sit early on
 the tree. ``host_clk`` has the doorbell's few registers and the lockup
 latch.
 
-Our own checks on this layout:
+The project's own checks on this layout:
 
 - floorplan check: 8 passed, 0 failed (16 chains of 1,952 or 1,953 flops).
 - flow check: 0 unrouted nets and no negative slack. The router's report

@@ -1,7 +1,7 @@
 006 First whole sign-off run
 ============================
 
-We ran ``signoff run signoff/aqe.toml`` on the routed layout of record 005
+``signoff run signoff/aqe.toml`` was run on the routed layout of record 005
 (RTL commit c071823, flow scripts of commit "Name the nets of added scan and
 clock buffers apart from their cells"), with 4 cores, both modes and the SS,
 TT and FF corners on the restricted library.
