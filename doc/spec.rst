@@ -339,11 +339,15 @@ each macro of a pair, so the band below the notch line holds eight columns.
   M7 (0.544 um) straps. Their pitches are derived in the grid script from
   the drop budget of each rail (a strip of width s fed from both ends by a
   uniform load J drops J s r L^2 / 8), sharing the budget 0.4, 0.3 and 0.2
-  over M5, M6 and M7. For the frozen outline this gives 25.152, 8.576 and
-  20.544 um for 14 mV a rail. The M7 straps are the block's supply pins, on
-  which the NIC's M8 and M9 grid lands. The macros get a grid of their own
-  that reaches their M4 supply pins.
-- Signals route on M1 to M7. M8 and M9 carry only the NIC's power.
+  over M5, M6 and M7. At 1.0 uW a cell this gave 25.152, 8.576 and 20.544 um
+  for 14 mV a rail, which dropped 4.08% in sign-off (run record 007). The M5
+  and M7 pitches are now sized for four times that load, and M6 keeps the
+  plain load's pitch, since a denser M6 overflowed global routing at the
+  notch: 12.576, 8.576 and 10.240 um. The M7 straps are the block's supply
+  pins, on which the NIC's M8 and M9 grid lands. The macros get a grid of
+  their own that reaches their M4 supply pins.
+- Signals route within M1 to M7: signal wires from M2 to M7, reaching the
+  cells' M1 pins through V1. M8 and M9 carry only the NIC's power.
 - Macro clock pins hang on the register clock tree, not on a tree of their
   own.
 

@@ -40,8 +40,12 @@ export TAPCELL_TCL = $(flow_dir)/tapcell.tcl
 export PDN_TCL = $(flow_dir)/pdn.tcl
 
 # ROUTING LAYERS
-# Signals stay on M1 to M7; M8 and M9 belong to the NIC's supply.
-export MIN_ROUTING_LAYER = M1
+# Signals stay within M1 to M7; M8 and M9 belong to the NIC's supply. Signal
+# wires start at M2, as in the platform's own setting, and reach the cells'
+# M1 pins by V1: with M1 wiring the router laid M1 segments over cells' V0
+# contacts, which broke rule V0.M1.AUX.3 at eight places in sign-off's
+# design-rule check of run record 007.
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT

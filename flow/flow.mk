@@ -87,9 +87,17 @@ $(flow_results)/5_1_grt.odb: $(flow_results)/4_cts.odb $(flow_root)/flow/global_
   $(flow_root)/flow/global_route_report.tcl $(flow_root)/flow/report.tcl
 	$(flow_make) do-5_1_grt
 
+# Shift-mode hold is repaired again on the routed layout, before fill, by
+# the script that ROUTE_ECO_TCL names; the repaired database takes the
+# routed stage's name.
 $(flow_results)/5_2_route.odb: $(flow_results)/5_1_grt.odb $(flow_root)/flow/detail_route.mk \
-  $(flow_root)/flow/detail_route_report.tcl
+  $(flow_root)/flow/detail_route_report.tcl $(ROUTE_ECO_TCL) $(flow_root)/constraints/aqe_shift.sdc
+	test -n "$(ROUTE_ECO_TCL)"
 	$(flow_make) do-5_2_route
+	rm -f $(flow_results)/5_2_eco.odb
+	$(flow_make) RUN_SCRIPT=$(ROUTE_ECO_TCL) RUN_LOG_NAME_STEM=5_2_eco run
+	test -s $(flow_results)/5_2_eco.odb
+	cp $(flow_results)/5_2_eco.odb $@
 
 $(flow_results)/5_route.odb: $(flow_results)/5_2_route.odb $(flow_root)/flow/final.mk
 	$(flow_make) do-5_3_fillcell do-5_route do-5_route.sdc

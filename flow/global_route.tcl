@@ -6,6 +6,12 @@
 # mouths of the channels, under the macro columns and at the notch's corner.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 set_global_routing_layer_adjustment M6 0.05
+# M2 and M4, the horizontal layers under M6, leave 7%. With signal wiring
+# from M2 up, a gcell edge under the notch's inner corner was left one
+# horizontal track over the 10% reserve on both grids tried, with free
+# tracks left; vertical layers had room there.
+set_global_routing_layer_adjustment M2 0.07
+set_global_routing_layer_adjustment M4 0.07
 
 # Reports of an earlier run would be read as this one's
 foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {

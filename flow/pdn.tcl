@@ -13,7 +13,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the M6 straps between the M7 pins (20%), and the vias (10%). A segment fed at
 # both ends by a uniform load J per unit area, over a strip of width s, drops
 # J s r L^2 / 8, which gives each pitch L from the one below it. Macros draw
-# 2.0 mW each; logic is taken at 1.0 uW a cell until a power figure replaces it.
+# 2.0 mW each; logic is taken at 1.0 uW a cell.
+#
+# Sized at that load, the grid dropped 4.08% on VDD and 3.76% on VSS in the
+# sign-off power-grid analysis of run record 007, at a measured 148.28 mW,
+# which is within 15% of the assumed load. The model's error is therefore in
+# peaking (clock buffers, port buffers, rows that end at the macro columns and
+# the notch) and in the via stacks it leaves out, not in the load. The M5 and
+# M7 pitches are sized for four times the load, which halves the M5 pitch:
+# the rail term falls fourfold and the current through each M2-M5 via stack
+# halves. M6 keeps the pitch of the plain load, because at four times
+# (6.0 um) global routing overflowed at the notch's inner corner in the trial
+# of the same record; M7 is derived from that M6 pitch at the fourfold load.
+set load_factor 4.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set supply [expr {[info exists ::env(TC_VOLTAGE)] ? $::env(TC_VOLTAGE) : 0.70}]
@@ -48,9 +60,10 @@ set m7_width 0.544
 set m5_ohms [expr {19.3 * 0.024 / $m5_width}]
 set m6_ohms [expr {11.86 * 0.032 / $m6_width}]
 set rail_strip 0.54
-set m5_pitch [expr {sqrt(8 * 0.4 * $budget / ($logic_density * $rail_strip * $rail_ohms))}]
-set m6_pitch [expr {sqrt(8 * 0.3 * $budget / ($density * $m5_pitch * $m5_ohms))}]
-set m7_pitch [expr {sqrt(8 * 0.2 * $budget / ($density * $m6_pitch * $m6_ohms))}]
+set m5_pitch [expr {sqrt(8 * 0.4 * $budget / ($load_factor * $logic_density * $rail_strip * $rail_ohms))}]
+set plain_m5_pitch [expr {sqrt(8 * 0.4 * $budget / ($logic_density * $rail_strip * $rail_ohms))}]
+set m6_pitch [expr {sqrt(8 * 0.3 * $budget / ($density * $plain_m5_pitch * $m5_ohms))}]
+set m7_pitch [expr {sqrt(8 * 0.2 * $budget / ($load_factor * $density * $m6_pitch * $m6_ohms))}]
 
 # Pitches are rounded down to whole tracks of their layer
 set m5_pitch [expr {floor($m5_pitch / 0.048) * 0.048}]
