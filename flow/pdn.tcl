@@ -80,6 +80,71 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}] -snap_to_grid
+
+# ROW ENDS
+# Rows stop 2.16 um short of the macro columns and end at the notch, and
+# the rails from such an end to the first M5 strap of their net were fed
+# from one side only: the worst VDD drop of the grid above, 16.7 mV, lay at
+# a clock leaf buffer 1 um into a row that starts beside a column, 11.7 um
+# from the strap. Every row end gets its own M5 pair, 0.3 um inside the end
+# and running the core's height like the others; where a strap of the
+# uniform set lies within reach, the pair steps inward past it.
+set pair_spacing 0.24
+set pair_width [expr {2 * $m5_width + $pair_spacing}]
+set inset 0.3
+set reach 0.6
+set core_xmin [expr {double([$core xMin]) / $dbu}]
+set core_xmax [expr {double([$core xMax]) / $dbu}]
+set core_width [expr {$core_xmax - $core_xmin}]
+set ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set low [expr {double([$box xMin]) / $dbu}]
+  set high [expr {double([$box xMax]) / $dbu}]
+  if {$low > $core_xmin + 1.0} {
+    lappend ends [list left $low]
+  }
+  if {$high < $core_xmax - 1.0} {
+    lappend ends [list right $high]
+  }
+}
+set ends [lsort -unique $ends]
+# Strap centres of the uniform set: both nets, every half pitch from the
+# offset, as add_pdn_stripe spaces a pair by default
+proc uniform_strap_near {x1 x2 origin pitch width reach} {
+  set half [expr {$pitch / 2.0}]
+  set first [expr {$origin + $pitch / 4.0 + $width / 2.0}]
+  set k [expr {int(floor(($x1 - $reach - $first) / $half))}]
+  for {set i $k} {$i <= $k + 4} {incr i} {
+    set centre [expr {$first + $i * $half}]
+    if {$centre >= $x1 - $reach && $centre <= $x2 + $reach} {
+      return $centre
+    }
+  }
+  return {}
+}
+set end_pairs 0
+foreach end $ends {
+  lassign $end side x
+  if {$side eq "left"} {
+    set start [expr {$x + $inset}]
+  } else {
+    set start [expr {$x - $inset - $pair_width}]
+  }
+  set near [uniform_strap_near $start [expr {$start + $pair_width}] $core_xmin $m5_pitch $m5_width $reach]
+  if {$near ne {}} {
+    if {$side eq "left"} {
+      set start [expr {$near + $m5_width / 2.0 + $reach}]
+    } else {
+      set start [expr {$near - $m5_width / 2.0 - $reach - $pair_width}]
+    }
+  }
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $pair_spacing -pitch $core_width \
+    -offset [expr {$start - $core_xmin}] -number_of_straps 1 -snap_to_grid
+  incr end_pairs
+}
+utl::info FLW 942 "M5 pairs at [llength $ends] row ends: [join [lmap end $ends {format %s:%.3f {*}$end}] {, }]."
+
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}] -snap_to_grid
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}] -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
