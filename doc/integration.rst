@@ -126,30 +126,30 @@ Power
 -----
 
 The block's supply pins are its VDD and VSS straps on M7, running
-vertically, a pair over every macro column and at most 30 um apart
-elsewhere. The NIC's M8 and M9 grid lands on them by vias at each crossing,
+vertically, one of each net every 10.24 um across the block. The NIC's M8 and M9 grid lands on them by vias at each crossing,
 and the NIC's M8 straps should cross them at most every 20 um. The block
 uses no signal routing above M7.
 
 The static drop limit is 2% per rail, and the drops of the two levels add.
-It is shared as follows:
+The plan split it evenly, 1% (7 mV) to each level. The routed block
+measures more than its share on VDD (run record 008), so the NIC's grid
+has what is left of the 2%:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - share per rail
-     - at 0.70 V
-   * - block, from its M7 pins down
-     - 1%
-     - 7 mV
-   * - NIC grid, down to the block's M7 pins
-     - 1%
-     - 7 mV
+   * - rail
+     - block, from its M7 pins down (measured)
+     - NIC grid, down to the block's M7 pins
+   * - VDD
+     - 10.3 mV (1.47%)
+     - at most 3.7 mV
+   * - VSS
+     - 5.2 mV (0.75%)
+     - at most 8.8 mV
 
 The block's own check feeds the grid along the whole M7 straps, so the drop
-along M7 between the NIC's M8 landings falls in the NIC's share. At a 20 um
-landing pitch that drop is about 3 mV in the dense channels, which leaves
-some 4 mV for M8, M9 and above. The block draws about 88 mW at full load,
-48 mW of it in the 24 macros, until the power run of the routed block gives
-its own figure.
+along M7 between the NIC's M8 landings falls in the NIC's share. The block
+draws 147 mW in the workload test at the typical corner, 122.5 mW of it in
+the 24 macros; the macros' figure rests on their Liberty model and the
+power figure set for them in sign-off, so it is an estimate.

@@ -553,6 +553,17 @@ the NIC (see the Khovsgol-AQE integration notes).
 The block's worst drop is about 3 mV, well inside its 7 mV, which leaves room
 for a power figure twice the estimate.
 
+Measured (run record 008): sign-off's power-grid analysis at the workload's
+147 mW, fed over the M7 pins, gives 10.3 mV (1.47%) on VDD and 5.2 mV
+(0.75%) on VSS. Both meet the 2% limit; VDD does not meet the block's own
+7 mV share above. The estimate above fell short in three ways that the runs
+showed: the macros draw about 5.1 mW each in the workload, not 2.0; the
+rails and the via stacks into them, not M6, carry most of the drop; and rows
+that end beside a macro column or at the notch were fed from one side. The
+grid script now sizes M5 and M7 for four times the assumed load and puts an
+M5 pair at every row end. The NIC's grid therefore keeps to 3.7 mV on VDD
+and 8.8 mV on VSS (see the Khovsgol-AQE integration notes).
+
 Scan chains
 ~~~~~~~~~~~
 
