@@ -105,3 +105,27 @@ A dash means the stage did not produce the figure.
      - 169,845
      - -
      - `007 <007-drc-gatesim-ir-rerun.rst>`__
+   * - route-5
+     - 6fbb480
+     - 4
+     - final (GDS), grid with row-end pairs, signals from M2
+     - +6.3 (scan-in bound; registers +18.7)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 (120 at the notch pins, left out)
+     - 166,413
+     - 25,512 (cells)
+     - `008 <008-grid-and-routing-layers.rst>`__
+   * - signoff-3
+     - 6fbb480
+     - 4
+     - every sign-off check on route-5, in parts with --only
+     - +4.7 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - drc pass (159 windows)
+     - 166,413
+     - -
+     - `008 <008-grid-and-routing-layers.rst>`__

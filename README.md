@@ -10,37 +10,41 @@ banks of six ECC-protected 256x64 SRAMs (24 macros).
 
 ![Routed layout](doc/images/aqe_layout.png)
 
-The picture is the routed design of run route-4 (RTL commit c071823): the L
-outline with the host bridge's notch at the top right, eight macro columns
-under the notch line, command and response pins on the left edge, host write
-and acknowledgment pins on the bottom edge, and doorbell pins on the notch's
-inner edges.
+The picture is the routed design of run route-5 (RTL commit c071823, flow
+commit 6fbb480): the L outline with the host bridge's notch at the top
+right, eight macro columns under the notch line, command and response pins
+on the left edge, host write and acknowledgment pins on the bottom edge, and
+doorbell pins on the notch's inner edges.
 
-**The design is not signed off.** No `signoff run` has given SIGNOFF PASS.
-The RTL is frozen at commit c071823; from there on an RTL change needs a
-reason from a report, a review or a failing test.
+**The design is not signed off.** No `signoff run` has given SIGNOFF PASS:
+the spread workload's rate (998 of 1,000 per kcycle) is still open. The RTL
+is frozen at commit c071823; from there on an RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/index.rst`), on
-the RTL of commit c071823 unless the run says otherwise.
+the RTL of commit c071823 and the flow of commit 6fbb480 unless the run says
+otherwise. Sign-off figures are from sign-off 1.6d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup WNS +39.8 ps, extracted | route-4 |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +19.3 ps at SS, +7.0 ps at FF; sign-off slack passes in both modes at every corner | route-4, signoff-1 |
-| Scan shift | 10 ns | setup +4,532 ps, hold +5.1 ps at FF | route-4 |
-| Host clock | 1.0 ns, asynchronous | timed in the flow; crossings bounded | route-4 |
-| Port budgets | 365 / 455 / 450 ps | in the constraints, passed by the early check | route-4 |
-| Placed cells | about 80,000 | 169,845 cells after routing (131,859 synthesized) | route-4 |
-| Starting utilization | 63% | 62.9% of the L core | route-4 |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | sign-off setup slack +4.7 ps at SS (the scan-in path under its 909 ps bound); flow +6.3 ps, registers +18.7 ps | signoff-3, route-5 |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | sign-off +27.1 ps at SS, +10.2 ps at FF, both modes | signoff-3 |
+| Scan shift | 10 ns | sign-off setup +6.56 ns at SS, hold +10.2 ps at FF | signoff-3 |
+| Host clock | 1.0 ns, asynchronous | timed in the flow and in sign-off; crossings pass | signoff-3 |
+| Port budgets | 365 / 455 / 450 ps | in the constraints, passed by the early check | route-5 |
+| Placed cells | about 80,000 | 166,413 cells after routing (131,859 synthesized) | route-5 |
+| Starting utilization | 63% | 62.9% of the L core | route-5 |
 | Sustained rate, hot queue | 1,000 per kcycle | 1,000 commands, 1,000 acknowledgments | bench hot |
 | Sustained rate, spread workload | 1,000 per kcycle | 998 and 998 (open) | bench workload, record 004 |
 | Idle command-to-response latency | at most 9 cycles | 7 cycles | bench latency |
 | Unapproved cells | 0 | 0 in the synthesized netlist | route-4 |
 | SLVT share | at most 35% | 13.2% of logic cells synthesized | route-4 |
-| Scan | 16 balanced chains | 16 chains of 1,952 or 1,953 flops, all pass the shift simulation | route-4 |
-| Static IR drop | 2% per rail | 4.08% VDD, 3.76% VSS (open) | signoff-1 |
+| Scan | 16 balanced chains | 16 chains of 1,952 or 1,953 flops, all pass the shift simulation | route-5 |
+| Power at the workload, TT | - | 147.02 mW, 122.5 mW of it in the macros (estimate: the macros' model) | signoff-3 |
+| Static IR drop | 2% per rail | 1.47% VDD (10.3 mV), 0.75% VSS (5.2 mV) | signoff-3 |
+| DRC | clean | 0 markers outside the stock rules in the 159 of 792 windows that sign-off samples | signoff-3 |
 
 The cell count is about twice the requirements' estimate at either bank
 count (record 001). Most flip-flops sit in structures whose size the
@@ -55,17 +59,53 @@ library and cell list, the constraints for both modes, synthesis, and the
 layout flow through detailed routing, fill and GDS, with the routed netlist
 proved equivalent to the RTL and every scan chain shifted in simulation.
 
-Open: the spread workload's rate (998 per kcycle against 1,000, after three
-attempts, record 004), the static IR drop (4.08% on VDD and 3.76% on VSS
-against 2% at 148 mW, record 007; a denser grid overflowed global routing by
-one gcell edge and was not adopted), DRC (rule V0.M1.AUX.3, 8 markers in the
-159 windows checked, record 007, likely from signal routing on M1), and the
-checks not yet run on this layout to a verdict (clocks, sdc, constrained,
-exceptions, faults, record). Gate-level simulation passes (record 007).
-Each failing item stands in
-`signoff/pending`. `make views` writes the hand-off views (GDS, LEF, Liberty
-for SS, TT and FF, netlist, SPEF, SDC) into `build/views`; they are built
-from the same routed layout and not signed off.
+Sign-off on layout route-5 (run signoff-3, record 008), run in parts with
+`--only`: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, lvs, corners,
+parasitics, slack, electrical, power, ir and drc pass (drc on two draws of
+159 of the 792 windows, seeds 1 and 2). antenna, frozen, rebuilt, levels
+and faults have nothing to judge (no antenna rules in the kit, no frozen
+table, no listed views, no hardened blocks below, no listed faults).
+
+Open:
+
+- goals: the spread workload's rate, 998 per kcycle against 1,000 for
+  commands and for acknowledgments (record 004), listed in
+  `signoff/pending`.
+- clocks, sdc, constrained and exceptions on route-5 had not finished when
+  this was written; the early check passed sdc, constrained and exceptions
+  on the placed layout of the same flow.
+- record: `runs/signoff.csv` holds only the figures of the parts run with
+  `--record`; no whole run has compared against it.
+- The project's clock-tree check reads 45.5 ps of skew at the clk registers
+  of route-5 (extracted, SS), against the 30 ps that the tree builder is
+  given; insertion delay passes (204.2 ps against 455). host_clk passes
+  (1.5 ps).
+
+Known weaknesses, left as they are:
+
+- Immediate assertions in `aqe_ack_table` and `aqe_retire` fire in RTL
+  simulations that start from all ones, before the reset synchronizer acts.
+  Sign-off's RTL runs start from zero, and its gate-level runs from all ones
+  pass.
+- Four mutants survive, within the bars: the LRU touch, the cleaner's choice,
+  an apply-entry encoder bit seen only under some seeds, and the doorbell
+  yield.
+- The flow's own router check leaves out 120 router markers between the
+  notch pins and the notch outline; sign-off's routing and drc checks pass on
+  the same layout.
+- Port budgets count from the registers' clock arrival, so the clock tree's
+  insertion delay comes out of the port paths.
+- The routed shift-mode hold repair inserts 3,216 hold buffers; two sit on
+  the path from `scan_in[0]`, which is the worst functional setup path
+  (+4.7 ps in sign-off).
+- The macros' power and every path through them are estimates: the SRAM
+  has a typical-only timing view and no power model of its own.
+- Commit 794e62c holds a tools/ file together with files outside tools/.
+
+`make views` writes the hand-off views (GDS, LEF, Liberty for SS, TT and FF,
+netlist, SPEF, SDC) into `build/views`; they are built from the routed
+layout and not signed off, and were last built from route-4.
 
 ## Building
 
