@@ -82,10 +82,44 @@ Sign-off results
      - 147.02 mW (122.5 mW of it in the macros); VDD 1.4686% (10.3 mV at
        ``hold55653``, 2.511, 133.65 um), VSS 0.74714% (5.23 mV at
        ``clkbuf_6_5__f_clk``, 73.332, 105.84 um)
+   * - drc, seeds 2 and 3
+     - F
+     - pass, 1,390 s and 1,463 s
+     - two more draws of 159 windows each; 0 markers outside the stock rules
    * - lock, design, bench, coverage, mutants, goals
      - (RTL)
-     - goals open, the rest pass
+     - goals open, the rest pass (mutants 611 s)
      - the spread workload's rate stays 998 of 1,000 per kcycle (record 004)
+   * - gatesim
+     - F
+     - pass, 24 of 24 items, 452 s
+     - three random starts and all ones, on the synthesized and the final
+       netlist
+   * - size, equiv, rtl, structure, crossings, placement, macros, grid,
+       routing, lvs, corners, parasitics, slack, electrical
+     - F
+     - pass (antenna, frozen, rebuilt, levels and faults: nothing to judge)
+     - slack 36 of 36: setup +4.7 ps at SS (func, the path from
+       ``scan_in[0]``), +148.7 ps at TT, +225.7 ps at FF; hold +27.1 ps at
+       SS, +18.0 ps at TT, +10.2 ps at FF, the same in shift; shift setup
+       +6.56 ns at SS
+
+The project's own checks on layout F (``make check-floorplan check-flow
+early equivalence scan-shift reset-known clock-gates``, then ``make audit
+clock-tree``):
+
+- floorplan check 8 of 8; flow check 10 of 10 (0 router violations, 120 at
+  the notch pins left out; slack as above from the flow's report);
+- early sign-off on the placed DEF: lock, placement, sdc, constrained and
+  exceptions pass;
+- eqcheck: EQUIVALENT; scan shift 16 of 16 chains; reset check: no control
+  output unknown after reset; clock gates 12 of 12;
+- cell audit of the routed netlist: 0 unapproved cells, SLVT 9.2% of logic
+  cells (13.2% synthesized);
+- clock tree: host_clk passes (1.5 ps of skew, 293.3 ps insertion), clk
+  fails its skew target: 45.5 ps at the registers (158.7 to 204.2 ps,
+  extracted, SS) against the 30 ps given to the tree builder; insertion
+  204.2 ps against 455 ps passes.
 
 Reading of the results
 ----------------------
