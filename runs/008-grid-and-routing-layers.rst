@@ -102,7 +102,12 @@ Sign-off results
      - slack 36 of 36: setup +4.7 ps at SS (func, the path from
        ``scan_in[0]``), +148.7 ps at TT, +225.7 ps at FF; hold +27.1 ps at
        SS, +18.0 ps at TT, +10.2 ps at FF, the same in shift; shift setup
-       +6.56 ns at SS
+       +4.60 ns at SS
+   * - clocks, sdc, constrained, exceptions
+     - F
+     - pass: 16 of 16, 21 of 21, 19 of 19, 3 of 3; 6,396 s
+     - clock skew 33.3 ps, port skew 15.6 ps (at most 45.5 ps), clock slew
+       39.8 ps (at most 60 ps); 14 exceptions over 246 endpoints
 
 The project's own checks on layout F (``make check-floorplan check-flow
 early equivalence scan-shift reset-known clock-gates``, then ``make audit
@@ -139,4 +144,7 @@ Reading of the results
   functional mode at +6.29 ps under its 909 ps bound. The worst register
   path is +18.69 ps, against +39.8 ps in record 005.
 
-Open after this record: see the README and ``signoff/pending``.
+Every sign-off check has now been run on layout F; the only item that
+fails is the spread workload's rate (goals), which stays in
+``signoff/pending``. ``runs/signoff.csv`` holds the figures that the parts
+run with ``--record`` wrote.

@@ -31,8 +31,9 @@ otherwise. Sign-off figures are from sign-off 1.6d.
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | sign-off setup slack +4.7 ps at SS (the scan-in path under its 909 ps bound); flow +6.3 ps, registers +18.7 ps | signoff-3, route-5 |
 | Hold at SS and FF, 8 ps uncertainty | >= 0 | sign-off +27.1 ps at SS, +10.2 ps at FF, both modes | signoff-3 |
-| Scan shift | 10 ns | sign-off setup +6.56 ns at SS, hold +10.2 ps at FF | signoff-3 |
+| Scan shift | 10 ns | sign-off setup +4.60 ns at SS, hold +10.2 ps at FF | signoff-3 |
 | Host clock | 1.0 ns, asynchronous | timed in the flow and in sign-off; crossings pass | signoff-3 |
+| Clock tree | propagated, port skew and slew bounded | sign-off clock skew 33.3 ps, port skew 15.6 ps (at most 45.5), clock slew 39.8 ps (at most 60) | signoff-3 |
 | Port budgets | 365 / 455 / 450 ps | in the constraints, passed by the early check | route-5 |
 | Placed cells | about 80,000 | 166,413 cells after routing (131,859 synthesized) | route-5 |
 | Starting utilization | 63% | 62.9% of the L core | route-5 |
@@ -62,25 +63,24 @@ proved equivalent to the RTL and every scan chain shifted in simulation.
 Sign-off on layout route-5 (run signoff-3, record 008), run in parts with
 `--only`: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, lvs, corners,
-parasitics, slack, electrical, power, ir and drc pass (drc on two draws of
-159 of the 792 windows, seeds 1 and 2). antenna, frozen, rebuilt, levels
-and faults have nothing to judge (no antenna rules in the kit, no frozen
-table, no listed views, no hardened blocks below, no listed faults).
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, power,
+ir and drc pass (drc on three draws of 159 of the 792 windows, seeds 1 to
+3). antenna, frozen, rebuilt, levels and faults have nothing to judge (no
+antenna rules in the kit, no frozen table, no listed views, no hardened
+blocks below, no listed faults).
 
 Open:
 
 - goals: the spread workload's rate, 998 per kcycle against 1,000 for
   commands and for acknowledgments (record 004), listed in
-  `signoff/pending`.
-- clocks, sdc, constrained and exceptions on route-5 had not finished when
-  this was written; the early check passed sdc, constrained and exceptions
-  on the placed layout of the same flow.
-- record: `runs/signoff.csv` holds only the figures of the parts run with
-  `--record`; no whole run has compared against it.
+  `signoff/pending`. It is the only sign-off item that fails.
+- record: `runs/signoff.csv` is written by `signoff run --record` from the
+  parts of signoff-3 run with that flag (power, and the layout and timing
+  checks); no whole run has yet compared against it.
 - The project's clock-tree check reads 45.5 ps of skew at the clk registers
   of route-5 (extracted, SS), against the 30 ps that the tree builder is
   given; insertion delay passes (204.2 ps against 455). host_clk passes
-  (1.5 ps).
+  (1.5 ps). Sign-off's clocks check passes on the same layout.
 
 Known weaknesses, left as they are:
 
@@ -105,7 +105,7 @@ Known weaknesses, left as they are:
 
 `make views` writes the hand-off views (GDS, LEF, Liberty for SS, TT and FF,
 netlist, SPEF, SDC) into `build/views`; they are built from the routed
-layout and not signed off, and were last built from route-4.
+layout (last from route-5) and not signed off.
 
 ## Building
 
