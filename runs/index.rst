@@ -125,7 +125,7 @@ A dash means the stage did not produce the figure.
      - 0
      - +10.2 (sign-off, FF)
      - 0
-     - drc pass (159 windows)
+     - drc pass (three draws of 159 windows)
      - 166,413
      - -
      - `008 <008-grid-and-routing-layers.rst>`__
