@@ -117,14 +117,20 @@ clock-tree``):
   the notch pins left out; slack as above from the flow's report);
 - early sign-off on the placed DEF: lock, placement, sdc, constrained and
   exceptions pass;
-- eqcheck: EQUIVALENT; scan shift 16 of 16 chains; reset check: no control
-  output unknown after reset; clock gates 12 of 12;
+- equivalence of the routed netlist to the RTL: proved; scan shift 16 of 16
+  chains; reset check: no control output unknown after reset; clock gates
+  12 of 12;
 - cell audit of the routed netlist: 0 unapproved cells, SLVT 9.2% of logic
   cells (13.2% synthesized);
 - clock tree: host_clk passes (1.5 ps of skew, 293.3 ps insertion), clk
   fails its skew target: 45.5 ps at the registers (158.7 to 204.2 ps,
   extracted, SS) against the 30 ps given to the tree builder; insertion
-  204.2 ps against 455 ps passes.
+  204.2 ps against 455 ps passes. A trial repair of the routed trees with a
+  30 ps skew bound, in a scratch session on the routed database and not
+  adopted, left clk at 48.9 ps by the repair's own measure (48.9 ps before)
+  and took host_clk from 46.3 to 35.8 ps, with setup +11.6 ps and hold
+  +11.4 ps in its own timing. The clk miss is not mended by retuning the
+  routed tree.
 
 Reading of the results
 ----------------------
