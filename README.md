@@ -35,17 +35,17 @@ otherwise. Sign-off figures are from sign-off 1.6d.
 | Host clock | 1.0 ns, asynchronous | timed in the flow and in sign-off; crossings pass | signoff-3 |
 | Clock tree | propagated, port skew and slew bounded | sign-off clock skew 33.3 ps, port skew 15.6 ps (at most 45.5), clock slew 39.8 ps (at most 60) | signoff-3 |
 | Port budgets | 365 / 455 / 450 ps | in the constraints, passed by the early check | route-5 |
-| Placed cells | about 80,000 | 166,413 cells after routing (131,859 synthesized) | route-5 |
+| Placed cells | about 80,000 | 166,413 cells after routing (131,835 synthesized) | route-5, signoff-3 |
 | Starting utilization | 63% | 62.9% of the L core | route-5 |
 | Sustained rate, hot queue | 1,000 per kcycle | 1,000 commands, 1,000 acknowledgments | bench hot |
 | Sustained rate, spread workload | 1,000 per kcycle | 998 and 998 (open) | bench workload, record 004 |
 | Idle command-to-response latency | at most 9 cycles | 7 cycles | bench latency |
-| Unapproved cells | 0 | 0 in the synthesized netlist | route-4 |
-| SLVT share | at most 35% | 13.2% of logic cells synthesized | route-4 |
+| Unapproved cells | 0 | 0 in the synthesized and the routed netlist | route-5 |
+| SLVT share | at most 35% | 9.2% of logic cells routed, 13.2% synthesized | route-5 |
 | Scan | 16 balanced chains | 16 chains of 1,952 or 1,953 flops, all pass the shift simulation | route-5 |
 | Power at the workload, TT | - | 147.02 mW, 122.5 mW of it in the macros (estimate: the macros' model) | signoff-3 |
 | Static IR drop | 2% per rail | 1.47% VDD (10.3 mV), 0.75% VSS (5.2 mV) | signoff-3 |
-| DRC | clean | 0 markers outside the stock rules in the 159 of 792 windows that sign-off samples | signoff-3 |
+| DRC | clean | 0 markers outside the stock rules, in three draws of the 159 of 792 windows that sign-off samples | signoff-3 |
 
 The cell count is about twice the requirements' estimate at either bank
 count (record 001). Most flip-flops sit in structures whose size the
