@@ -76,3 +76,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: the 325.080 x 232.200 um box of the L
+[[goal]]
+figure = "die_area_um2"
+min = 75483
+max = 75484
