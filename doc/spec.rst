@@ -475,14 +475,34 @@ their bank, or that reload their queue (about four cycles more).
 Payload entries and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An entry is allocated at DQ (cycle 1) and freed at RT (cycle 6), and its
-credit is at the pins in cycle 8. A sender that answers a credit in the next
-cycle sends the next command in cycle 9, so one command a cycle needs 9
-entries. The other 7 of the 16 cover the sender's own turnaround and results
-that wait at retire. Because the block never holds more than 16 commands,
-the 16-entry bank input FIFO cannot overflow. An output FIFO place is held
-from LK (cycle 2) until retire pops the result (cycle 6), five cycles, so 6
-places keep one command a cycle with one to spare.
+An entry is allocated at DQ (cycle 1) and freed at RT (cycle 6). Ingress
+pulses ``cmd_credit`` in the next cycle, so the credit is at the pins in
+cycle 7, and a sender that answers it at once sends the next command in
+cycle 8. One command a cycle thus keeps 8 credits in the loop, and the other
+8 of the 16 are spare. They cover the sender's own turnaround and the
+backlog of commands that the block holds beyond the loop.
+
+While the sender sends every cycle, the backlog only grows. Retire takes at
+most one result a cycle, which is the rate at which commands arrive, so a
+cycle in which no bank offers retire a result is lost for good and leaves one
+more command in the block. Such a
+cycle comes from lookup cycles that a bank gives to refetches or to an
+eviction write-back while no other bank has a result waiting. The larger the
+backlog, the more often another bank has one, so these cycles grow rarer as
+the backlog grows. The sender waits for a credit only when the backlog
+reaches the spare credits less its turnaround.
+
+Measured on the workload over seeds 1 to 5 (run record 009), the block held
+9 to 12 commands in the measured window and at most 16 in a stream of 27,000
+cycles, and the sender never waited for a credit while it sent ``ENQ``
+commands. The rate in the window is set by the 2 or 3 cycles in which retire
+found no result, and not by the credit count. A variant with 24 entries gave
+the same rates and costs about 5,300 flops and 2,600 um2, so we keep 16.
+
+Because the block never holds more than 16 commands, the 16-entry bank input
+FIFO cannot overflow. An output FIFO place is held from LK (cycle 2) until
+retire pops the result (cycle 6), five cycles, so 6 places keep one command
+a cycle with one to spare.
 
 Reservation loop
 ~~~~~~~~~~~~~~~~
