@@ -4,8 +4,8 @@ Khovsgol-AQE design review
 Before any design work, the design was reviewed by readers who had only the
 requirements and the design description. They worked concrete cases through
 it cycle by cycle, recomputed its budgets and reported only faults they could
-show with a failing case. Every fault below was fixed in the design before
-the RTL, and no requirement was eased. The covering runs are the testbench
+show with a failing case. Every fault of the first two reviews was fixed in
+the design before the RTL, and no requirement was eased. The covering runs are the testbench
 runs and the two Murphi models (the messages model and the bank pipeline
 model).
 
@@ -157,3 +157,115 @@ The fixed design had a second review of the same kind.
        bits. ``CFG_WR`` clears the flag only when no host write of the bank
        is outstanding.
      - ``ecc``
+
+Third review
+------------
+
+After the payload entries were sized from measurement, the section Payload
+entries and the credit loop (under Main sizes and margins) had a review of
+the same kind. It was read against the requirements, the rest of the
+specification, the interface note and the integration notes. The fixes below
+are proposed and not yet made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D
+     - A single hot queue in bank 7, with the dispatch and result registers
+       that the section Latency keeps room for. The command is at the pins
+       in cycle 0, at DQ in 1, in the dispatch register in 2, at LK in 3, at
+       FA in 6, in the result register in 7 and at RT in 8, and its credit
+       is at the pins in cycle 9. The loop holds 10 credits, not 8, and
+       leaves 6 spare. With the 7 cycles of turnaround that the integration
+       notes give the sender, 17 credits are needed, so the sender sends 16
+       commands in 17 cycles with no backlog at all. An output place is held
+       from LK in cycle 3 to the pop in cycle 8, six cycles, so the 6 places
+       have none to spare.
+     - serious
+     - Count the loop and the output places for the far pair as well. With
+       both registers the loop is 10 credits and the turnaround given to the
+       sender must fit in the 6 that remain. The far pair gets 7 output
+       places (228 flops more), or 8 if the pop back to the far bank needs
+       a register too.
+     - ``hot`` on a queue of bank 7 with both far-pair registers and the
+       sender at the largest turnaround the integration notes allow
+   * - E
+     - The workload with a sender that answers a credit 7 cycles after the
+       earliest, which the integration notes still allow (7 was the spare of
+       the old loop of 9). The section now charges the backlog to the same
+       8 spare credits. The measured window held up to 12 commands, 4 beyond
+       the loop, so this sender needs 8 + 7 + 4 = 19 credits and waits. The
+       stream held 16, every credit, so any turnaround beyond answering at
+       once makes the sender wait there. By the section's own argument a
+       smaller backlog gives more cycles in which retire finds no result,
+       so the rate then depends on the credit count. The measurement and
+       the 24-entry comparison used a sender that answers at once, the only
+       turnaround that leaves all 8 spare credits to the backlog.
+     - moderate
+     - State in the integration notes the turnaround that the entry count
+       was measured with, which is answering in the cycle after the pulse,
+       because the stream used every credit. If the packet pipeline cannot
+       answer at once, repeat the workload at its turnaround and size the
+       entries from that run. 24 entries keep about 8 cycles of turnaround
+       at the measured backlog.
+     - ``workload`` with the sender's gap set to the turnaround that the
+       integration notes state
+   * - F
+     - One ``ENQ`` a cycle to a hot queue in bank 0, and doorbells from a
+       local consumer to queues of bank 0 that are not cached. Each doorbell
+       misses, becomes a refetch and, after at most eight commands, takes LK
+       in some cycle u. No command enters LK in u, FA is empty in u + 3, and
+       retire finds no result in u + 4 because no other bank has one. The
+       command due at LK in u waits in the input FIFO, which holds one
+       command from then on. This backlog stands behind the same bank's
+       single lookup and never covers a later refetch, so each such doorbell
+       costs one command cycle whatever the backlog. The statement that
+       these cycles grow rarer as the backlog grows holds only for spread
+       traffic. With one such doorbell in every 9 cycles the hot queue falls
+       to 8 commands in 9 cycles, a case that the interface note's
+       exception (more than eight active queues in a bank) does not name.
+     - moderate
+     - A hit reads only the descriptor macro and a refetch only the pointer
+       and fill macros, so let a refetch enter LK beside a command that hits,
+       as the cleaner already uses those ports. If that is not taken,
+       restrict the sentence to spread traffic and state in the interface
+       note that each refetch in a bank that carries all the traffic costs
+       one command cycle.
+     - ``hot`` with doorbells to uncached queues of the hot queue's bank,
+       one every 9 cycles
+   * - G
+     - Commands at one a cycle from the first credit after a core reset. The
+       walk ends and the 16 credits are pulsed in cycles w to w + 15. The
+       command sent in w + 1 is freed at RT in w + 7, and by the section its
+       credit is pulsed in w + 8, the cycle of the ninth initial pulse. For
+       eight cycles two credits fall due in one cycle on a one-bit pin, and
+       neither the specification nor the interface note says that they are
+       counted. A pulse that merges the two leaves the sender 8 credits,
+       exactly the loop, with none spare until the next reset.
+     - minor
+     - Ingress keeps a count of credits owed, from 0 to 16, and pulses once
+       a cycle while it is not zero. The section then says that the credit
+       is at the pins in cycle 7 when that count is empty, and that after a
+       reset the spare credits wait in the count, which changes no rate.
+     - ``reset_core`` with commands at one a cycle from the first credit,
+       and the sender's check of 16 credits at the next quiet point
+
+We also worked through and found sound the loop of 8 credits for banks 0
+to 5 (sent in cycle 0, freed at RT in 6, pulsed in 7, sent again in 8), and
+the 16-entry bank input FIFO when every command goes to one bank and that
+bank is held by ``rsp_ready`` low, by a ``CFG_WR`` or by refetches ahead of
+commands (the block holds at most 16 commands, the port register included).
+The 6 output places of banks 0 to 5, the statements that the backlog only
+grows while the sender sends every cycle and that the sender waits only once
+the backlog passes the spare credits less its turnaround, and a hot queue in
+banks 0 to 5 with its own doorbells (no refetch and no write-back takes its
+lookup cycles) were sound as well. So were the credits across a core reset
+in mid-traffic and a host reset alone, and the cost of the 24-entry variant,
+which lies between 4,336 flops for the payload entries and header store and
+6,000 with eight deeper input FIFOs.
