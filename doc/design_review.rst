@@ -1,13 +1,16 @@
 Khovsgol-AQE design review
 ==========================
 
-Before any design work, the design was reviewed by readers who had only the
-requirements and the design description. They worked concrete cases through
-it cycle by cycle, recomputed its budgets and reported only faults they could
-show with a failing case. Every fault of the first two reviews was fixed in
-the design before the RTL, and no requirement was eased. The covering runs are the testbench
-runs and the two Murphi models (the messages model and the bank pipeline
-model).
+The design was reviewed by readers who had only the requirements and the
+design description, first before any design work and twice more after
+later changes. They worked concrete cases through it cycle by cycle,
+recomputed its budgets and reported only faults they could show with a
+failing case. Every fault of the first two reviews was fixed in the design
+before the RTL. The third review came after RTL freeze, and its faults were
+fixed in the documents, not the design, because the RTL already behaves as
+the documents now state. No requirement was eased. The covering runs are
+the testbench runs and the two Murphi models (the messages model and the
+bank pipeline model).
 
 First review
 ------------
@@ -164,8 +167,9 @@ Third review
 After the payload entries were sized from measurement, the section Payload
 entries and the credit loop (under Main sizes and margins) had a review of
 the same kind. It was read against the requirements, the rest of the
-specification, the interface note and the integration notes. The fixes below
-are proposed and not yet made.
+specification, the interface note and the integration notes. Each fault was
+checked against the RTL of the freeze, which has four banks, and was fixed
+in the documents. No RTL was changed, since no bench run fails.
 
 .. list-table::
    :header-rows: 1
@@ -188,13 +192,16 @@ are proposed and not yet made.
        from LK in cycle 3 to the pop in cycle 8, six cycles, so the 6 places
        have none to spare.
      - serious
-     - Count the loop and the output places for the far pair as well. With
-       both registers the loop is 10 credits and the turnaround given to the
-       sender must fit in the 6 that remain. The far pair gets 7 output
-       places (228 flops more), or 8 if the pop back to the far bank needs
-       a register too.
-     - ``hot`` on a queue of bank 7 with both far-pair registers and the
-       sender at the largest turnaround the integration notes allow
+     - Document fix. The RTL has no such register at any bank. Every bank
+       takes its command from the one dispatch register in ingress, and
+       retire reads every output FIFO head directly, so the far banks at
+       four banks (2 and 3, under the notch) keep the loop of 8 credits
+       and 6 output places. The section now says so and gives the cost if
+       both registers were added: a loop of 10 credits with 6 spare, and 7
+       output places (8 with a register on the pop).
+     - ``latency`` (every bank, including banks 2 and 3, answers in 7
+       cycles, so no bank has an extra register). A build with the
+       registers is not covered by a test.
    * - E
      - The workload with a sender that answers a credit 7 cycles after the
        earliest, which the integration notes still allow (7 was the spare of
@@ -208,14 +215,16 @@ are proposed and not yet made.
        the 24-entry comparison used a sender that answers at once, the only
        turnaround that leaves all 8 spare credits to the backlog.
      - moderate
-     - State in the integration notes the turnaround that the entry count
-       was measured with, which is answering in the cycle after the pulse,
-       because the stream used every credit. If the packet pipeline cannot
-       answer at once, repeat the workload at its turnaround and size the
-       entries from that run. 24 entries keep about 8 cycles of turnaround
-       at the measured backlog.
-     - ``workload`` with the sender's gap set to the turnaround that the
-       integration notes state
+     - Document fix. The interface note, section Command link, now
+       requires the sender to answer a credit in the cycle after its pulse,
+       the turnaround that was measured. It derives that a sender within 5
+       cycles of the pulse would keep the rate over the measured window but
+       can wait in a long stream, and that the workload must be run again
+       at any slower sender's turnaround. The section now names the
+       measurement's turnaround. The command sender item of the integration
+       notes must be brought to the same rule.
+     - ``workload`` (the sender answers every credit in the cycle after
+       its pulse). A slower sender is not covered by a test.
    * - F
      - One ``ENQ`` a cycle to a hot queue in bank 0, and doorbells from a
        local consumer to queues of bank 0 that are not cached. Each doorbell
@@ -231,14 +240,14 @@ are proposed and not yet made.
        to 8 commands in 9 cycles, a case that the interface note's
        exception (more than eight active queues in a bank) does not name.
      - moderate
-     - A hit reads only the descriptor macro and a refetch only the pointer
-       and fill macros, so let a refetch enter LK beside a command that hits,
-       as the cleaner already uses those ports. If that is not taken,
-       restrict the sentence to spread traffic and state in the interface
-       note that each refetch in a bank that carries all the traffic costs
-       one command cycle.
-     - ``hot`` with doorbells to uncached queues of the hot queue's bank,
-       one every 9 cycles
+     - Document fix, with no RTL change. The RTL behaves as the failing
+       case says: a doorbell refetch lets a waiting command go first at
+       most eight times in a row and then takes the lookup. The section now
+       limits the statement to spread traffic, and the interface note,
+       section Latency and throughput, states that each refetch in the hot
+       queue's bank costs it one command cycle.
+     - not covered by a test (``hot`` sends doorbells to the hot queue
+       only)
    * - G
      - Commands at one a cycle from the first credit after a core reset. The
        walk ends and the 16 credits are pulsed in cycles w to w + 15. The
@@ -249,12 +258,14 @@ are proposed and not yet made.
        counted. A pulse that merges the two leaves the sender 8 credits,
        exactly the loop, with none spare until the next reset.
      - minor
-     - Ingress keeps a count of credits owed, from 0 to 16, and pulses once
-       a cycle while it is not zero. The section then says that the credit
-       is at the pins in cycle 7 when that count is empty, and that after a
-       reset the spare credits wait in the count, which changes no rate.
-     - ``reset_core`` with commands at one a cycle from the first credit,
-       and the sender's check of 16 credits at the next quiet point
+     - Document fix. The RTL already keeps the count (``credits_owed`` in
+       ingress, 0 to 16, loaded with 16 by the reset) and pulses once a
+       cycle while it is not zero. The section and the interface note
+       (Command link and Resets) now say so, and that the credit is at the
+       pins in cycle 7 when the count is empty.
+     - ``reset_core``: four commands sent on the first four pulses after the
+       reset are freed while the 16 are still going out, and the sender
+       checks that it holds exactly 16 credits at the next quiet point
 
 We also worked through and found sound the loop of 8 credits for banks 0
 to 5 (sent in cycle 0, freed at RT in 6, pulsed in 7, sent again in 8), and

@@ -188,6 +188,31 @@ returns 16 credits as 16 ``cmd_credit`` pulses, one a cycle, and afterwards
 one pulse for each payload entry that it frees. The block never holds more
 than 16 commands, so a sender that counts credits can never overrun it.
 
+``cmd_credit`` pulses at most once a cycle. A credit that falls due while
+others are still owed, such as the credit of a command sent on one of the
+first 16 pulses, is counted and pulsed in a later cycle, so no credit is
+merged with another. The sender holds all 16 credits again once the block
+has answered every command and pulsed every credit it owes.
+
+A freed entry is pulsed 7 cycles after its command was at the port when no
+other credit is owed. A sender that sends on a credit in the cycle after
+its pulse therefore keeps 8 credits in this loop at one command a cycle,
+and the other 8 cover the commands that the block holds beyond the loop.
+Each further cycle that the sender takes to answer a pulse ties up one more
+credit. On the spread workload the block held up to 4 commands beyond the
+loop in a 2,000-cycle window and up to 8, every spare credit, in a
+27,000-cycle stream (run record Command credit loop under the spread
+workload), and a sender that answered in the next cycle never waited. So:
+
+- To keep one command a cycle the sender must send on a credit in the cycle
+  after its pulse. This is the turnaround that the block was measured with.
+- A sender that sends within 5 cycles of the pulse (4 beyond the next cycle)
+  keeps the rate over a window like the measured one by this count, but can
+  wait in a long stream, once for each cycle in which retire finds no result
+  after the backlog has reached 8 less its added cycles.
+- A slower sender can lose rate in any stream, and the workload must be run
+  again at its turnaround before the rate is claimed for it.
+
 A ``cmd_valid`` seen while the core is in reset or walking is ignored.
 
 Header
@@ -631,6 +656,18 @@ crowds more than eight active queues into one bank can run below the rate,
 because the bank then writes back cached queues on its single macro port,
 but it always completes.
 
+A hot queue also runs below the rate when its bank gets doorbells or
+acknowledgments of queues that are not cached. Each of them becomes a
+refetch that takes one lookup cycle of the bank. A doorbell refetch lets
+commands waiting in the bank's input FIFO go first at most eight times in a
+row and then takes the lookup, and an acknowledgment refetch takes it at
+once. While one bank carries all the traffic no other bank can fill the
+cycle in which retire then finds no result, so each such refetch costs the
+hot queue one command cycle, whatever the backlog. One such doorbell every
+9 cycles gives 8 commands in 9 cycles. Doorbells to cached queues,
+including the hot queue's own, and refetches in other banks cost the hot
+queue nothing.
+
 Where requests meet
 -------------------
 
@@ -716,8 +753,10 @@ port accepts a transfer while the logic behind it is in reset.
   Commands, responses and host writes in flight are lost, and their tags are
   forgotten, so a late acknowledgment of an old write after the walk is
   dropped and counted. Once the walk ends, the 16 command credits are
-  returned and ``db_ready`` rises. A command sent in the cycle after the
-  first ``cmd_credit`` pulse is accepted. The host domain keeps its state
+  returned one a cycle and ``db_ready`` rises. A command sent in the cycle
+  after the first ``cmd_credit`` pulse is accepted. Credits of commands
+  freed while the 16 are being returned are counted and follow them one a
+  cycle (see `Command link`_). The host domain keeps its state
   apart from the flushed FIFO.
 - Host reset alone (``host_rst_n`` low): the doorbell side clears and the
   FIFO is flushed on both sides. A doorbell taken in the two ``host_clk`` cycles

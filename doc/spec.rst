@@ -476,33 +476,61 @@ Payload entries and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An entry is allocated at DQ (cycle 1) and freed at RT (cycle 6). Ingress
-pulses ``cmd_credit`` in the next cycle, so the credit is at the pins in
-cycle 7, and a sender that answers it at once sends the next command in
-cycle 8. One command a cycle thus keeps 8 credits in the loop, and the other
-8 of the 16 are spare. They cover the sender's own turnaround and the
-backlog of commands that the block holds beyond the loop.
+keeps a count of the credits it owes (``credits_owed``, 0 to 16), adds each
+freed entry to it and pulses ``cmd_credit`` once a cycle while the count is
+not zero. When the count is empty the credit is at the pins in cycle 7, and
+a sender that answers it at once sends the next command in cycle 8. One
+command a cycle thus keeps 8 credits in the loop, and the other 8 of the 16
+are spare. They cover the sender's own turnaround and the backlog of
+commands that the block holds beyond the loop. The turnaround that keeps
+one command a cycle is given in the interface note, section Command link.
+
+A core reset loads the count with 16, and the credits are pulsed one a
+cycle once the walk ends. Entries freed while these pulses go out add to the
+count and wait behind them, so the pin never has to carry two credits in
+one cycle and none is lost. The spare credits then wait in the count for a few
+cycles, which changes no rate.
 
 While the sender sends every cycle, the backlog only grows. Retire takes at
 most one result a cycle, which is the rate at which commands arrive, so a
 cycle in which no bank offers retire a result is lost for good and leaves one
 more command in the block. Such a
 cycle comes from lookup cycles that a bank gives to refetches or to an
-eviction write-back while no other bank has a result waiting. The larger the
-backlog, the more often another bank has one, so these cycles grow rarer as
-the backlog grows. The sender waits for a credit only when the backlog
-reaches the spare credits less its turnaround.
+eviction write-back while no other bank has a result waiting. With spread
+traffic, the larger the backlog, the more often another bank has one, so
+these cycles grow rarer as the backlog grows. This does not hold when one
+bank carries all the traffic. The backlog then waits in that bank's input
+FIFO behind its single lookup and never covers a later refetch, so every
+refetch in that bank costs one command cycle. The sender waits for a credit
+only when the backlog reaches the spare credits less its turnaround.
 
-Measured on the workload over seeds 1 to 5 (run record 009), the block held
-9 to 12 commands in the measured window and at most 16 in a stream of 27,000
-cycles, and the sender never waited for a credit while it sent ``ENQ``
-commands. The rate in the window is set by the 2 or 3 cycles in which retire
-found no result, and not by the credit count. A variant with 24 entries gave
-the same rates and costs about 5,300 flops and 2,600 um2, so we keep 16.
+Measured on the workload over seeds 1 to 5 (run record 009), with a sender
+that answers every credit at once, the block held 9 to 12 commands in the
+measured window and at most 16 in a stream of 27,000 cycles, and the sender
+never waited for a credit while it sent ``ENQ`` commands. The rate in the
+window is set by the 2 or 3 cycles in which retire found no result, and not
+by the credit count. A variant with 24 entries gave the same rates and costs
+about 5,300 flops and 2,600 um2, so we keep 16.
 
 Because the block never holds more than 16 commands, the 16-entry bank input
 FIFO cannot overflow. An output FIFO place is held from LK (cycle 2) until
 retire pops the result (cycle 6), five cycles, so 6 places keep one command
 a cycle with one to spare.
+
+These counts hold for every bank as built. No bank has a register of its
+own on the dispatch or the result path. Every bank takes its command from
+the one dispatch register in ingress, and retire reads the head of every
+output FIFO directly. At four banks the far banks are 2 and 3, whose columns
+stand under the notch, and they keep the loop of 8 credits and the 6 output
+places of the others. The 2 cycles that the section Latency keeps for the
+far banks are not used.
+
+If a far bank ever gets both registers, its command reaches LK in cycle 3
+and retire in cycle 8, and the credit is at the pins in cycle 9. Its loop
+then holds 10 credits, which leaves 6 for the turnaround and the backlog. An
+output place is then held from cycle 3 to cycle 8, six cycles, so that bank
+needs 7 places to keep one spare (114 flops more a bank), and 8 if the pop
+back to the bank needs a register as well.
 
 Reservation loop
 ~~~~~~~~~~~~~~~~

@@ -283,6 +283,15 @@ Review findings
        dropped and counted, ``CFG_WR`` answers ``BUSY`` while another queue
        of the bank has a write outstanding and ``OK`` after it is
        acknowledged, and the queue then works
+   * - D
+     - ``latency`` (banks 2 and 3 answer in 7 cycles like the others)
+   * - E
+     - ``workload`` (the sender answers each credit in the next cycle)
+   * - F
+     - none
+   * - G
+     - ``reset_core`` (commands freed while the 16 credits after the reset
+       go out, 16 credits held at the next quiet point)
 
 Running and debugging
 ---------------------
@@ -314,3 +323,7 @@ Not covered
   met only when the random traffic happens to park that tag.
 - The order of a ``DEQ`` and a doorbell that meet in one cycle is accepted
   either way, as the specification allows. The case itself is not forced.
+- The command sender never answers a credit later than the next cycle in a
+  run that measures the rate, so a slower sender's rate is not measured.
+- No run sends doorbells or acknowledgments of uncached queues into the bank
+  of a hot queue, so the cost of those refetches is not measured.
