@@ -285,15 +285,26 @@ module aqe_ack_table
   logic unused_scan;
   assign unused_scan = scan_en;
 
+  // The checks wait for the first reset, because registers that power up at one can
+  // trip them before the reset synchronizer has acted. The flag's start value holds
+  // in simulation only, and synthesis drops the flag because only the checks read it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_rst && at_alloc) begin
-      assert (at_free_valid);
+    if (core_rst) begin
+      reset_seen <= 1'b1;
     end
-    if (!core_rst) begin
-      assert ((release_mask & ~held) == '0);
-      assert ((release_mask & (outstanding | filled)) == '0);
-      assert (!(at_free_valid && held[at_free_tag] == 1'b0));
-      assert (!(at_free_valid && release_mask[at_free_tag]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !core_rst && at_alloc) begin
+      assert (at_free_valid) else $error("aqe_ack_table: tag allocated with no tag offered");
+    end
+    if (reset_seen && !core_rst) begin
+      assert ((release_mask & ~held) == '0) else $error("aqe_ack_table: bank released a tag that is not held");
+      assert ((release_mask & (outstanding | filled)) == '0) else $error("aqe_ack_table: bank released a tag before its acknowledgment was delivered");
+      assert (!(at_free_valid && held[at_free_tag] == 1'b0)) else $error("aqe_ack_table: offered tag is not marked held");
+      assert (!(at_free_valid && release_mask[at_free_tag])) else $error("aqe_ack_table: offered tag released by a bank");
     end
   end
 

@@ -1449,12 +1449,23 @@ module aqe_bank
   end
 
   // CHECKS
+  // The checks wait for the first reset, because registers that power up at one can
+  // trip them before the reset synchronizer has acted. The flag's start value holds
+  // in simulation only, and synthesis drops the flag because only the checks read it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
-      assert (!(apply_push && (apply_count == 3'(APPLY_DEPTH)) && !apply_pop));
-      assert (!(input_push && (input_count == 5'(INPUT_FIFO_DEPTH))));
-      assert (!(refetch_push && (refetch_count == 5'(REFETCH_DEPTH))));
-      assert (!(fa_command && (output_count == 5'(OUTPUT_FIFO_DEPTH))));
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !core_rst) begin
+      assert (!(apply_push && (apply_count == 3'(APPLY_DEPTH)) && !apply_pop)) else $error("aqe_bank: apply queue overflows");
+      assert (!(input_push && (input_count == 5'(INPUT_FIFO_DEPTH)))) else $error("aqe_bank: input FIFO overflows");
+      assert (!(refetch_push && (refetch_count == 5'(REFETCH_DEPTH)))) else $error("aqe_bank: refetch FIFO overflows");
+      assert (!(fa_command && (output_count == 5'(OUTPUT_FIFO_DEPTH)))) else $error("aqe_bank: output FIFO overflows");
     end
   end
 

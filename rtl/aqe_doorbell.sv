@@ -198,9 +198,20 @@ module aqe_doorbell
   logic unused_inputs;
   assign unused_inputs = scan_en ^ (^db_data[63:ENTRY_BITS]);
 
+  // The checks wait for the first reset, because registers that power up at one can
+  // trip them before the host reset synchronizer has acted. The flag's start value holds
+  // in simulation only, and synthesis drops the flag because only the checks read it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge host_clk) begin
-    if (!host_rst && hold_valid && !writer_flush) begin
-      assert (writer_ready);
+    if (host_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (reset_seen && !host_rst && hold_valid && !writer_flush) begin
+      assert (writer_ready) else $error("aqe_doorbell: doorbell held while the writer is full");
     end
   end
 

@@ -182,12 +182,23 @@ module aqe_ingress
   logic unused_header;
   assign unused_header = ^cmd_hdr[63:HEADER_BITS];
 
+  // The checks wait for the first reset, because registers that power up at one can
+  // trip them before the reset synchronizer has acted. The flag's start value holds
+  // in simulation only, and synthesis drops the flag because only the checks read it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_rst && in_valid) begin
-      assert (free_entries != '0);
+    if (core_rst) begin
+      reset_seen <= 1'b1;
     end
-    if (!core_rst && free_valid) begin
-      assert (!free_entries[free_idx]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !core_rst && in_valid) begin
+      assert (free_entries != '0) else $error("aqe_ingress: command accepted with no free payload entry");
+    end
+    if (reset_seen && !core_rst && free_valid) begin
+      assert (!free_entries[free_idx]) else $error("aqe_ingress: payload entry freed while free");
     end
   end
 

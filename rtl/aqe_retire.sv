@@ -205,9 +205,20 @@ module aqe_retire
   assign hw_valid = fire;
 
   // CHECKS
+  // The checks wait for the first reset, because registers that power up at one can
+  // trip them before the reset synchronizer has acted. The flag's start value holds
+  // in simulation only, and synthesis drops the flag because only the checks read it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
-      assert (!(credit_port && hw_credits == '1));
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !core_rst) begin
+      assert (!(credit_port && hw_credits == '1)) else $error("aqe_retire: host write credit count overflows");
     end
   end
 
