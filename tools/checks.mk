@@ -58,6 +58,39 @@ reset-known-fault:
 	grep -m 3 'rsp_valid is unknown' $(CHECK_DIR)/reset_fault/sim.log
 	@echo "reset-known-fault: 1 passed, 0 failed"
 
+# ASSERTION FAULTS
+# Every planted fault of the case table must trip its own assertion, and the clean sources must
+# pass quiet from an all-ones start of the design's registers. The copies are made at run time.
+ASSERT_CASES ?= tests/cases/assertion_faults.tsv
+ASSERT_PERIOD_NS ?= 0.909
+ASSERT_JOBS ?= 3
+
+assert_prepare = python3 scripts/assertion_faults.py prepare --cases $(1) --out $(CHECK_DIR)/$(2)
+assert_judge = python3 scripts/assertion_faults.py judge --cases $(1) --out $(CHECK_DIR)/$(2)
+assert_simulate = xargs -P $(ASSERT_JOBS) -L 1 sh -c 'folder=$$0 start=$$1; shift; \
+  if [ "$$start" = ones ]; then start="--two-state=1 --two-state-module aqe_top"; else start=""; fi; \
+  cd $$folder && $(POPPY) sim -f rtl/files.f $(CURDIR)/tb/models/fakeram_256x64.sv $(reset_model) \
+  $(CURDIR)/model/aqe_model.sv $(CURDIR)/tb/aqe_tb.sv --top aqe_tb --timescale 1ns/1ps --threads 1 \
+  $$start "$$@" +period_ns=$(ASSERT_PERIOD_NS) > sim.log 2>&1; echo $$? > status' < $(CHECK_DIR)/$(1)/runs.txt
+
+.PHONY: assertion-faults assertion-faults-bad
+
+assertion-faults:
+	$(call assert_prepare,$(ASSERT_CASES),assertion_faults)
+	$(call assert_simulate,assertion_faults)
+	$(call assert_judge,$(ASSERT_CASES),assertion_faults)
+
+# A fault whose assertion was removed, and the credit check without its reset qualification,
+# must both be refused.
+assertion-faults-bad:
+	$(call assert_prepare,tests/cases/assertion_faults_bad.tsv,assertion_faults_bad)
+	$(call assert_simulate,assertion_faults_bad)
+	! $(call assert_judge,tests/cases/assertion_faults_bad.tsv,assertion_faults_bad) > $(CHECK_DIR)/assertion_faults_bad.txt
+	cat $(CHECK_DIR)/assertion_faults_bad.txt
+	grep -q '^retire_credit_unchecked .* FAIL (the assertion stayed quiet)' $(CHECK_DIR)/assertion_faults_bad.txt
+	grep -q '^retire_unqualified .* FAIL (an assertion fired on clean RTL)' $(CHECK_DIR)/assertion_faults_bad.txt
+	@echo "assertion-faults-bad: 1 passed, 0 failed"
+
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, in functional mode.
 EQCHECK_DEF ?= $(CHECK_DEF)
