@@ -38,7 +38,7 @@ early: $(FLOW_WORK)/aqe_top_3_place.def
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci ci-function ci-flow ci-cases
-ci-cases: audit-selftest check-floorplan-cases check-flow-cases
+ci-cases: audit-selftest check-floorplan-cases check-flow-cases assertion-faults assertion-faults-bad
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
