@@ -155,6 +155,12 @@ Results
    * - Synthesized netlist at four banks
      - md5 ``33daec85…``
      - identical
+   * - ``signoff run --only coverage``
+     - not run here
+     - lines 99.745% (783 of 785), branches 99.726% (364 of 365)
+   * - ``signoff run --only mutants``
+     - not run here
+     - 28 of 30 caught, control 18 of 20, 590 s
 
 Not covered
 -----------
@@ -168,5 +174,6 @@ Not covered
   check removed with the refetch either waiting behind commands (latency,
   wrap_odd pass, skew stalls) or never picked (skew and workload stall until
   the watchdog ends the run).
-- Random start states, gate-level simulation (which has no assertions),
-  coverage, mutants and the equivalence check were not run again.
+- Random start states, gate-level simulation (which has no assertions) and
+  the equivalence check were not run again. No mutant was drawn in the new
+  flag logic.
