@@ -91,6 +91,7 @@ $(flow_results)/5_1_grt.odb: $(flow_results)/4_cts.odb $(flow_root)/flow/global_
 # the script that ROUTE_ECO_TCL names; the repaired database takes the
 # routed stage's name.
 $(flow_results)/5_2_route.odb: $(flow_results)/5_1_grt.odb $(flow_root)/flow/detail_route.mk \
+  $(flow_root)/flow/notch_clearance.tcl $(flow_root)/flow/outline.tcl \
   $(flow_root)/flow/detail_route_report.tcl $(ROUTE_ECO_TCL) $(flow_root)/constraints/aqe_shift.sdc
 	test -n "$(ROUTE_ECO_TCL)"
 	$(flow_make) do-5_2_route
