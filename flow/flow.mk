@@ -160,11 +160,12 @@ FLOW_PENDING ?= $(flow_root)/signoff/pending
 check-flow: $(FLOW_WORK)/aqe_top_6_final.def $(flow_reports)/6_final_shift_timing.rpt
 	python3 $(flow_root)/scripts/check_flow.py --drc $(flow_reports)/5_route_drc.rpt \
 	  --timing $(flow_reports)/6_final_timing.rpt --timing $(flow_reports)/6_final_shift_timing.rpt \
-	  --def $< --pending $(FLOW_PENDING)
+	  --pending $(FLOW_PENDING)
 
-# The bad case must fail on each count but the listed hold and the notch
-# marker, the good one pass, and an unreadable report stop the check.
-check_flow_case = python3 $(flow_root)/scripts/check_flow.py --def $(flow_root)/tests/cases/flow_notch.def
+# The bad case must fail on each count but the listed hold, the notch case
+# on its two markers between doorbell pins and the notch, the clean one
+# pass, and an unreadable report stop the check.
+check_flow_case = python3 $(flow_root)/scripts/check_flow.py
 
 check-flow-cases:
 	mkdir -p $(FLOW_WORK)
@@ -173,13 +174,17 @@ check-flow-cases:
 	  --pending $(flow_root)/tests/cases/flow_pending_bad \
 	  > $(FLOW_WORK)/flow_bad.txt
 	grep -q "^FAIL unrouted:" $(FLOW_WORK)/flow_bad.txt
-	grep -q "^FAIL drc: 2 router violations .*, and 1 between notch ports" $(FLOW_WORK)/flow_bad.txt
+	grep -q "^FAIL drc: 3 router violations" $(FLOW_WORK)/flow_bad.txt
 	grep -q "^FAIL setup slow:" $(FLOW_WORK)/flow_bad.txt
 	grep -q "^PASS hold fast: .*listed" $(FLOW_WORK)/flow_bad.txt
 	grep -q "^FAIL hold slow shift:" $(FLOW_WORK)/flow_bad.txt
-	$(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_notch.rpt \
+	! $(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_notch.rpt \
+	  --timing $(flow_root)/tests/cases/flow_timing_good.rpt --pending $(flow_root)/tests/cases/flow_pending_bad \
+	  > $(FLOW_WORK)/flow_notch.txt
+	grep -q "^FAIL drc: 2 router violations" $(FLOW_WORK)/flow_notch.txt
+	$(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_clean.rpt \
 	  --timing $(flow_root)/tests/cases/flow_timing_good.rpt --pending $(flow_root)/tests/cases/flow_pending_bad
-	$(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_notch.rpt \
+	$(check_flow_case) --drc $(flow_root)/tests/cases/flow_drc_clean.rpt \
 	  --timing $(flow_root)/tests/cases/flow_drc_bad.rpt > $(FLOW_WORK)/flow_unreadable.txt; test $$? -eq 2
 
 # HAND-OFF VIEWS

@@ -24,66 +24,13 @@ def read_figures(path):
     return figures
 
 
-# The die's edges inside its bounding box, and the ports whose pins touch them
-def read_outline(path):
-    with open(path) as design:
-        text = []
-        for line in design:
-            text.append(line)
-            if line.startswith("END PINS"):
-                break
-    text = "".join(text)
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    die = re.search(r"DIEAREA ((?:\( -?\d+ -?\d+ \) )+);", text)
-    if not units or not die:
-        raise Failure(f"{path} has no units or die area")
-    scale = float(units.group(1))
-    points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", die.group(1))]
-    xs = [x for x, _ in points]
-    ys = [y for _, y in points]
-    edges = []
-    for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
-        on_box = (x1 == x2 and x1 in (min(xs), max(xs))) or (y1 == y2 and y1 in (min(ys), max(ys)))
-        if not on_box:
-            edges.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
-    ports = set()
-    for name, body in re.findall(r"^\s*- (\S+) \+ NET \S+(.*?);", text.split("\nPINS", 1)[-1], re.S | re.M):
-        layer_box = re.search(r"LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
-        place = re.search(r"(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", body)
-        if not layer_box or not place:
-            continue
-        x, y = int(place.group(1)), int(place.group(2))
-        box = [(x + int(layer_box.group(1))) / scale, (y + int(layer_box.group(2))) / scale,
-               (x + int(layer_box.group(3))) / scale, (y + int(layer_box.group(4))) / scale]
-        if any(touches(box, edge) for edge in edges):
-            ports.add(name)
-    return edges, ports
-
-
-def touches(box, edge, reach=0.002):
-    return (box[0] <= edge[2] + reach and box[2] >= edge[0] - reach
-            and box[1] <= edge[3] + reach and box[3] >= edge[1] - reach)
-
-
-def read_violations(path, edges, ports):
+def read_violations(path):
     with open(path) as report:
         text = report.read()
-    markers = re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)",
-                         text)
+    markers = re.findall(r"violation type: .*?\n\s*srcs: .*?\n\s*bbox = \(\S+, \S+\) - \(\S+, \S+\)", text)
     if len(markers) != text.count("violation type"):
         raise Failure(f"{path} has markers that cannot be read")
-    counted = 0
-    notch = 0
-    for _, sources, *corners in markers:
-        sources = sources.split()
-        box = [float(value) for value in corners]
-        nets = [source[4:] for source in sources if source.startswith("net:")]
-        if (len(sources) == 2 and "obstruction:" in sources and len(nets) == 1 and nets[0] in ports
-                and any(touches(box, edge) for edge in edges)):
-            notch += 1
-        else:
-            counted += 1
-    return counted, notch
+    return len(markers)
 
 
 def read_pending(path):
@@ -116,7 +63,6 @@ def main():
     parser.add_argument("--drc", required=True, help="the detailed router's violation report")
     parser.add_argument("--timing", required=True, action="append",
                         help="a stage report with figure lines, once for each mode")
-    parser.add_argument("--def", dest="design", required=True, help="the routed DEF, for the die outline and ports")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
@@ -130,8 +76,7 @@ def main():
         figures = {}
         for path in arguments.timing:
             figures.update(read_figures(path))
-        edges, ports = read_outline(arguments.design)
-        violations, notch = read_violations(arguments.drc, edges, ports)
+        violations = read_violations(arguments.drc)
         unrouted = figures.get(("unrouted_nets",))
         if unrouted is None or not unrouted.isdigit():
             raise Failure("no report gives a count of unrouted nets")
@@ -154,11 +99,7 @@ def main():
 
     keys = read_pending(arguments.pending)
     record("unrouted", int(unrouted) == 0, f"{unrouted} nets without wires")
-    # The router counts the die's notch as an obstruction, so each pin on the
-    # notch edges gives markers against it that no wire can mend. The notch
-    # is outside the die, and these markers alone are left out.
-    record("drc", violations == 0, f"{violations} router violations in {arguments.drc}"
-           + (f", and {notch} between notch ports and the notch edge left out" if notch else ""))
+    record("drc", violations == 0, f"{violations} router violations in {arguments.drc}")
     for (mode, side, corner), slack in sorted(slacks.items()):
         name = f"{side} {corner}" + ("" if mode == "func" else f" {mode}")
         item = f"{arguments.name}:slack:{side}/{mode}/{CORNERS[corner]}"
