@@ -135,7 +135,8 @@ Runs
        one at a time on an idle block; then in every bank one queue more
        than it has cache entries, all made dirty, and each touched in turn
        after 40 idle cycles, so that every command misses and evicts the
-       least recently used entry
+       least recently used entry; then the cleaner and doorbell refetch
+       cases below
      - ``FIGURE idle_latency_cycles`` (largest, ``cmd_valid`` to first
        ``rsp_valid``), fails above 9; every miss after an idle spell
        answers in exactly 7 cycles, as an uncontended command must
@@ -153,7 +154,7 @@ Runs
        draining doorbells and a ``DEQ`` now and then. This runs in each bank
        alone, in pairs of banks of equal and of different parity and in all
        banks at once, and again on 20 queues a bank, so that hits and misses
-       mix.
+       mix. Then the acknowledgment backlog case below.
      - ctail equals rtail on every queue at the end of each part, and an
        acknowledgment of each of the 64 tags is then dropped and counted, so
        every tag was free
@@ -243,6 +244,43 @@ response stall can add only the two places of the response buffer, so
 case therefore holds one acknowledgment for about 75 cycles. It is the only
 place where the bench breaks its own 48-cycle rule.
 
+Cache timing cases
+~~~~~~~~~~~~~~~~~~
+
+Three cases check rules of the queue state cache that change only when
+or where something happens, not what a response holds. Each runs in every
+bank and can also be run alone as ``+test=cleaner``,
+``+test=doorbell_refetch`` or ``+test=ack_backlog``.
+
+- Cleaner (in ``latency``). A bank holds one dirty queue in every entry
+  but one, whose queue has just been configured again, and then idles for
+  twice as many cycles as it has entries. The cleaner writes back a dirty
+  entry in every cycle that leaves the macro port free, so every victim is
+  now clean. A burst of ``ENQ`` misses to one macro of the bank follows,
+  one a cycle and as many as the bank has entries (or command credits, if
+  fewer). Only a dirty victim takes the macro port for a write-back, so
+  each of these commands must answer in exactly 7 cycles. The configured
+  queue changes every round, so the free entry takes every place in the
+  cleaner's order.
+- Doorbell refetch (in ``latency``). A doorbell refetch lets only commands
+  that wait in the input FIFO go first. On an idle bank it therefore
+  enters LK at once and takes effect 3 stages (LK, RD and EC) after a
+  doorbell that hits the cache would. A ``CFG_RD`` is sent 0 to 15 cycles after the doorbell's
+  handshake, once to a cached and once to an evicted queue, each time with
+  a fresh doorbell. The last delay at which the evicted queue's probe
+  misses the new head may be at most 4 cycles after the first delay at
+  which the cached queue's probe sees it: the 3 stages, and one cycle
+  because the crossing can deliver two doorbells a core cycle apart.
+- Acknowledgment backlog (in ``skew``). Every entry of a bank holds a queue
+  with a held write, and one to four more queues with held writes have been
+  evicted. Four cached queues are acknowledged first and settle, so that
+  the refetches find victims without pending reservations. The evicted
+  queues' acknowledgments then arrive back to back with those of the other
+  cached queues, which wait in the bank while the refetches take the
+  acknowledgment sub-slot, up to four deep. The four early queues move by
+  two every pass, so every entry waits at every depth. ``CFG_RD`` of every
+  queue then checks ctail against the model.
+
 Review findings
 ---------------
 
@@ -305,9 +343,13 @@ Not covered
 - A ring of 2^15 slots is never filled. Pointers pass 2^15 in banks 0 to
   3, which is every bank at four banks, and pass 2^16 only in bank 0.
 - Which cache entry is evicted or cleaned is seen at the ports only through
-  the latency of a miss after an idle spell. Any victim choice that keeps
-  that latency and evicts no entry with work in flight gives the same
-  responses, so the choice itself is not checked.
+  the latency of a miss after an idle spell and the rate of a burst of
+  misses after one (cleaner case). Any victim choice that keeps those and
+  evicts no entry with work in flight gives the same responses, so the
+  choice itself is not checked.
+- The clock gates of the cache entries, stages and payload entries save
+  power only. An enable that is high in more cycles than needed changes no
+  port, so no run can see it.
 - Whether an acknowledgment waits in the tag table, and which drain lane
   delivers it, is not visible at the ports. The bench crowds banks of both
   parities so that both lanes work, but a fault in one lane for one tag is

@@ -14,6 +14,9 @@ module aqe_tb;
   localparam int UNCONTENDED_LATENCY = 7;
   localparam int WALK_CYCLES_MIN = 200;
   localparam int STEADY_WINDOW = 2000;
+  localparam int DOORBELL_PROBES = 16;
+  localparam int REFETCH_STAGES = 3;
+  localparam int CROSSING_JITTER = 1;
 
   localparam int ACK_RUN = 0;
   localparam int ACK_EXACT = 1;
@@ -1343,7 +1346,7 @@ module aqe_tb;
       int crowd[$];
       int misses[$];
       int entries;
-      cycle_limit = 30000;
+      cycle_limit = 70000;
       ack_default_mode = ACK_RANDOM;
       start_block();
       for (int b = 0; b < bank_count; b++) begin
@@ -1399,6 +1402,10 @@ module aqe_tb;
       end
       $display("latency of %0d misses after idle spells: largest %0d cycles", misses.size(), misses.max()[0]);
       check_queues(queues);
+      check_banks();
+
+      cache_cleaner();
+      doorbell_refetch();
       check_banks();
     endtask
 
@@ -1577,6 +1584,9 @@ module aqe_tb;
         fail($sformatf("%0d of %0d acknowledgments of free tags were dropped after the refetches",
                        16'(ticket_response[ticket_number].result[63:48] - 16'(TAG_COUNT)), TAG_COUNT));
       end
+      check_banks();
+
+      ack_backlog();
       check_banks();
     endtask
 
@@ -2242,6 +2252,226 @@ module aqe_tb;
       wait_quiet();
     endtask
 
+    // CLEANER AND BURSTS OF MISSES
+    // Every entry of a bank is made dirty, one entry is freed by a CFG_WR of its queue, and after an idle
+    // spell a burst of ENQ misses to one macro of the bank, one a cycle and as many as the bank has
+    // entries, must answer at the pipeline's rate. The cleaner has written every dirty entry back in the
+    // idle cycles, so no victim costs a write-back on the macro port. The freed entry moves round, so the
+    // cleaner meets a free entry beside each position in its order.
+    task cache_cleaner();
+      int entries = QSC_TOTAL / bank_count;
+      int burst = (entries < CMD_CREDITS) ? entries : CMD_CREDITS;
+      int resident[$];
+      int fresh[$];
+      int tickets[$];
+      int slow = 0;
+      for (int b = 0; b < bank_count; b++) begin
+        resident.delete();
+        fresh.delete();
+        for (int i = 0; i < entries; i++) begin
+          resident.push_back(queue_at(b, 100 + 2 * i));
+          void'(configure(resident[i], ring_base(resident[i], 10), 10, 8'(i + 40), 1, STATUS_OK));
+        end
+        for (int i = 0; i < burst; i++) begin
+          fresh.push_back(queue_at(b, 132 + 2 * i));
+          void'(configure(fresh[i], ring_base(fresh[i], 10), 10, 8'(i + 60), 1, STATUS_OK));
+        end
+        wait_quiet();
+
+        for (int hole = 0; hole < entries; hole++) begin
+          foreach (resident[i]) begin
+            void'(enqueue(resident[i], STATUS_OK));
+          end
+          wait_quiet();
+          foreach (resident[i]) begin
+            if (i != hole) begin
+              void'(dequeue(resident[i], STATUS_OK));
+            end
+          end
+          void'(configure(resident[hole], ring_base(resident[hole], 10), 10, 8'(hole + 40), 1, STATUS_OK));
+          wait_quiet();
+          wait_cycles(2 * entries + 8);
+
+          tickets.delete();
+          foreach (fresh[i]) begin
+            tickets.push_back(enqueue(fresh[i], STATUS_OK));
+          end
+          foreach (tickets[i]) begin
+            wait_ticket(tickets[i]);
+            if (ticket_latency[tickets[i]] != UNCONTENDED_LATENCY) begin
+              slow++;
+              fail($sformatf("bank %0d, free entry %0d: miss %0d of a burst after an idle spell took %0d cycles, expected %0d",
+                             b, hole, i, ticket_latency[tickets[i]], UNCONTENDED_LATENCY));
+            end
+          end
+          wait_quiet();
+        end
+        check_queues({resident, fresh});
+      end
+      note($sformatf("cleaner: %0d bursts of %0d misses, %0d slow responses", bank_count * entries, burst, slow));
+    endtask
+
+    // ACKNOWLEDGMENTS BEHIND REFETCHES
+    // Every entry of a bank holds a pending queue, and a few more pending queues have been evicted. The
+    // acknowledgments of four cached queues settle first, so the refetches that follow find victims without
+    // pending reservations. Then the evicted queues' acknowledgments and those of the other cached queues
+    // arrive back to back, and the cached ones wait while the refetched ones take the acknowledgment
+    // sub-slot. The number of refetches sets how long they wait. The four settling queues move on by two
+    // every pass, which moves the queues over the entries.
+    task ack_backlog();
+      int entries = QSC_TOTAL / bank_count;
+      int pool[$];
+      int resident[$];
+      int spare[$];
+      int evicted[$];
+      int held[$];
+      int spare_tickets[$];
+      int evicted_tickets[$];
+      int count;
+      for (int b = 0; b < bank_count; b++) begin
+        pool.delete();
+        evicted.delete();
+        for (int i = 0; i < entries; i++) begin
+          pool.push_back(queue_at(b, 150 + i));
+          void'(configure(pool[i], ring_base(pool[i], 10), 10, 8'(i + 80), 1, STATUS_OK));
+        end
+        for (int i = 0; i < 4; i++) begin
+          evicted.push_back(queue_at(b, 175 + i));
+          void'(configure(evicted[i], ring_base(evicted[i], 10), 10, 8'(i + 110), 1, STATUS_OK));
+        end
+        wait_quiet();
+
+        for (int pass = 0; pass < entries / 2; pass++) begin
+          spare.delete();
+          resident.delete();
+          foreach (pool[i]) begin
+            if ((i - 2 * pass + entries) % entries < 4) begin
+              spare.push_back(pool[i]);
+            end else begin
+              resident.push_back(pool[i]);
+            end
+          end
+          for (int round = 0; round < 8; round++) begin
+            count = 1 + round % 4;
+            held.delete();
+            spare_tickets.delete();
+            evicted_tickets.delete();
+            for (int i = 0; i < count; i++) begin
+              evicted_tickets.push_back(enqueue(evicted[i], STATUS_OK, 0, ACK_HOLD));
+            end
+            foreach (spare[i]) begin
+              spare_tickets.push_back(enqueue(spare[i], STATUS_OK, 0, ACK_HOLD));
+            end
+            foreach (resident[i]) begin
+              held.push_back(enqueue(resident[i], STATUS_OK, 0, ACK_HOLD));
+            end
+            wait_write(held[held.size() - 1]);
+            foreach (spare_tickets[i]) begin
+              release_ack(spare_tickets[i]);
+            end
+            wait_cycles(8);
+            foreach (evicted_tickets[i]) begin
+              release_ack(evicted_tickets[i]);
+            end
+            foreach (held[i]) begin
+              release_ack(held[(i + round / 4) % held.size()]);
+            end
+            wait_quiet();
+          end
+        end
+        check_queues({pool, evicted});
+      end
+    endtask
+
+    // DOORBELL REFETCH ON AN IDLE BANK
+    // A doorbell to a queue that is not cached becomes a refetch, which yields only to commands waiting in
+    // the bank's input FIFO. On an idle bank it enters LK at once, so a CFG_RD sent some cycles after the
+    // doorbell sees its head no later than one sent after a doorbell to a cached queue, plus the refetch's
+    // RD and EC stages. Each probe is a fresh doorbell, sent at a fixed delay after its handshake. The
+    // synchronizer can deliver one doorbell a core cycle later than the next, so one cycle more is allowed.
+    task probe_doorbell(int queue, int fillers[$], bit evict, int delay, ref logic [15:0] head, output bit seen);
+      int handshakes;
+      int ticket_number;
+      int waited = 0;
+      if (evict) begin
+        foreach (fillers[i]) begin
+          void'(read_config(fillers[i], STATUS_OK));
+        end
+      end else begin
+        void'(read_config(queue, STATUS_OK));
+      end
+      wait_responses();
+      wait_cycles(30);
+      head = head + 16'd1;
+      handshakes = doorbell_handshakes;
+      plan_doorbell(queue, head);
+      while (doorbell_handshakes == handshakes) begin
+        @(cycle_done);
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("watchdog: doorbell to queue %0d not taken after %0d cycles", queue, waited));
+          finish_run();
+        end
+      end
+      wait_cycles(delay);
+      ticket_number = read_config(queue, STATUS_OK);
+      wait_ticket(ticket_number);
+      seen = ticket_response[ticket_number].result[15:0] == head;
+      wait_cycles(30);
+      void'(read_config(queue, STATUS_OK));
+      wait_responses();
+    endtask
+
+    task doorbell_refetch();
+      int entries = QSC_TOTAL / bank_count;
+      int queue;
+      int fillers[$];
+      logic [15:0] head;
+      bit seen;
+      int first_hit;
+      int last_miss;
+      string hits;
+      string misses;
+      for (int b = 0; b < bank_count; b++) begin
+        queue = queue_at(b, 165);
+        fillers.delete();
+        void'(configure(queue, ring_base(queue, 10), 10, 8'hC5, 1, STATUS_OK));
+        for (int i = 0; i <= entries; i++) begin
+          fillers.push_back(queue_at(b, 166 + i));
+          void'(configure(fillers[i], ring_base(fillers[i], 6), 6, 8'hC6, 1, STATUS_OK));
+        end
+        for (int i = 0; i < 2 * DOORBELL_PROBES + 2; i++) begin
+          void'(enqueue(queue, STATUS_OK));
+        end
+        wait_quiet();
+        head = 16'd0;
+        first_hit = DOORBELL_PROBES;
+        last_miss = -1;
+        hits = "";
+        misses = "";
+        for (int delay = 0; delay < DOORBELL_PROBES; delay++) begin
+          probe_doorbell(queue, fillers, 0, delay, head, seen);
+          hits = {hits, seen ? "1" : "0"};
+          if (seen && delay < first_hit) begin
+            first_hit = delay;
+          end
+          probe_doorbell(queue, fillers, 1, delay, head, seen);
+          misses = {misses, seen ? "1" : "0"};
+          if (!seen) begin
+            last_miss = delay;
+          end
+        end
+        wait_quiet();
+        note($sformatf("bank %0d doorbell probes by delay, cached %s, not cached %s", b, hits, misses));
+        if (first_hit >= DOORBELL_PROBES) begin
+          fail($sformatf("bank %0d: no probe saw a doorbell to a cached queue", b));
+        end else if (last_miss + 1 > first_hit + REFETCH_STAGES + CROSSING_JITTER) begin
+          fail($sformatf("bank %0d: a doorbell refetch on an idle bank was seen %0d cycles after the doorbell, a cached one after %0d; the refetch may lag by %0d at most",
+                         b, last_miss + 1, first_hit, REFETCH_STAGES + CROSSING_JITTER));
+        end
+      end
+    endtask
+
     task run_config();
       int ticket_number;
       cycle_limit = 40000;
@@ -2560,6 +2790,18 @@ module aqe_tb;
       "reset_host": suite.run_reset_host();
       "wrap_even": suite.run_wrap(0, 2, 1);
       "wrap_odd": suite.run_wrap(1, 3, 0);
+      "cleaner": begin
+        suite.start_block();
+        suite.cache_cleaner();
+      end
+      "ack_backlog": begin
+        suite.start_block();
+        suite.ack_backlog();
+      end
+      "doorbell_refetch": begin
+        suite.start_block();
+        suite.doorbell_refetch();
+      end
       default: suite.fail($sformatf("unknown test %s", test_name));
     endcase
     suite.wait_quiet();
