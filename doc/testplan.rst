@@ -135,8 +135,8 @@ Runs
        one at a time on an idle block; then in every bank one queue more
        than it has cache entries, all made dirty, and each touched in turn
        after 40 idle cycles, so that every command misses and evicts the
-       least recently used entry; then the cleaner and doorbell refetch
-       cases below
+       least recently used entry; then the cleaner, doorbell refetch and
+       doorbell yield cases below
      - ``FIGURE idle_latency_cycles`` (largest, ``cmd_valid`` to first
        ``rsp_valid``), fails above 9; every miss after an idle spell
        answers in exactly 7 cycles, as an uncontended command must
@@ -247,21 +247,24 @@ place where the bench breaks its own 48-cycle rule.
 Cache timing cases
 ~~~~~~~~~~~~~~~~~~
 
-Three cases check rules of the queue state cache that change only when
+Four cases check rules of the queue state cache that change only when
 or where something happens, not what a response holds. Each runs in every
 bank and can also be run alone as ``+test=cleaner``,
-``+test=doorbell_refetch`` or ``+test=ack_backlog``.
+``+test=doorbell_refetch``, ``+test=doorbell_yield`` or
+``+test=ack_backlog``.
 
 - Cleaner (in ``latency``). A bank holds one dirty queue in every entry
   but one, whose queue has just been configured again, and then idles for
   twice as many cycles as it has entries. The cleaner writes back a dirty
   entry in every cycle that leaves the macro port free, so every victim is
   now clean. A burst of ``ENQ`` misses to one macro of the bank follows,
-  one a cycle and as many as the bank has entries (or command credits, if
-  fewer). Only a dirty victim takes the macro port for a write-back, so
-  each of these commands must answer in exactly 7 cycles. The configured
-  queue changes every round, so the free entry takes every place in the
-  cleaner's order.
+  one a cycle and as many as the bank has entries, and one more ``ENQ`` to
+  the burst's first queue right behind it. The burst's pending entries are
+  not evicted while entries without pending reservations remain, so that
+  last ``ENQ`` hits. Only a dirty victim takes the macro port for a
+  write-back, so each of these commands must answer in exactly 7 cycles.
+  The configured queue changes every round, so the free entry takes every
+  place in the cleaner's order.
 - Doorbell refetch (in ``latency``). A doorbell refetch lets only commands
   that wait in the input FIFO go first. On an idle bank it therefore
   enters LK at once and takes effect 3 stages (LK, RD and EC) after a
@@ -271,6 +274,13 @@ bank and can also be run alone as ``+test=cleaner``,
   misses the new head may be at most 4 cycles after the first delay at
   which the cached queue's probe sees it: the 3 stages, and one cycle
   because the crossing can deliver two doorbells a core cycle apart.
+- Doorbell yield (in ``latency``). A ``CFG_WR`` of a spare queue holds
+  the bank while twelve ``CFG_RD`` of an evicted queue wait behind it, and
+  a doorbell to that queue is taken just after the ``CFG_WR`` is sent. Its
+  refetch lets the waiting commands go first, at most eight times in a
+  row, and the ``CFG_WR`` and its payload fetch may take some of the
+  eight. So the first ``CFG_RD`` must read the old head and one of the
+  twelve the new head.
 - Acknowledgment backlog (in ``skew``). Every entry of a bank holds a queue
   with a held write, and one to four more queues with held writes have been
   evicted. Four cached queues are acknowledged first and settle, so that
@@ -326,9 +336,11 @@ Running and debugging
 ---------------------
 
 The sign-off bench check builds the bench with Verilator and runs each
-entry of the bench's plusargs once, ``+test=NAME``. All twelve runs take
-about 17 seconds together, most of it in the two ``wrap`` runs, which need
-one ``ENQ`` a cycle for every step of the pointers. ``+seed=N`` changes the
+entry of the bench's plusargs once, ``+test=NAME``. Sign-off allows twelve
+runs, so new cases join an existing run. In the bench check of record 010
+the twelve runs simulated for 11.4 seconds together, 6.3 of them in the two
+``wrap`` runs, which need one ``ENQ`` a cycle for every step of the
+pointers, and 1.5 and 1.7 in ``latency`` and ``skew``. ``+seed=N`` changes the
 random traffic.
 ``+trace_queue=Q`` prints every event of queue ``Q`` and the model's doorbell
 decisions, and ``+trace_from=C`` prints the ports for 40 cycles from cycle

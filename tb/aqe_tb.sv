@@ -17,6 +17,7 @@ module aqe_tb;
   localparam int DOORBELL_PROBES = 16;
   localparam int REFETCH_STAGES = 3;
   localparam int CROSSING_JITTER = 1;
+  localparam int DOORBELL_YIELDS = 8;
 
   localparam int ACK_RUN = 0;
   localparam int ACK_EXACT = 1;
@@ -1406,6 +1407,7 @@ module aqe_tb;
 
       cache_cleaner();
       doorbell_refetch();
+      doorbell_yield();
       check_banks();
     endtask
 
@@ -2256,11 +2258,13 @@ module aqe_tb;
     // Every entry of a bank is made dirty, one entry is freed by a CFG_WR of its queue, and after an idle
     // spell a burst of ENQ misses to one macro of the bank, one a cycle and as many as the bank has
     // entries, must answer at the pipeline's rate. The cleaner has written every dirty entry back in the
-    // idle cycles, so no victim costs a write-back on the macro port. The freed entry moves round, so the
-    // cleaner meets a free entry beside each position in its order.
+    // idle cycles, so no victim costs a write-back on the macro port. A last ENQ to the first queue of the
+    // burst follows at once and must hit, because the burst's pending entries are not evicted while
+    // entries without pending reservations remain. The freed entry moves round, so the cleaner meets a
+    // free entry beside each position in its order.
     task cache_cleaner();
       int entries = QSC_TOTAL / bank_count;
-      int burst = (entries < CMD_CREDITS) ? entries : CMD_CREDITS;
+      int burst = entries;
       int resident[$];
       int fresh[$];
       int tickets[$];
@@ -2296,11 +2300,12 @@ module aqe_tb;
           foreach (fresh[i]) begin
             tickets.push_back(enqueue(fresh[i], STATUS_OK));
           end
+          tickets.push_back(enqueue(fresh[0], STATUS_OK));
           foreach (tickets[i]) begin
             wait_ticket(tickets[i]);
             if (ticket_latency[tickets[i]] != UNCONTENDED_LATENCY) begin
               slow++;
-              fail($sformatf("bank %0d, free entry %0d: miss %0d of a burst after an idle spell took %0d cycles, expected %0d",
+              fail($sformatf("bank %0d, free entry %0d: command %0d of a burst after an idle spell took %0d cycles, expected %0d",
                              b, hole, i, ticket_latency[tickets[i]], UNCONTENDED_LATENCY));
             end
           end
@@ -2380,6 +2385,74 @@ module aqe_tb;
           end
         end
         check_queues({pool, evicted});
+      end
+    endtask
+
+    // DOORBELL REFETCH BEHIND A WAITING COMMAND
+    // A CFG_WR of a spare queue holds the bank while CFG_RDs of an evicted queue wait behind it, and a
+    // doorbell to that queue is taken just after the CFG_WR has been sent. Its refetch lets waiting commands
+    // go first, up to eight times in a row, so the first CFG_RD must still read the old head and one of the
+    // twelve must read the new one. The CFG_WR itself, and the cycles it waits for its payload, may take
+    // some of the eight.
+    task doorbell_yield();
+      int entries = QSC_TOTAL / bank_count;
+      int queue;
+      int spare;
+      int fillers[$];
+      int probes[$];
+      int setup;
+      int first_seen;
+      logic [15:0] head;
+      for (int b = 0; b < bank_count; b++) begin
+        queue = queue_at(b, 190);
+        spare = queue_at(b, 191);
+        fillers.delete();
+        void'(configure(queue, ring_base(queue, 10), 10, 8'hC7, 1, STATUS_OK));
+        void'(configure(spare, ring_base(spare, 6), 6, 8'hC8, 1, STATUS_OK));
+        for (int i = 0; i <= entries; i++) begin
+          fillers.push_back(queue_at(b, 166 + i));
+          void'(configure(fillers[i], ring_base(fillers[i], 6), 6, 8'hC6, 1, STATUS_OK));
+        end
+        for (int i = 0; i < 6; i++) begin
+          void'(enqueue(queue, STATUS_OK));
+        end
+        wait_quiet();
+        head = 16'd0;
+        for (int round = 0; round < 4; round++) begin
+          foreach (fillers[i]) begin
+            void'(read_config(fillers[i], STATUS_OK));
+          end
+          wait_responses();
+          wait_cycles(30);
+          head = head + 16'd1;
+          setup = configure(spare, ring_base(spare, 6), 6, 8'hC8, 1, STATUS_OK);
+          probes.delete();
+          for (int i = 0; i < DOORBELL_YIELDS + 4; i++) begin
+            probes.push_back(read_config(queue, STATUS_OK));
+          end
+          while (!ticket_request.exists(setup)) begin
+            @(cycle_done);
+          end
+          plan_doorbell(queue, head);
+          wait_responses();
+          first_seen = -1;
+          foreach (probes[i]) begin
+            if (first_seen < 0 && ticket_response[probes[i]].result[15:0] == head) begin
+              first_seen = i;
+            end
+          end
+          note($sformatf("bank %0d: the doorbell behind a CFG_WR is first seen by CFG_RD %0d of %0d", b, first_seen,
+                         probes.size()));
+          if (first_seen == 0) begin
+            fail($sformatf("bank %0d: a doorbell refetch went ahead of the CFG_RD waiting behind a CFG_WR", b));
+          end else if (first_seen < 0) begin
+            fail($sformatf("bank %0d: a doorbell refetch let more than %0d waiting commands go first", b,
+                           DOORBELL_YIELDS + 3));
+          end
+          wait_cycles(30);
+          void'(read_config(queue, STATUS_OK));
+          wait_quiet();
+        end
       end
     endtask
 
@@ -2797,6 +2870,10 @@ module aqe_tb;
       "ack_backlog": begin
         suite.start_block();
         suite.ack_backlog();
+      end
+      "doorbell_yield": begin
+        suite.start_block();
+        suite.doorbell_yield();
       end
       "doorbell_refetch": begin
         suite.start_block();
