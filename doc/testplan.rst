@@ -337,10 +337,11 @@ Running and debugging
 
 The sign-off bench check builds the bench with Verilator and runs each
 entry of the bench's plusargs once, ``+test=NAME``. Sign-off allows twelve
-runs, so new cases join an existing run. In the bench check of record 010
-the twelve runs simulated for 11.4 seconds together, 6.3 of them in the two
-``wrap`` runs, which need one ``ENQ`` a cycle for every step of the
-pointers, and 1.5 and 1.7 in ``latency`` and ``skew``. ``+seed=N`` changes the
+runs, so new cases join an existing run. In the last bench check of run
+record 010 the twelve runs took 15.2 seconds together on a loaded machine,
+9.8 of them in the two ``wrap`` runs, which need one ``ENQ`` a cycle for
+every step of the pointers, and 1.2 and 2.0 in ``latency`` and ``skew``
+(59,846 and 65,337 cycles). ``+seed=N`` changes the
 random traffic.
 ``+trace_queue=Q`` prints every event of queue ``Q`` and the model's doorbell
 decisions, and ``+trace_from=C`` prints the ports for 40 cycles from cycle
@@ -365,6 +366,8 @@ Not covered
 - Whether an acknowledgment waits in the tag table, and which drain lane
   delivers it, is not visible at the ports. The bench crowds banks of both
   parities so that both lanes work, but a fault in one lane for one tag is
-  met only when the random traffic happens to park that tag.
+  met only when the random traffic happens to park that tag. Tags are
+  issued lowest first, and in the runs counted for run record 010 no
+  acknowledgment of tags 39 to 41, 44 to 46 or 48 to 63 was parked.
 - The order of a ``DEQ`` and a doorbell that meet in one cycle is accepted
   either way, as the specification allows. The case itself is not forced.
