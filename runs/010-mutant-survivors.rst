@@ -6,17 +6,17 @@ the default draw, passed its bars with four survivors: 28 of 30 mutants
 caught over all modules and 18 of 20 in control logic. This record covers
 the cases added to the testbench for them, a second draw (``--seed 2``) to
 see whether the cases only fit the first one, and the survivors that are
-left. All runs used ``signoff run signoff/aqe.toml`` with three cores on the
-RTL of the frozen design, which this work does not change.
+left. All runs used ``signoff run signoff/aqe.toml`` with three cores, and
+the RTL is unchanged.
 
 Survivors and the cases that catch them
 ---------------------------------------
 
 Each survivor was first switched on by hand in the mutant check's own
 netlist, and the new case was seen to fail on it and to pass with no
-mutant on. The report lines are from the final mutant runs. The reasons below for the old runs'
-misses come from a scratch copy of the RTL with a print added, outside the
-repository.
+mutant on. The report lines are from the final mutant runs. The reasons
+for the old runs' misses come from a scratch copy of the RTL with a print
+added, outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +80,9 @@ The four cases are described in the test plan, section Cache timing cases.
 The bench already has the twelve runs that sign-off allows, so the cases
 were added to ``latency`` and ``skew`` and can also be run alone
 (``+test=cleaner``, ``doorbell_refetch``, ``doorbell_yield``,
-``ack_backlog``). In the acknowledgment backlog case every bank reaches 63
-of the 64 pairs of entry and place in the apply queue (entry 4 of banks 1
-to 3 and entry 5 of bank 0 never wait three deep).
+``ack_backlog``). Run alone at seed 1, the acknowledgment backlog case
+gives every bank 63 of the 64 pairs of entry and place in the apply queue
+(entry 4 of banks 1 to 3 and entry 5 of bank 0 never wait three deep).
 
 Survivors left
 --------------
