@@ -101,7 +101,12 @@ Survivors left
   acknowledgment of tag 46 is parked. That needs 46 lower tags held and the
   bank not ready, or with another tag waiting, when it arrives. Counted over
   seven runs of the bench at seed 1, parked tags reached 0 to 38, 42, 43 and
-  47. A case that parks every tag was not written in the time of this work.
+  47. Three stimuli were tried for a case that parks every tag: forty
+  evicted queues of one bank with 48-cycle acknowledgments and a
+  ``CFG_WR`` every 23 commands, the same over all banks interleaved, and
+  one bank interleaved with cached queues of the others. The refetches
+  never backed up far enough, and they parked at most tags 8 and 19, so no
+  case was kept. A stimulus that parks every tag is still to be found.
 
 Mutant runs
 -----------
