@@ -182,23 +182,146 @@ check-flow-cases:
 	  --timing $(flow_root)/tests/cases/flow_drc_bad.rpt > $(FLOW_WORK)/flow_unreadable.txt; test $$? -eq 2
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the routed block
+# The routed block as the NIC top takes it: layout, abstract, Liberty at each
+# corner, netlists, parasitics, constraints by mode, the restricted cell list
+# and the cell report. Intermediate files stay in the work folder.
 VIEW_DIR ?= $(flow_root)/build/views
-view_libs = $(sort $(wildcard $(flow_root)/build/lib/*_$(1)_*.lib)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-view_run = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  SC_LEF="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
-  ADDITIONAL_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
-  VIEW_LIB_FILES="$(call view_libs,$(1))" VIEW_CORNER=$(1) VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(FLOW_SDC) \
-  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DEF_FILE=$(FLOW_WORK)/aqe_top_6_final.def \
-  openroad -exit -no_init -threads $(FLOW_THREADS) $(flow_root)/flow/views.tcl > $(VIEW_DIR)/views_$(1).log 2>&1 \
-  || { tail -20 $(VIEW_DIR)/views_$(1).log; exit 1; }
+VIEW_WORK = $(VIEW_DIR)/work
+VIEW_CORNERS = SS TT FF
+VIEW_EXE ?= $(OPENROAD_EXE)
+# The router's own extraction guesses wire resistance, since the technology
+# LEF gives none, so OpenROAD's extractor writes the parasitics from the
+# platform's rules, as sign-off does.
+PARASITICS_EXE ?= $(shell command -v openroad)
+view_platform = $(FLOW_HOME)/platforms/asap7
+view_libs = $(sort $(wildcard $(flow_root)/build/lib/*_$(1)_*.lib)) $(view_platform)/lib/NLDM/fakeram_256x64.lib
+view_lefs = $(view_platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(view_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(view_platform)/lef/fakeram_256x64.lef
+view_session = TECH_LEF=$(word 1,$(view_lefs)) SC_LEF=$(word 2,$(view_lefs)) \
+  ADDITIONAL_LEFS="$(wordlist 3,$(words $(view_lefs)),$(view_lefs))" \
+  VIEW_LIB_FILES="$(call view_libs,$(2))" VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(VIEW_DIR) \
+  VIEW_SDC=$(VIEW_DIR)/aqe_func_views.sdc VIEW_SPEF=$(VIEW_DIR)/aqe_top.spef VIEW_RAW_LEF=$(VIEW_WORK)/aqe_top_raw.lef \
+  RCX_RULES=$(view_platform)/rcx_patterns.rules DEF_FILE=$(FINAL_VIEW_DEF) \
+  $(3) -exit -no_init -threads $(FLOW_THREADS) $(flow_root)/flow/views.tcl > $(VIEW_WORK)/views_$(1)_$(2).log 2>&1 \
+  || { tail -20 $(VIEW_WORK)/views_$(1)_$(2).log; exit 1; }
+FINAL_VIEW_DEF = $(FLOW_WORK)/aqe_top_6_final.def
 
-.PHONY: views
-views: $(FLOW_WORK)/aqe_top_6_final.def $(flow_results)/6_final.gds $(flow_root)/flow/views.tcl
-	mkdir -p $(VIEW_DIR)
-	$(call view_run,SS)
-	$(call view_run,TT)
-	$(call view_run,FF)
-	cp $(flow_results)/6_final.gds $(VIEW_DIR)/aqe_top.gds
-	cp $(FLOW_SDC) $(VIEW_DIR)/aqe_top.sdc
-	ls -l $(VIEW_DIR)
+view_files = aqe_top.odb aqe_top.def aqe_top.gds aqe_top.lef $(foreach corner,$(VIEW_CORNERS),aqe_top_$(corner).lib) \
+  aqe_top.v aqe_top_lvs.v aqe_top.spef aqe_func.sdc aqe_shift.sdc aqe_func_views.sdc \
+  restrict_liberty.py approved_cells.txt removed_cells.txt aqe_top_cells.txt
+
+.PHONY: views views-check views-cases check-abstract check-liberty
+views: $(addprefix $(VIEW_DIR)/,$(view_files))
+	ls -l $^
+
+$(VIEW_DIR)/aqe_top.odb: $(flow_results)/6_final.odb
+	mkdir -p $(VIEW_WORK)
+	cp $< $@
+
+$(VIEW_DIR)/aqe_top.def: $(FINAL_VIEW_DEF)
+	mkdir -p $(VIEW_WORK)
+	cp $< $@
+
+$(VIEW_DIR)/aqe_top.gds: $(flow_results)/6_final.gds
+	mkdir -p $(VIEW_WORK)
+	cp $< $@
+
+$(VIEW_DIR)/aqe_func.sdc $(VIEW_DIR)/aqe_shift.sdc: $(VIEW_DIR)/%.sdc: $(flow_root)/constraints/%.sdc
+	mkdir -p $(VIEW_WORK)
+	cp $< $@
+
+# The NIC top drives the pins with its own cells, so the timing views are
+# written from the constraints less set_driving_cell. A driver here would be
+# counted into every arc of the view.
+$(VIEW_DIR)/aqe_func_views.sdc: $(FLOW_SDC)
+	mkdir -p $(VIEW_WORK)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -q 'set_driving_cell' $@
+
+$(VIEW_DIR)/aqe_top.spef: $(FINAL_VIEW_DEF) $(flow_root)/flow/views.tcl
+	mkdir -p $(VIEW_WORK)
+	$(call view_session,parasitics,SS,$(PARASITICS_EXE))
+
+$(VIEW_DIR)/aqe_top_SS.lib $(VIEW_WORK)/aqe_top_raw.lef $(VIEW_DIR)/aqe_top.v $(VIEW_DIR)/aqe_top_lvs.v &: \
+  $(VIEW_DIR)/aqe_top.spef $(VIEW_DIR)/aqe_func_views.sdc $(flow_root)/flow/views.tcl
+	$(call view_session,timing,SS,$(VIEW_EXE))
+
+$(VIEW_DIR)/aqe_top_TT.lib $(VIEW_DIR)/aqe_top_FF.lib: $(VIEW_DIR)/aqe_top_%.lib: \
+  $(VIEW_DIR)/aqe_top.spef $(VIEW_DIR)/aqe_func_views.sdc $(flow_root)/flow/views.tcl
+	$(call view_session,timing,$*,$(VIEW_EXE))
+
+# The written abstract obstructs the bounding box, notch included, so its
+# obstructions are drawn again over the die's L.
+$(VIEW_DIR)/aqe_top.lef: $(VIEW_WORK)/aqe_top_raw.lef $(FINAL_VIEW_DEF) $(flow_root)/scripts/abstract_lef.py
+	python3 $(flow_root)/scripts/abstract_lef.py --lef $< --def $(FINAL_VIEW_DEF) --top-layer M7 --out $@
+
+$(VIEW_DIR)/restrict_liberty.py: $(flow_root)/scripts/restrict_liberty.py
+	cp $< $@
+
+$(VIEW_DIR)/approved_cells.txt: $(flow_root)/lib/approved_cells.txt
+	cp $< $@
+
+$(VIEW_DIR)/removed_cells.txt: $(flow_root)/build/lib/removed_cells.txt
+	cp $< $@
+
+# CELL REPORT
+# Synthesized, scan-stitched and routed netlists, by threshold voltage and by cell
+$(VIEW_WORK)/aqe_top_scan.v: $(FLOW_WORK)/aqe_top_3_place.def $(flow_root)/scripts/write_netlist.tcl
+	mkdir -p $(VIEW_WORK)
+	DEF_FILE=$< NETLIST_FILE=$@ $(VIEW_EXE) -exit -no_init -threads $(FLOW_THREADS) \
+	  $(flow_root)/scripts/write_netlist.tcl > $(VIEW_WORK)/scan_netlist.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/scan_netlist.log; exit 1; }
+
+$(VIEW_DIR)/aqe_top_cells.txt: $(FLOW_NETLIST) $(VIEW_WORK)/aqe_top_scan.v $(VIEW_DIR)/aqe_top_lvs.v \
+  $(flow_root)/lib/approved_cells.txt $(flow_root)/scripts/cell_report.py $(flow_root)/scripts/cell_audit.py
+	python3 $(flow_root)/scripts/cell_report.py --approved $(flow_root)/lib/approved_cells.txt \
+	  --lef $(wordlist 2,$(words $(view_lefs)),$(view_lefs)) \
+	  --netlist synthesized $(FLOW_NETLIST) --netlist scan $(VIEW_WORK)/aqe_top_scan.v \
+	  --netlist routed $(VIEW_DIR)/aqe_top_lvs.v > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# VIEW CHECKS
+# The abstract against the layout's outline and the interface's pin table,
+# and each Liberty view against the block timed from its own netlist and
+# parasitics at that corner.
+LIBERTY_TOLERANCE_PS ?= 2
+
+check-abstract: $(VIEW_DIR)/aqe_top.lef
+	python3 $(flow_root)/scripts/check_abstract.py --lef $< --def $(FINAL_VIEW_DEF) \
+	  --interface $(flow_root)/doc/interface.rst --top-layer M7
+
+$(VIEW_WORK)/port_timing_%.tsv: $(VIEW_DIR)/aqe_top.v $(VIEW_DIR)/aqe_top.spef $(VIEW_DIR)/aqe_func_views.sdc \
+  $(flow_root)/scripts/port_timing.tcl
+	LIB_FILES="$(call view_libs,$*)" NETLIST_FILE=$(VIEW_DIR)/aqe_top.v SPEF_FILE=$(VIEW_DIR)/aqe_top.spef \
+	  SDC_FILE=$(VIEW_DIR)/aqe_func_views.sdc OUT_FILE=$@.new \
+	  sta -no_init -exit -threads $(FLOW_THREADS) $(flow_root)/scripts/port_timing.tcl > $(VIEW_WORK)/port_timing_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/port_timing_$*.log; exit 1; }
+	mv $@.new $@
+
+check-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/port_timing_$(corner).tsv $(VIEW_DIR)/aqe_top_$(corner).lib)
+	status=0; for corner in $(VIEW_CORNERS); do \
+	  python3 $(flow_root)/scripts/check_liberty.py --lib $(VIEW_DIR)/aqe_top_$$corner.lib \
+	    --timing $(VIEW_WORK)/port_timing_$$corner.tsv --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
+	    | tee $(VIEW_WORK)/check_liberty_$$corner.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; done; exit $$status
+
+views-check: check-abstract check-liberty
+
+# Each check must fail on its bad case and name the faults planted there
+views-cases:
+	mkdir -p $(FLOW_WORK)
+	! python3 $(flow_root)/scripts/check_abstract.py --lef $(flow_root)/tests/cases/views_abstract_bad.lef \
+	  --def $(flow_root)/tests/cases/views_outline.def --interface $(flow_root)/doc/interface.rst --top-layer M7 \
+	  > $(FLOW_WORK)/views_abstract_bad.txt
+	for rule in "notch M4" "cover M5" "above M8" "once db_ready" "edge hw_valid" "layer cmd_valid" "supply VSS" "missing"; do \
+	  grep -q "^FAIL $$rule" $(FLOW_WORK)/views_abstract_bad.txt || { echo "no FAIL $$rule"; exit 1; }; done
+	! python3 $(flow_root)/scripts/check_liberty.py --lib $(flow_root)/tests/cases/views_liberty_bad.lib \
+	  --timing $(flow_root)/tests/cases/views_port_timing.tsv --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
+	  > $(FLOW_WORK)/views_liberty_bad.txt
+	grep -q "^FAIL hw_valid latest rise clk:" $(FLOW_WORK)/views_liberty_bad.txt
+	test $$(grep -c "^FAIL" $(FLOW_WORK)/views_liberty_bad.txt) -eq 1
+	python3 $(flow_root)/scripts/cell_report.py --approved $(flow_root)/lib/approved_cells.txt \
+	  --lef $(wordlist 2,$(words $(view_lefs)),$(view_lefs)) --netlist bad $(flow_root)/tests/cases/audit_bad_netlist.v \
+	  > $(FLOW_WORK)/views_cells_bad.txt; test $$? -eq 1
+	grep -q "SLVT share of logic instances 71.4%" $(FLOW_WORK)/views_cells_bad.txt
+	grep -q "unapproved instances 3 of 3 cells" $(FLOW_WORK)/views_cells_bad.txt
