@@ -92,43 +92,267 @@ What the NIC top must provide
 - Doorbell producer: on ``host_clk``, with the valid/ready rule of the
   interface note.
 
-Abstract views
---------------
+Outline and orientation
+-----------------------
 
-The Makefile builds these views from the routed database.
+The block is an L, placed in the NIC top at R0 with the notch at its top
+right. The figures below are those of layout route-5 (run record 008), read
+from its DEF and from the abstract that ``make views`` writes from it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 35 65
+
+   * - item
+     - value at R0
+   * - outline polygon (um)
+     - (0, 0), (0, 232.200), (195.048, 232.200), (195.048, 150.930),
+       (325.080, 150.930), (325.080, 0)
+   * - bounding box, the LEF's ``SIZE``
+     - 325.080 x 232.200 um, origin at the lower left corner
+   * - notch
+     - x from 195.048 to 325.080, y from 150.930 to 232.200
+       (130.032 x 81.270 um)
+
+The abstract has no ``SYMMETRY`` statement, because a flipped block would
+move the notch away from the host bridge. LEF describes a block by its
+bounding box, so the L is given by the obstructions: every layer from the
+wells and implants up to M7 is obstructed over the L, apart from that
+layer's own pins, and nothing is obstructed in the notch or above M7.
+
+The notch belongs to the NIC top. The host bridge controller, its cells and
+its wiring on any layer may sit there up to the notch's edges, and the
+block has no cell, wire or pin shape inside it. Over the L the top may use
+M8 and M9 only.
+
+Pins
+----
+
+Every signal pin is a 0.084 um stub that ends on the L's edge, on a
+routing layer that runs across that edge: M4 or M6 on the left edge and on
+the notch's upright edge, M3 or M5 on the bottom edge and on the notch's
+floor. Neighbouring pins alternate between the two layers. Positions run
+along the edge from the lower or left end, on route-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 10 12 34
+
+   * - ports
+     - edge
+     - pins
+     - layers
+     - span along the edge (um)
+   * - ``cmd_credit``, ``cmd_hdr``, ``cmd_payload``, ``cmd_valid``
+     - left
+     - 578
+     - M4, M6
+     - y 2.3 to 154.7, with ``clk`` and ``rst_n`` between them
+   * - ``clk``, ``rst_n``
+     - left
+     - 2
+     - M4, M6
+     - y 115.1 and 117.1
+   * - ``rsp_data``, ``rsp_ready``, ``rsp_valid``
+     - left
+     - 130
+     - M4, M6
+     - y 155.1 to 214.6
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - left
+     - 33
+     - M4, M6
+     - y 215.1 to 229.8
+   * - ``hw_addr``, ``hw_credit``, ``hw_data``, ``hw_tag``, ``hw_valid``
+     - bottom
+     - 584
+     - M3, M5
+     - x 2.3 to 160.5
+   * - ``ack_tag``, ``ack_valid``
+     - bottom
+     - 7
+     - M3, M5
+     - x 160.8 to 162.4
+   * - ``host_clk``, ``db_data[32:0]``
+     - notch, upright
+     - 34
+     - M4, M6
+     - y 152.9 (``host_clk``), then 155.5 to 191.0
+   * - ``host_rst_n``, ``db_data[63:33]``, ``db_ready``, ``db_valid``
+     - notch, floor
+     - 34
+     - M3, M5
+     - x 197.1 (``host_rst_n``), then 199.6 to 235.1
+
+That is 743 pins on the left edge, 591 on the bottom edge and 68 on the
+notch, 1,402 in all.
+
+Supply pins
+-----------
+
+VDD and VSS are pins of the abstract on M7 alone: vertical straps 0.544 um
+wide, one of each net every 10.24 um, 31 of VDD and 32 of VSS. Under the
+notch's floor they end at y = 150.858, elsewhere at y = 230.049, and they
+start at y = 2.151. The NIC's M8 straps cross them and join them by V7
+vias at each crossing, and its M9 joins M8 above. The block's grid script
+holds the M6 to M7 vias to a cut pitch of 0.34 um by 0.08 um, and the top's
+V7 and V8 arrays must keep the deck's cut spacing in the same way.
+
+Views
+-----
+
+``make views`` builds these from the routed database into ``build/views``,
+and ``make views-check`` checks the abstract and the Liberty views. None of
+them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - content
+   * - ``aqe_top.odb``, ``aqe_top.def``
+     - the routed and filled database, and the same layout as DEF for tools
+       that cannot read the router's database
+   * - ``aqe_top.gds``
+     - the merged layout, with filler, decap and tap cells and the macros'
+       pins (the SRAM model has no layout)
+   * - ``aqe_top.lef``
+     - the abstract described above
+   * - ``aqe_top_SS.lib``, ``aqe_top_TT.lib``, ``aqe_top_FF.lib``
+     - the timing views, one for each corner
+   * - ``aqe_top.v``
+     - the routed netlist for timing, without filler, decap and tap cells
+   * - ``aqe_top_lvs.v``
+     - the routed netlist with every physical cell and the supply
+       connections, for LVS at the top
+   * - ``aqe_top.spef``
+     - parasitics extracted from the routed layout with the platform's RC
+       rules, one set for every corner
+   * - ``aqe_func.sdc``, ``aqe_shift.sdc``
+     - the block's constraints by mode
+   * - ``aqe_func_views.sdc``
+     - ``aqe_func.sdc`` without ``set_driving_cell``, from which the
+       timing views are written
+   * - ``restrict_liberty.py``, ``approved_cells.txt``, ``removed_cells.txt``
+     - the script that writes the restricted libraries, and the cell lists
+       it produced
+   * - ``aqe_top_cells.txt``
+     - instances and area by threshold voltage and by cell, the SLVT share
+       and the unapproved count, for the synthesized, scan-stitched and
+       routed netlists
+
+Both SDC files source the sign-off tool's port helper by its installed
+path, and set port budgets against the mean clock arrival at the block's
+registers.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's view is written in a session of its own, with that corner's
+libraries, the SPEF and ``aqe_func_views.sdc``. The NIC top drives the pins
+with its own cells, so the port driver is left out of the views. The views
+hold functional mode only, so shift-mode timing at the top needs the
+netlist and SPEF with ``aqe_shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
 
    * - view
-     - content
-   * - LEF
-     - the L outline, pins on their edges and layers, M1 to M7 obstruction
-       apart from the pins, and the VDD and VSS straps on M7 as pins
-   * - Liberty
-     - one file per corner (SS for setup, SS and FF for hold), with the
-       port timing at the block's pins and the clock insertion delays
-   * - netlist
-     - the routed Verilog netlist of ``aqe_top`` on the restricted cell list
-   * - SPEF
-     - parasitics extracted from the routed database, per corner
-   * - SDC
-     - the block's constraints by mode (``func`` and ``shift``)
-   * - GDS
-     - the merged layout with the macros and cells
+     - corner
+     - serves at the top
+   * - ``aqe_top_SS.lib``
+     - SS, 0.63 V, 100 C
+     - setup, and hold at the slow corner
+   * - ``aqe_top_TT.lib``
+     - TT, 0.70 V, 25 C
+     - power and typical timing
+   * - ``aqe_top_FF.lib``
+     - FF, 0.77 V, 0 C
+     - hold
 
-The macro figures inside these views rest on the kit's typical-only SRAM
-model, so the block's timing at SS and FF is an estimate for its macro
-paths.
+Setup and hold at the inputs are tables over data and clock slew, and
+already hold the block's 5% on-chip variation. The clock-to-output arcs are
+nominal, so the NIC top's own 5% derate on cell delays applies to them once.
+Each input is related to the clock that captures it. This is ``host_clk``
+for ``scan_in[0]``, whose chain starts in the doorbell's clock domain,
+although the constraints budget every scan input against ``clk``. The reset
+pins have plain setup arcs, since the views hold no path-delay bounds.
+Inputs under case analysis (``scan_en``) and the reserved inputs that the
+block never reads have no arcs.
+
+The clock insertion of route-5 as the views give it, at zero slew on the
+clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, min to max
+     - TT, min to max
+     - FF, min to max
+   * - ``clk``
+     - 265.7 to 311.1 ps
+     - 197.8 to 233.4 ps
+     - 159.8 to 192.1 ps
+   * - ``host_clk``
+     - 281.9 to 296.2 ps
+     - 207.5 to 217.2 ps
+     - 163.8 to 171.0 ps
+
+Estimates
+~~~~~~~~~
+
+The SRAM has a typical-only model, which the block's timing also uses at
+SS and FF. No port of route-5 has a timed path to or from an SRAM, so no
+port arc of the views rests on that model. What does rest on it:
+
+- paths into and out of the macros inside the block, which the views do
+  not show, and the block's own sign-off slack on them,
+- the load of the macros' clock pins in the clock insertion above,
+- the macros' share of the power figures below.
+
+View checks
+~~~~~~~~~~~
+
+``make views-check`` reads the abstract back against the DEF's outline and
+the port table of the Khovsgol-AQE interface note (section Ports), and times the routed netlist with the
+SPEF at each corner to compare every port arc of that corner's view, at
+zero slew and a 5 fF load. A view arc may differ from the block's own
+figure by at most 2 ps. On route-5 (run record 014) the abstract passes,
+and the largest gaps were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, 1,218 arcs
+     - hold, 1,214 arcs
+     - clock to output, 2,860 arcs
+   * - SS
+     - +0.43 ps
+     - +6.18 ps
+     - +0.96 ps
+   * - TT
+     - +0.22 ps
+     - +4.35 ps
+     - +0.67 ps
+   * - FF
+     - +0.17 ps
+     - +3.28 ps
+     - +0.67 ps
+
+Three hold arcs at every corner exceed the tolerance, those of
+``rsp_ready`` (both edges) and of ``db_valid`` rising, by 2.4 to 6.2 ps.
+The view asks for more hold than the block needs there, so a top timed on
+the view repairs a little more hold than flat timing would.
 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M7, running
-vertically, one of each net every 10.24 um across the block. The NIC's M8 and M9 grid lands on them by vias at each crossing,
-and the NIC's M8 straps should cross them at most every 20 um. The block
-uses no signal routing above M7.
+The NIC's grid feeds the block through the M7 supply pins above, and its
+M8 straps should cross them at most every 20 um. The block uses no signal
+routing above M7.
 
 The static drop limit is 2% per rail, and the drops of the two levels add.
 The plan split it evenly, 1% (7 mV) to each level. The routed block

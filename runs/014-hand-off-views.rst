@@ -1,0 +1,178 @@
+014 Hand-off views of route-5 and their checks
+=============================================
+
+This record covers the hand-off views written from layout route-5 (run
+record 008) by ``make views``, and the first runs of the two view checks.
+The layout was not rebuilt: the views were made from route-5's final DEF,
+database and GDS.
+
+Abstract
+--------
+
+The abstract written by the router covered the whole bounding box with
+obstructions on every layer up to ``Pad``, the notch included, so the host
+bridge could not have been placed in the notch. Its obstructions are now
+drawn again over the L from the DEF's outline, on the wells, implants and
+M1 to M7, with each layer's pins cut out and nothing on M8, M9 or ``Pad``.
+The abstract check read back both files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - notch
+     - L covered, M1 to M7
+     - above M7
+     - ports
+   * - as written
+     - 10,567.7 um2 obstructed on each of 20 layers
+     - yes
+     - M8, M9, ``Pad`` obstructed
+     - 1,402, each once on its edge and layer
+   * - redrawn
+     - free on every layer
+     - yes, apart from the pins
+     - free
+     - 1,402, each once on its edge and layer
+
+::
+
+   PASS layer: 295 bottom M3, 296 bottom M5, 373 left M4, 370 left M6, 16 notch floor M3, 18 notch floor M5, 18 notch upright M4, 16 notch upright M6
+   PASS supply VDD: 31 straps on M7
+   PASS supply VSS: 32 straps on M7
+   abstract: PASS
+
+The hand-written bad abstract of ``tests/cases`` fails on every planted
+fault (notch obstruction on M4, a gap in the M5 cover, an obstruction on
+M8, a doubled pin, a pin on the wrong edge, a pin on the wrong layer, VSS
+on M6, and the missing ports).
+
+Timing views
+------------
+
+The parasitics come from OpenROAD's extractor with the platform's rules,
+because the router's own extraction guesses wire resistance. Each corner's
+view is written in a session of its own. The Liberty check times the
+routed netlist with the same SPEF and constraints at each corner, with the
+port delays at zero against the ideal clock edge, and compares every arc at
+zero slew and the constraints' 5 fF load. Setup and hold are compared with
+the derates, clock-to-output arrivals without them, as the views hold them.
+The stated tolerance is 2 ps.
+
+Largest gap between the view and the block's own figure, view minus
+block, with the number of arcs compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - latest output
+     - earliest output
+     - arcs over 2 ps
+   * - SS
+     - +0.43 ps (1,218)
+     - +6.18 ps (1,214)
+     - +0.96 ps (1,430)
+     - -0.65 ps (1,430)
+     - 3
+   * - TT
+     - +0.22 ps
+     - +4.35 ps
+     - +0.67 ps
+     - -0.66 ps
+     - 3
+   * - FF
+     - +0.17 ps
+     - +3.28 ps
+     - +0.67 ps
+     - -0.50 ps
+     - 3
+
+::
+
+   FAIL db_valid hold rise host_clk: view 166.39 ps, block 161.13 ps, +5.26 ps apart
+   FAIL rsp_ready hold fall clk: view 185.70 ps, block 182.60 ps, +3.10 ps apart
+   FAIL rsp_ready hold rise clk: view 209.66 ps, block 203.48 ps, +6.18 ps apart
+   liberty: FAIL
+
+The first comparison, with the derates on every figure, put the views'
+clock-to-output arcs 23 to 25 ps inside the block's (early later, late
+earlier): the views hold those arcs without the 5% derate, which the top
+applies to them as to any cell, while their setup and hold hold it. A
+second one, with no derate at all, put every setup and hold arc about 21 ps
+above the block's. The check now times each as the views hold it.
+
+No port has a timed path to or from an SRAM, so no port arc rests on the
+SRAM's typical-only model.
+
+The three hold arcs of ``rsp_ready`` and ``db_valid`` stand 3 to 6 ps above
+the block's own figure at SS, that is on the pessimistic side, and the
+cause was not found. The check fails on them, and they are the next work on
+the views. A cut-down view in ``tests/cases`` with one clock-to-output arc
+of ``hw_valid`` moved by 30 ps fails on that arc alone:
+
+::
+
+   FAIL hw_valid latest rise clk: view 545.18 ps, block 514.88 ps, +30.29 ps apart
+   liberty: FAIL
+
+Cell report
+-----------
+
+From ``build/views/aqe_top_cells.txt``, logic cells only (macros, filler,
+tap and decap cells apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - logic cells
+     - RVT
+     - LVT
+     - SLVT
+     - logic area
+     - unapproved
+   * - synthesized
+     - 131,835
+     - 71,492 (54.2%)
+     - 42,937 (32.6%)
+     - 17,406 (13.2%)
+     - 20,231.2 um2
+     - 0
+   * - scan
+     - 148,637
+     - 83,339 (56.1%)
+     - 44,313 (29.8%)
+     - 20,985 (14.1%)
+     - 23,870.9 um2
+     - 0
+   * - routed
+     - 166,413
+     - 110,666 (66.5%)
+     - 40,402 (24.3%)
+     - 15,345 (9.2%)
+     - 25,511.8 um2
+     - 0
+
+The routed netlist also holds the 24 macros (16,853.8 um2) and 179,402
+filler, tap and decap cells (17,167.3 um2). The SLVT share stays under the
+specification's 35% in every netlist.
+
+The scan netlist is written from the placed DEF, after the chains are
+stitched, and leaves out filler, tap and decap cells. The cell report of
+the bad netlist in ``tests/cases`` fails with 3 unapproved cells and 71.4%
+SLVT.
+
+Not done
+--------
+
+- The cause of the three hold gaps of ``rsp_ready`` and ``db_valid`` was
+  not found, so ``views-check`` fails on route-5.
+- Only functional-mode views were written; shift mode has none.
+- Sign-off was not run again, since the layout did not change.
+- The views were not read into a NIC top, and no top-level route to the
+  pins or over the block was tried.
+- The LVS netlist was not run through LVS, and the GDS was not checked
+  against the abstract.
