@@ -11,7 +11,10 @@ Abstract
 
 The abstract written by the router covered the whole bounding box with
 obstructions on every layer up to ``Pad``, the notch included, so the host
-bridge could not have been placed in the notch. Its obstructions are now
+bridge could not have been placed in the notch. OpenROAD's
+``write_abstract_lef`` with ``-bloat_occupied_layers`` gave the same box in
+the earlier views, and neither has an option for a die polygon. Its
+obstructions are now
 drawn again over the L from the DEF's outline, on the wells, implants and
 M1 to M7, with each layer's pins cut out and nothing on M8, M9 or ``Pad``.
 The abstract check read back both files:
