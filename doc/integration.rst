@@ -344,8 +344,10 @@ and the largest gaps were:
 
 Three hold arcs at every corner exceed the tolerance, those of
 ``rsp_ready`` (both edges) and of ``db_valid`` rising, by 2.4 to 6.2 ps.
-The view asks for more hold than the block needs there, so a top timed on
-the view repairs a little more hold than flat timing would.
+The views follow the router's timer there, which computes those paths a
+little differently from OpenSTA. The view asks for more hold than OpenSTA
+finds, so a top timed on the views repairs a little more hold than flat
+timing would.
 
 Power
 -----

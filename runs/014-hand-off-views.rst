@@ -110,10 +110,14 @@ above the block's. The check now times each as the views hold it.
 No port has a timed path to or from an SRAM, so no port arc rests on the
 SRAM's typical-only model.
 
-The three hold arcs of ``rsp_ready`` and ``db_valid`` stand 3 to 6 ps above
-the block's own figure at SS, that is on the pessimistic side, and the
-cause was not found. The check fails on them, and they are the next work on
-the views. A cut-down view in ``tests/cases`` with one clock-to-output arc
+The three hold arcs of ``rsp_ready`` and ``db_valid`` stand 2.4 to 6.2 ps
+above the block's own figure, on the pessimistic side. The views follow
+the router's own timer, which on the worst hold path of ``rsp_ready`` at SS
+(to ``retire.tail_data[17]``, without derates) gave a data arrival of
+120.20 ps against OpenSTA's 125.06 ps and a hold time of 10.10 ps against
+8.59 ps. A view written without the SRAM's 10% derate kept the same
+figures, so the macro derate plays no part. The check fails on these arcs,
+and they are the next work on the views. A cut-down view in ``tests/cases`` with one clock-to-output arc
 of ``hw_valid`` moved by 30 ps fails on that arc alone:
 
 ::
@@ -171,8 +175,8 @@ SLVT.
 Not done
 --------
 
-- The cause of the three hold gaps of ``rsp_ready`` and ``db_valid`` was
-  not found, so ``views-check`` fails on route-5.
+- The three hold gaps were traced to the two timers' delay calculation on
+  those paths and not removed, so ``views-check`` fails on route-5.
 - Only functional-mode views were written; shift mode has none.
 - Sign-off was not run again, since the layout did not change.
 - The views were not read into a NIC top, and no top-level route to the
