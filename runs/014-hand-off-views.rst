@@ -183,3 +183,47 @@ Not done
   pins or over the block was tried.
 - The LVS netlist was not run through LVS, and the GDS was not checked
   against the abstract.
+
+Liberty from the open timer
+---------------------------
+
+Because the three hold arcs above miss the 2 ps tolerance, a trial wrote
+the three Liberty views with OpenROAD's own ``write_timing_model`` from the
+same netlist, SPEF and constraints, one session a corner. It did worse, and
+it was not adopted. Largest gap, view minus the block's own figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - setup
+     - hold
+     - latest output
+     - earliest output
+     - arcs over 2 ps
+   * - SS
+     - -28.72 ps
+     - -28.79 ps
+     - +33.11 ps
+     - +59.66 ps
+     - 5,292 of 5,292
+   * - TT
+     - -21.01 ps
+     - -21.07 ps
+     - +23.00 ps
+     - +41.69 ps
+     - 5,292 of 5,292
+   * - FF
+     - -17.07 ps
+     - -16.66 ps
+     - +17.01 ps
+     - +31.04 ps
+     - 5,292 of 5,292
+
+That writer leaves the constraints' 5% derates out of setup and hold (with
+the derates removed, the block's figures matched the view within 0.01 ps on
+all 2,432 input arcs at SS), and it gives each output one clock-to-output
+arc, so the earliest arrival equals the latest. Both errors are on the
+unsafe side. The views therefore stay as above, and the three hold arcs of
+``rsp_ready`` and ``db_valid``, 2.4 to 6.2 ps above the block's figure on the
+safe side, stay open in ``signoff/pending``.
