@@ -11,7 +11,9 @@ FINAL_DEF := $(FLOW_WORK)/aqe_top_6_final.def
 CHECK_DEF = $(FINAL_DEF)
 CLOCK_GATE_DEF = $(FINAL_DEF)
 CLOCK_TREE_DEF = $(FINAL_DEF)
-CLOCK_TREE_PARASITICS = extract
+# The check reads the flow's own SPEF, since its in-session extraction times
+# the clock trunks without their driver load (run record 012)
+CLOCK_TREE_PARASITICS = $(flow_results)/6_final.spef
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/aqe.toml

@@ -284,3 +284,20 @@ Not done
 - Sign-off, the early check, gate-level simulation and IR drop were not run
   on these layouts. The 1,243 added clock buffers add power near the
   leaves, where record 008 found the worst drop.
+
+Not adopted
+-----------
+
+The flow of this record stays on its own line of work and is not in the
+layout of record. Its last run, ctree-e, fails functional setup by 41.0 ps
+on the ``scan_in[0]`` path, which the whole sign-off run would fail. The
+layout of record therefore keeps the tree and chain order of route-5, whose
+clock-tree check on the flow's SPEF reads 30.1 ps against 30, and the item
+stays open in ``signoff/pending`` with these figures. The one change taken
+from this record is that the project's clock-tree check now reads the
+flow's SPEF in place of its own in-session extraction.
+
+Two fixes for the ``scan_in[0]`` path are still untried: aiming the
+``host_clk`` tree a stage earlier, so that it no longer arrives about 17 ps
+after the core clock's mean, and giving the routed repair the functional
+bound on that path.
