@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 
+# SCAN CHAINS IN TREE ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # PORT BUDGETS ON THE BUILT TREE
 # The constraints measure the port budgets from the registers' mean clock
 # arrival once the tree is built, so they are read again here.

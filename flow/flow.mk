@@ -75,7 +75,7 @@ $(flow_results)/3_place.odb: $(flow_results)/3_4_place_resized.odb $(flow_root)/
 	$(flow_make) do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(FLOW_SDC) $(flow_root)/flow/cts.mk \
-  $(flow_root)/flow/cts.tcl $(flow_root)/flow/cts_repair.tcl \
+  $(flow_root)/flow/cts.tcl $(flow_root)/flow/cts_repair.tcl $(flow_root)/flow/scan_order.tcl \
   $(flow_root)/flow/report.tcl $(flow_root)/flow/shift_hold.tcl $(flow_root)/constraints/aqe_shift.sdc
 	$(flow_make) do-4_1_cts
 	rm -f $(flow_results)/4_2_shift_hold.odb
