@@ -330,15 +330,15 @@ foreach name [lsort -unique $old_nets] {
 }
 
 # LEAF SHARING
-set shared 0
+set same_leaf 0
 foreach chain $chains {
   set previous ""
   foreach inst $chain {
     set leaf [[$inst findITerm CLK] getNet]
     if {$previous == $leaf} {
-      incr shared
+      incr same_leaf
     }
     set previous $leaf
   }
 }
-utl::info FLW 971 "Stitched $chain_count chains again in clock tree order: $shared of [expr {$flop_count - $chain_count}] links join flops of one leaf buffer."
+utl::info FLW 971 "Stitched $chain_count chains again in clock tree order: $same_leaf of [expr {$flop_count - $chain_count}] links join flops of one leaf buffer."
