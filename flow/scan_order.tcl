@@ -213,7 +213,7 @@ if {[llength $latches] != 1} {
 set latch [lindex $latches 0]
 set port_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
 set ::walk {}
-set cursor [walk_tree [[$block findBTerm host_clk] getNet] [list [$port_box xMin] [$port_box yMin]]]
+walk_tree [[$block findBTerm host_clk] getNet] [list [$port_box xMin] [$port_box yMin]]
 set host_count [llength $::walk]
 walk_tree [[$block findBTerm clk] getNet] [location $latch]
 
