@@ -1,0 +1,244 @@
+012 Clock tree, scan order and shift-mode hold
+==============================================
+
+Layout route-5 (record 008) failed the project's clock-tree check on
+``clk`` with 45.5 ps of skew at the registers, against the 30 ps given to
+the tree builder. Its routed shift-mode repair added 3,216 hold buffers,
+two of them on the path from ``scan_in[0]``, which was then the worst
+functional setup path. This record gives the diagnosis and three runs made
+from the placement of route-5 (same netlist, floorplan and placement) with
+six threads.
+
+Clock structure of route-5
+--------------------------
+
+We read the tree of route-5 with the flow's own extraction (SS, derates
+off) and with the tree builder's estimate after the tree stage.
+
+- ``clk`` has 254 clock gates, which hold 26,987 of the 30,967 registers.
+  Every gate is placed within 27 um of the centre of its registers (median
+  2.9 um), so the placer already puts the gates at their registers.
+- The gates' clock pins arrive at 168 to 284 ps, and the registers at 298
+  to 329 ps. The early gates drive wide branches. Each payload-buffer entry
+  gate drives 512 registers spread up to 137 um from their centre, and the
+  retire write gate drives 570 registers over 165 um. These pin arrivals
+  are the 171 to 348 ps spread of record 005, not register skew.
+- The gated branches are balanced against the ungated tree. At the tree
+  stage, registers behind gates arrive at 321.3 to 344.9 ps and ungated ones at
+  323.9 to 343.3 ps. Routed, all registers span 298.8 to 328.9 ps
+  (30.1 ps), and the extremes lie in gated branches (the bank's
+  ``db_gate`` early, the payload-buffer entries late).
+
+The check itself reads 158.7 to 204.2 ps, and the same spread among the
+3,980 ungated registers alone. In its default mode it extracts the routed
+wires in the OpenROAD session and times them there. Stage by stage, that
+session gives a ``BUFx16f`` trunk driver on a 212 um net 20.5 ps and its
+wire 22.8 ps, with no pi model at the driver. When the same session writes
+its own extraction to SPEF and reads it back, the same arcs take 38.95 ps
+(pi model C1 = 32.4 fF) and 40.9 ps, and the registers at the two ends of
+the check's spread move from 158.7 and 204.2 ps to 294.7 and 314.6 ps,
+about 8 ps from the flow's 302.8 and 322.4 ps. The trunk nets' resistance
+and capacitance agree with the flow's extraction within 16%. The check's
+``extract`` mode therefore times the clock trunks as almost unloaded, which
+halves the insertion delay and widens the spread, and its figure does not
+describe the tree. Read from the flow's SPEF, the check gives 30.1 ps on
+route-5 (298.8 to 328.8 ps).
+
+Scan chains and hold buffers
+----------------------------
+
+The chains were stitched by location after global placement, before the
+tree existed. Only 8,242 of the 31,220 chain links joined two flops of one
+leaf buffer, and in the routed netlist of route-5 13,208 of the 16,347 hold
+buffers sat on paths into scan inputs (``SI``). The repair after the tree
+counts these paths in functional mode as well, because the scan flops time
+``SI`` while ``scan_en`` is held low.
+
+The path from ``scan_in[0]`` ends at the ``host_clk`` flop at the head of
+chain 0. In functional mode it is bound by the ``clk`` to ``host_clk``
+max_delay, which counts the core clock's mean arrival at the port and
+ignores the capture clock, so about 185 ps are left for the wire. The
+routed repair runs with the shift constraints only and does not see that
+bound.
+
+Fixes
+-----
+
+- A new post-tree step (``flow/scan_order.tcl``, run first in the post-tree
+  hook) stitches the chains again in the order of a walk down each clock
+  tree, nearest child first. The flops of one leaf stay together and
+  sibling leaves follow each other. Chain count, lengths, the lockup latch,
+  the domain order and the port ends stay as before, and no chain ends on a
+  synchronizer's first stage. 29,630 links now share a leaf buffer.
+- The routed repair leaves the nets and repeaters of the ``scan_in[0]``
+  path unchanged (its script is in the tools folder). The path's shift
+  hold rests on the repair after the tree.
+- The tree builder gets a skew bound of 20 ps in place of 30 ps. At 30 ps
+  its own tree had 23.8 ps and routing took it to 30.1 ps, at the check's
+  limit. At 20 ps the builder's tree has 18.5 ps and the routed tree
+  24.8 ps, with 3,084 clock buffers in place of 1,841. A bound on the
+  distance between tree buffers (80 um) was tried at the tree stage only
+  and left out, because it gave 3,216 buffers, depths of 10 to 13 and
+  54 ps more latency.
+
+Results
+-------
+
+Run ``ctree-a`` has the new chain order alone, ``ctree-b`` adds the kept
+``scan_in[0]`` path, and ``ctree-c`` adds the 20 ps bound and is the layout
+of this record. Runs a and b build the tree of route-5. Slack figures come
+from the flow's final reports on extracted parasitics. Register-to-register
+setup (macro pins included) and the ``scan_in[0]`` path come from a
+functional timing session on the same database and SPEF, which reads that
+path at +9.9 ps on route-5 where the final report gives +6.29 ps. Run
+ctree-c was built twice from the tree stage with six threads, to the same
+final DEF (equal md5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-5
+     - ctree-a
+     - ctree-b
+     - ctree-c
+   * - clk skew, check on the flow's SPEF (ps)
+     - 30.1
+     - -
+     - 29.9
+     - 24.8
+   * - clk insertion, check on the flow's SPEF (ps)
+     - 298.8 to 328.8
+     - -
+     - 297.8 to 327.7
+     - 310.7 to 335.5
+   * - clk skew, check in ``extract`` mode (ps)
+     - 45.5
+     - 45.5
+     - 45.5
+     - 58.3
+   * - host_clk skew, check on the flow's SPEF (ps)
+     - 2.3
+     - -
+     - 2.2
+     - 6.8
+   * - Clock buffers on clk
+     - 1,841
+     - 1,841
+     - 1,841
+     - 3,084
+   * - Chain links within one leaf buffer
+     - 8,242
+     - 29,630
+     - 29,630
+     - 28,956
+   * - Hold buffers after the tree, functional
+     - 8,802
+     - 2,789
+     - 2,789
+     - 2,120
+   * - Hold buffers after the tree, shift
+     - 184
+     - 29
+     - 29
+     - 43
+   * - Hold buffers at global route
+     - 4,146
+     - 320
+     - 320
+     - 881
+   * - Hold buffers, routed shift repair
+     - 3,216
+     - 489
+     - 486
+     - 94
+   * - Hold buffers in the routed netlist
+     - 16,347
+     - 3,627
+     - 3,624
+     - 3,138
+   * - Setup slack at SS / FF (ps)
+     - +6.29 / +228.8
+     - -39.87 / +204.6
+     - +28.03 / +244.3
+     - +41.68 / +241.2
+   * - Functional hold slack at SS / FF (ps)
+     - +26.28 / +10.77
+     - +31.11 / +10.21
+     - +31.11 / +10.21
+     - +31.95 / +10.63
+   * - Shift hold slack at SS / FF (ps)
+     - +26.28 / +10.77
+     - +31.11 / +10.21
+     - +6.77 / +10.21
+     - +12.43 / +10.63
+   * - Register-to-register setup at SS (ps)
+     - +18.69
+     - -
+     - +28.03
+     - +41.68
+   * - ``scan_in[0]`` path setup at SS (ps)
+     - +9.9
+     - -39.87
+     - +84.9
+     - +71.6
+   * - Hold buffers on the ``scan_in[0]`` path
+     - 2 (routed)
+     - 4 (3 routed)
+     - 1 (after the tree)
+     - 1 (after the tree)
+   * - Cells
+     - 166,413
+     - 153,716
+     - 153,713
+     - 154,828
+   * - Cell area (um2)
+     - 25,511.8
+     - 24,507.4
+     - 24,507.2
+     - 24,785.8
+   * - Routed wire length (um)
+     - 1,420,974
+     - 1,452,679
+     - 1,452,678
+     - 1,450,836
+
+The ctree-a figure for the ``scan_in[0]`` path is the final report's worst
+path, which was that path. There the routed repair padded it with three
+``BUFx2`` cells while its shift hold was +6.7 ps, just under the 8 ps
+margin, and left +63.5 ps at FF::
+
+    Startpoint: scan_in[0] (input port clocked by clk)
+    Endpoint: doorbell.fifo.memory[7][24]$_DFFE_PP_
+      43.00  789.21 v hold45234/Y (BUFx2_ASAP7_75t_R)
+      43.99  844.45 ^ hold45062/Y (BUFx2_ASAP7_75t_R)
+      44.01  896.55 v hold45046/Y (BUFx2_ASAP7_75t_R)
+    -39.87   slack (VIOLATED)
+
+Wire length grows by 2.1% because each chain now runs from the scan ports
+at the upper left to its part of the tree and back, and because the walk
+jumps between subtrees. The repair after the tree inserted 2,673 setup
+buffers in ctree-c where it inserted 1,745 on route-5, most of them on
+those long head and tail links. The worst functional setup path of ctree-c
+ends at an SRAM data input (``gen_bank[2].bank.macros[0].pointer_memory``).
+
+On ctree-c the flow check passed 10 of 10 (no
+router violation besides the 120 notch-pin markers it leaves out, no
+global-route overflow), the floorplan check 8 of 8, the clock gates 12 of
+12 and the scan shift simulation 16 of 16 chains. The clock-tree check
+passes 4 of 4 on the flow's SPEF and fails ``clk`` skew in its default
+``extract`` mode (58.3 ps).
+
+Not done
+--------
+
+- The clock-tree check's default mode should time the tree on SPEF, either
+  the flow's SPEF or its own extraction written and read back. Until then
+  it fails on ``clk`` for any tree, and it reads a deeper tree as worse.
+- The specification and the sign-off configuration still say that the
+  chains are stitched by location after global placement.
+- Sign-off, equivalence, the early check, gate-level simulation and IR drop
+  were not run on ctree-c. The new order changes only scan-input
+  connections, which equivalence holds constant with ``scan_en`` low. The
+  1,243 added clock buffers add power near the leaves, where record 008
+  found the worst drop.
