@@ -181,17 +181,26 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   lappend heads $head
 
+  # The walk stops at a net with other loads, whose repeaters also serve
+  # the flop's functional fanout and must stay with it.
   set tail [$block findBTerm "scan_out\[$index\]"]
   set net [$tail getNet]
   while 1 {
     lassign [net_driver $net] kind driver
-    if {$kind != "inst" || ![is_repeater [$driver getInst]]} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$kind != "inst" || ![is_repeater [$driver getInst]] || $loads > 1} {
       break
     }
     set tail [first_input [$driver getInst]]
     set net [$tail getNet]
   }
-  if {$kind != "inst" || ![is_scan_flop [$driver getInst]]} {
+  lassign [data_source $net] kind source
+  if {$kind != "inst" || ![is_scan_flop $source]} {
     utl::error FLW 967 "scan_out\[$index\] is not driven by a scan flop."
   }
   lappend tails $tail
