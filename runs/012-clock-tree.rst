@@ -5,9 +5,11 @@ Layout route-5 (record 008) failed the project's clock-tree check on
 ``clk`` with 45.5 ps of skew at the registers, against the 30 ps given to
 the tree builder. Its routed shift-mode repair added 3,216 hold buffers,
 two of them on the path from ``scan_in[0]``, which was then the worst
-functional setup path. This record gives the diagnosis and three runs made
+functional setup path. This record gives the diagnosis and five runs made
 from the placement of route-5 (same netlist, floorplan and placement) with
-six threads.
+six threads. The last layout (ctree-e) is functionally correct and has the
+better tree and far fewer hold buffers, but fails functional setup on the
+``scan_in[0]`` path by 41.0 ps.
 
 Clock structure of route-5
 --------------------------
@@ -70,9 +72,9 @@ Fixes
   sibling leaves follow each other. Chain count, lengths, the lockup latch,
   the domain order and the port ends stay as before, and no chain ends on a
   synchronizer's first stage. 29,630 links now share a leaf buffer.
-- The routed repair leaves the nets and repeaters of the ``scan_in[0]``
-  path unchanged (its script is in the tools folder). The path's shift
-  hold rests on the repair after the tree.
+- The routed repair was made to leave the nets and repeaters of the
+  ``scan_in[0]`` path unchanged (runs b to d) and then allowed to reach it
+  again (run e), as described below.
 - The tree builder gets a skew bound of 20 ps in place of 30 ps. At 30 ps
   its own tree had 23.8 ps and routing took it to 30.1 ps, at the check's
   limit. At 20 ps the builder's tree has 18.5 ps and the routed tree
@@ -85,9 +87,20 @@ Results
 -------
 
 Run ``ctree-a`` has the new chain order alone, ``ctree-b`` adds the kept
-``scan_in[0]`` path, and ``ctree-c`` adds the 20 ps bound and is the layout
-of this record. Runs a and b build the tree of route-5. Slack figures come
-from the flow's final reports on extracted parasitics. Register-to-register
+``scan_in[0]`` path, and ``ctree-c`` adds the 20 ps bound. Runs a and b
+build the tree of route-5. In runs a to c the chain reorder moved the scan
+output's tail through repeaters that also drove functional loads of the old
+last flop of a chain, so those loads were rewired to the new last flop. The
+equivalence check found ctree-c inconclusive (exit 2) with 18 differing
+points at ``payload_buffer.aux_data`` and ``retire.hw_addr``. Their timing
+figures stand, but their netlists are wrong. ``ctree-d`` stops the tail walk
+at the first net with other loads, and equivalence then proved the routed
+netlist equal to the RTL (exit 0, 50 s). With the kept path it failed shift
+hold at SS by 17.47 ps on that path (+2.44 ps at FF), because the routed
+repair could not touch it. ``ctree-e`` lets the repair reach the path again,
+which is the state of the branch.
+
+Slack figures come from the flow's final reports on extracted parasitics. Register-to-register
 setup (macro pins included) and the ``scan_in[0]`` path come from a
 functional timing session on the same database and SPEF, which reads that
 path at +9.9 ps on route-5 where the final report gives +6.29 ps. Run
@@ -102,143 +115,172 @@ final DEF (equal md5).
      - ctree-a
      - ctree-b
      - ctree-c
+     - ctree-e
    * - clk skew, check on the flow's SPEF (ps)
      - 30.1
      - -
      - 29.9
      - 24.8
+     - 23.7
    * - clk insertion, check on the flow's SPEF (ps)
      - 298.8 to 328.8
      - -
      - 297.8 to 327.7
      - 310.7 to 335.5
+     - 311.4 to 335.0
    * - clk skew, check in ``extract`` mode (ps)
      - 45.5
      - 45.5
      - 45.5
      - 58.3
+     - 58.2
    * - host_clk skew, check on the flow's SPEF (ps)
      - 2.3
      - -
      - 2.2
+     - 6.8
      - 6.8
    * - Clock buffers on clk
      - 1,841
      - 1,841
      - 1,841
      - 3,084
+     - 3,084
    * - Chain links within one leaf buffer
      - 8,242
      - 29,630
      - 29,630
+     - 28,956
      - 28,956
    * - Hold buffers after the tree, functional
      - 8,802
      - 2,789
      - 2,789
      - 2,120
+     - 2,139
    * - Hold buffers after the tree, shift
      - 184
      - 29
      - 29
      - 43
+     - 31
    * - Hold buffers at global route
      - 4,146
      - 320
      - 320
      - 881
+     - 869
    * - Hold buffers, routed shift repair
      - 3,216
      - 489
      - 486
+     - 94
      - 94
    * - Hold buffers in the routed netlist
      - 16,347
      - 3,627
      - 3,624
      - 3,138
+     - 3,132
    * - Setup slack at SS / FF (ps)
      - +6.29 / +228.8
      - -39.87 / +204.6
      - +28.03 / +244.3
      - +41.68 / +241.2
+     - -41.01 / +200.2
    * - Functional hold slack at SS / FF (ps)
      - +26.28 / +10.77
      - +31.11 / +10.21
      - +31.11 / +10.21
      - +31.95 / +10.63
+     - +31.85 / +10.68
    * - Shift hold slack at SS / FF (ps)
      - +26.28 / +10.77
      - +31.11 / +10.21
      - +6.77 / +10.21
      - +12.43 / +10.63
+     - +31.85 / +10.68
    * - Register-to-register setup at SS (ps)
      - +18.69
      - -
      - +28.03
      - +41.68
+     - +30.83
    * - ``scan_in[0]`` path setup at SS (ps)
      - +9.9
      - -39.87
      - +84.9
      - +71.6
+     - -41.01
    * - Hold buffers on the ``scan_in[0]`` path
      - 2 (routed)
      - 4 (3 routed)
      - 1 (after the tree)
      - 1 (after the tree)
+     - 4 (routed)
    * - Cells
      - 166,413
      - 153,716
      - 153,713
      - 154,828
+     - 155,394
    * - Cell area (um2)
      - 25,511.8
      - 24,507.4
      - 24,507.2
      - 24,785.8
+     - 24,793.5
    * - Routed wire length (um)
      - 1,420,974
      - 1,452,679
      - 1,452,678
      - 1,450,836
+     - 1,456,777
 
-The ctree-a figure for the ``scan_in[0]`` path is the final report's worst
-path, which was that path. There the routed repair padded it with three
-``BUFx2`` cells while its shift hold was +6.7 ps, just under the 8 ps
-margin, and left +63.5 ps at FF::
+The ``scan_in[0]`` figures of ctree-a and ctree-e are the final report's
+worst path, which was that path both times. Before the routed repair it
+had +100.3 ps of functional setup in ctree-d and -17.47 ps of shift hold
+at SS, since the ``host_clk`` tree arrives about 17 ps after the core
+clock's mean at SS once routed (322 against 305 ps in ctree-b). The repair, which
+sees only the shift constraints, padded it with four hold buffers and
+took the setup to -41.01 ps::
 
     Startpoint: scan_in[0] (input port clocked by clk)
     Endpoint: doorbell.fifo.memory[7][24]$_DFFE_PP_
-      43.00  789.21 v hold45234/Y (BUFx2_ASAP7_75t_R)
-      43.99  844.45 ^ hold45062/Y (BUFx2_ASAP7_75t_R)
-      44.01  896.55 v hold45046/Y (BUFx2_ASAP7_75t_R)
-    -39.87   slack (VIOLATED)
+      36.12  747.96 ^ hold53501/Y (BUFx2_ASAP7_75t_R)
+      42.99  803.75 v hold53491/Y (BUFx2_ASAP7_75t_R)
+      40.95  844.70 v hold53492/Y (BUFx2_ASAP7_75t_R)
+      67.58  929.00 ^ hold53522/Y (BUFx4_ASAP7_75t_R)
+    -41.01   slack (VIOLATED)
 
-Wire length grows by 2.1% because each chain now runs from the scan ports
+In ctree-a the same repair had put three ``BUFx2`` there while its shift
+hold was +6.7 ps, and left +63.5 ps of hold at FF.
+
+Wire length grows by 2.5% because each chain now runs from the scan ports
 at the upper left to its part of the tree and back, and because the walk
-jumps between subtrees. The repair after the tree inserted 2,673 setup
-buffers in ctree-c where it inserted 1,745 on route-5, most of them on
-those long head and tail links. The worst functional setup path of ctree-c
-ends at an SRAM data input (``gen_bank[2].bank.macros[0].pointer_memory``).
+jumps between subtrees. The repair after the tree inserted 3,264 setup
+buffers in ctree-e where it inserted 1,745 on route-5, most of them on
+those long head and tail links.
 
-On ctree-c the flow check passed 10 of 10 (no
-router violation besides the 120 notch-pin markers it leaves out, no
-global-route overflow), the floorplan check 8 of 8, the clock gates 12 of
-12 and the scan shift simulation 16 of 16 chains. The clock-tree check
-passes 4 of 4 on the flow's SPEF and fails ``clk`` skew in its default
-``extract`` mode (58.3 ps).
+On ctree-e the flow check passed 9 of 10 (no router violation besides the
+120 notch-pin markers it leaves out, no global-route overflow) and failed
+setup at SS on the ``scan_in[0]`` path. The clock-tree check passed 4 of 4
+on the flow's SPEF and failed ``clk`` skew in its default ``extract`` mode
+(58.2 ps). Equivalence with the RTL was proved on ctree-d and ctree-e
+(exit 0, 50 and 52 s). The floorplan check passed 8 of 8, the clock gates
+12 of 12 and the scan shift simulation 16 of 16 chains on ctree-e.
 
 Not done
 --------
 
+- The ``scan_in[0]`` path still fails. It needs the host_clk tree at or
+  before the core clock's mean at SS after routing, or a routed repair that
+  also sees the functional bound. Neither was tried.
 - The clock-tree check's default mode should time the tree on SPEF, either
   the flow's SPEF or its own extraction written and read back. Until then
   it fails on ``clk`` for any tree, and it reads a deeper tree as worse.
 - The specification and the sign-off configuration still say that the
   chains are stitched by location after global placement.
-- Sign-off, equivalence, the early check, gate-level simulation and IR drop
-  were not run on ctree-c. The new order changes only scan-input
-  connections, which equivalence holds constant with ``scan_en`` low. The
-  1,243 added clock buffers add power near the leaves, where record 008
-  found the worst drop.
+- Sign-off, the early check, gate-level simulation and IR drop were not run
+  on these layouts. The 1,243 added clock buffers add power near the
+  leaves, where record 008 found the worst drop.
