@@ -5,11 +5,12 @@ Layout route-5 (record 008) failed the project's clock-tree check on
 ``clk`` with 45.5 ps of skew at the registers, against the 30 ps given to
 the tree builder. Its routed shift-mode repair added 3,216 hold buffers,
 two of them on the path from ``scan_in[0]``, which was then the worst
-functional setup path. This record gives the diagnosis and five runs made
-from the placement of route-5 (same netlist, floorplan and placement) with
-six threads. The last layout (ctree-e) is functionally correct and has the
-better tree and far fewer hold buffers, but fails functional setup on the
-``scan_in[0]`` path by 41.0 ps.
+functional setup path. This record gives the diagnosis and six runs made
+from the placement of route-5 (same netlist, floorplan and placement), a to
+e with six threads and f with four. The last layout (ctree-f) is
+functionally correct, has the better tree and far fewer hold buffers, and
+meets setup and hold in both modes at both corners in the flow's final
+reports.
 
 Clock structure of route-5
 --------------------------
@@ -74,7 +75,8 @@ Fixes
   synchronizer's first stage. 29,630 links now share a leaf buffer.
 - The routed repair was made to leave the nets and repeaters of the
   ``scan_in[0]`` path unchanged (runs b to d) and then allowed to reach it
-  again (run e), as described below.
+  again (run e). In run f it times the functional constraints beside the
+  shift ones, as described below.
 - The tree builder gets a skew bound of 20 ps in place of 30 ps. At 30 ps
   its own tree had 23.8 ps and routing took it to 30.1 ps, at the check's
   limit. At 20 ps the builder's tree has 18.5 ps and the routed tree
@@ -98,7 +100,8 @@ at the first net with other loads, and equivalence then proved the routed
 netlist equal to the RTL (exit 0, 50 s). With the kept path it failed shift
 hold at SS by 17.47 ps on that path (+2.44 ps at FF), because the routed
 repair could not touch it. ``ctree-e`` lets the repair reach the path again,
-which is the state of the branch.
+and ``ctree-f`` gives the repair the functional constraints as well, which
+is the state of the branch.
 
 Slack figures come from the flow's final reports on extracted parasitics. Register-to-register
 setup (macro pins included) and the ``scan_in[0]`` path come from a
@@ -116,11 +119,13 @@ final DEF (equal md5).
      - ctree-b
      - ctree-c
      - ctree-e
+     - ctree-f
    * - clk skew, check on the flow's SPEF (ps)
      - 30.1
      - -
      - 29.9
      - 24.8
+     - 23.7
      - 23.7
    * - clk insertion, check on the flow's SPEF (ps)
      - 298.8 to 328.8
@@ -128,16 +133,19 @@ final DEF (equal md5).
      - 297.8 to 327.7
      - 310.7 to 335.5
      - 311.4 to 335.0
+     - 311.4 to 335.0
    * - clk skew, check in ``extract`` mode (ps)
      - 45.5
      - 45.5
      - 45.5
      - 58.3
      - 58.2
+     - -
    * - host_clk skew, check on the flow's SPEF (ps)
      - 2.3
      - -
      - 2.2
+     - 6.8
      - 6.8
      - 6.8
    * - Clock buffers on clk
@@ -146,10 +154,12 @@ final DEF (equal md5).
      - 1,841
      - 3,084
      - 3,084
+     - 3,084
    * - Chain links within one leaf buffer
      - 8,242
      - 29,630
      - 29,630
+     - 28,956
      - 28,956
      - 28,956
    * - Hold buffers after the tree, functional
@@ -158,11 +168,13 @@ final DEF (equal md5).
      - 2,789
      - 2,120
      - 2,139
+     - 2,139
    * - Hold buffers after the tree, shift
      - 184
      - 29
      - 29
      - 43
+     - 31
      - 31
    * - Hold buffers at global route
      - 4,146
@@ -170,29 +182,34 @@ final DEF (equal md5).
      - 320
      - 881
      - 869
+     - 869
    * - Hold buffers, routed shift repair
      - 3,216
      - 489
      - 486
      - 94
      - 94
+     - 92
    * - Hold buffers in the routed netlist
      - 16,347
      - 3,627
      - 3,624
      - 3,138
      - 3,132
+     - 3,130
    * - Setup slack at SS / FF (ps)
      - +6.29 / +228.8
      - -39.87 / +204.6
      - +28.03 / +244.3
      - +41.68 / +241.2
      - -41.01 / +200.2
+     - +30.83 / +240.3
    * - Functional hold slack at SS / FF (ps)
      - +26.28 / +10.77
      - +31.11 / +10.21
      - +31.11 / +10.21
      - +31.95 / +10.63
+     - +31.85 / +10.68
      - +31.85 / +10.68
    * - Shift hold slack at SS / FF (ps)
      - +26.28 / +10.77
@@ -200,11 +217,13 @@ final DEF (equal md5).
      - +6.77 / +10.21
      - +12.43 / +10.63
      - +31.85 / +10.68
+     - +31.85 / +10.68
    * - Register-to-register setup at SS (ps)
      - +18.69
      - -
      - +28.03
      - +41.68
+     - +30.83
      - +30.83
    * - ``scan_in[0]`` path setup at SS (ps)
      - +9.9
@@ -212,29 +231,34 @@ final DEF (equal md5).
      - +84.9
      - +71.6
      - -41.01
+     - +38.16
    * - Hold buffers on the ``scan_in[0]`` path
      - 2 (routed)
      - 4 (3 routed)
      - 1 (after the tree)
      - 1 (after the tree)
      - 4 (routed)
+     - 2 (routed)
    * - Cells
      - 166,413
      - 153,716
      - 153,713
      - 154,828
      - 155,394
+     - 155,392
    * - Cell area (um2)
      - 25,511.8
      - 24,507.4
      - 24,507.2
      - 24,785.8
      - 24,793.5
+     - 24,793.3
    * - Routed wire length (um)
      - 1,420,974
      - 1,452,679
      - 1,452,678
      - 1,450,836
+     - 1,456,777
      - 1,456,777
 
 The ``scan_in[0]`` figures of ctree-a and ctree-e are the final report's
@@ -270,12 +294,116 @@ on the flow's SPEF and failed ``clk`` skew in its default ``extract`` mode
 (exit 0, 50 and 52 s). The floorplan check passed 8 of 8, the clock gates
 12 of 12 and the scan shift simulation 16 of 16 chains on ctree-e.
 
+Routed repair in both modes
+---------------------------
+
+We read the ``scan_in[0]`` path of ctree-e in both modes at SS and FF, on
+the final database with the flow's SPEF, and on the routed database before
+the repair in the repair's own session. The path runs from the port through
+two inverters (``rebuffer31007`` and ``rebuffer31008``) to the ``SI`` pin of
+``doorbell.fifo.memory[7][24]``, the host_clk flop at the head of chain 0.
+At SS it has a window of about 100 ps.
+
+- In shift mode the input's minimum delay counts from the core clock's
+  early arrival at its reference register, 293.7 ps at SS (176.0 ps at FF).
+  The flop's clock pin arrives late at 354.4 ps (201.9 ps at FF). With 8 ps
+  of uncertainty and 8.3 ps of hold time (5.7 ps at FF), the path must take
+  at least 77 ps at SS and 40 ps at FF.
+- In functional mode the path starts at 712.0 ps (the reference's late
+  arrival plus the 365 ps input delay) and must end by 888.0 ps (the 909 ps
+  max_delay less 21.0 ps of setup time), so it may take 176 ps at SS.
+
+Unpadded, the path took 58.5 ps at SS, which gave -17.52 ps of shift hold
+at SS, +2.41 ps at FF and +100.3 ps of functional setup. In shift mode the
+repair saw 6.8 ns of setup slack on it, and it padded the path to 217.2 ps,
+164.3 ps of that in four hold buffers.
+
+The host_clk tree was not the lever. Its mean arrives 12.1 ps after the
+core clock's at SS (331.4 against 319.3 ps) and 6.2 ps before it at FF.
+Aimed 12 to 17 ps earlier, it would bring the requirement at SS to 60 to
+65 ps, which the unpadded path (58.5 ps) still misses, and the repair would
+still see the shift slack. Moving the flop or the port
+to get the delay from wire was not tried.
+
+In ctree-f the routed repair reads the functional constraints as a mode of
+their own, with a scene at each corner beside the shift scenes, so its hold
+buffers must keep functional setup too. It put two buffers on the path (a
+``BUFx4`` and a ``BUFx2``) and 92 in all, where it put 94 in ctree-e. The
+run restarted at detailed routing, so the tree, the chains and the earlier
+buffers are those of ctree-e. The final report reads::
+
+    Startpoint: scan_in[0] (input port clocked by clk)
+    Endpoint: doorbell.fifo.memory[7][24]$_DFFE_PP_
+     365.00  711.51 v input external delay
+      39.42  750.93 v hold53491/Y (BUFx4_ASAP7_75t_R)
+      39.39  790.32 v hold53492/Y (BUFx2_ASAP7_75t_R)
+      16.95  807.27 ^ rebuffer31007/Y (INVx6_ASAP7_75t_SL)
+      25.40  832.66 v rebuffer31008/Y (INVx8_ASAP7_75t_SL)
+      38.16   slack (MET)
+
+The path's slack in ps, from a timing session on the final database and
+SPEF of each run. The first column is the repair's own session on the
+routed database before the repair, which is the same in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in[0]`` path
+     - before the routed repair
+     - ctree-e
+     - ctree-f
+   * - Functional setup at SS
+     - +100.3
+     - -41.18
+     - +38.00
+   * - Functional setup at FF
+     - +275.9
+     - +199.98
+     - +240.11
+   * - Shift hold at SS
+     - -17.52
+     - +112.61
+     - +43.72
+   * - Shift hold at FF
+     - +2.41
+     - +67.08
+     - +30.19
+   * - Path delay at SS, shift (early)
+     - 58.5
+     - 189.6
+     - 119.7
+   * - Path delay at SS, functional (late)
+     - -
+     - 217.2
+     - 137.5
+   * - Hold buffers on the path
+     - 0
+     - 4
+     - 2
+
+On ctree-f the flow check passed 10 of 10: setup +30.83 ps at SS and
++240.30 ps at FF, hold +31.85 ps at SS and +10.68 ps at FF in both modes,
+and no router violation besides the 120 notch markers. The worst setup path
+at SS is now register to register (``db_look_valid_q`` to ``ack_ready_q`` of
+bank 1), and the main table gives it and the ``scan_in[0]`` path of
+ctree-f from the final report. The clock-tree check on the flow's SPEF
+passed 4 of 4 (``clk`` 23.7 ps, ``host_clk`` 6.8 ps). The floorplan check passed 8 of 8, the clock
+gates 12 of 12 and the scan shift simulation 16 of 16 chains, and
+equivalence proved the routed netlist equal to the RTL (exit 0, 46 s). The
+flow took 2 min 19 s from detailed routing to the shift report with four
+threads.
+
 Not done
 --------
 
-- The ``scan_in[0]`` path still fails. It needs the host_clk tree at or
-  before the core clock's mean at SS after routing, or a routed repair that
-  also sees the functional bound. Neither was tried.
+- The host_clk tree still arrives 12.1 ps after the core clock's mean at
+  SS once routed, because its delay loop aims it on placement estimates.
+  That was left as it is.
+- The repair after the tree (on placement estimates) still times shift
+  mode alone. It put no buffer on the ``scan_in[0]`` path in ctree-e or
+  ctree-f.
+- The clock-tree check's ``extract`` mode was not run on ctree-f, and the
+  table of runs has no line for the ctree runs.
 - The clock-tree check's default mode should time the tree on SPEF, either
   the flow's SPEF or its own extraction written and read back. Until then
   it fails on ``clk`` for any tree, and it reads a deeper tree as worse.
