@@ -247,7 +247,9 @@ enable. The gate's test enable is ``scan_en``, so every gate passes the
 clock in ``shift``.
 
 Scan has 16 chains through every flop of both domains, of equal length
-within one flop, stitched by location after global placement. The flops of
+within one flop, stitched by location after global placement and stitched
+again in the order of a walk down each clock tree once the tree is built, so
+that neighbours in a chain share a clock leaf where they can. The flops of
 the ``host_clk`` domain sit at the head of one chain, and a lockup latch,
 transparent while ``host_clk`` is low, sits at the junction with the ``clk``
 flops that follow. The scan flop ``SDFHx*`` has only the QN output, so every

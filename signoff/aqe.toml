@@ -44,7 +44,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement, then again in clock-tree order after the tree"
 
 # STRUCTURE
 [[allow]]
