@@ -18,6 +18,8 @@ CLOCK_TREE_PARASITICS = $(flow_results)/6_final.spef
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/aqe.toml
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 
 # FUNCTION
 .PHONY: bench mutants coverage model
@@ -55,7 +57,7 @@ ci: ci-cases ci-function ci-flow
 # fails, so that one run shows every miss.
 signoff: synth final views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-floorplan check-flow equivalence scan-shift reset-known clock-gates clock-tree audit views-check \
 	  AUDIT_NETLISTS="$(SYNTH_NETLIST) build/checks/scan/aqe_top.v" || status=1; \
 	exit $$status
