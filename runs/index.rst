@@ -129,3 +129,75 @@ A dash means the stage did not produce the figure.
      - 166,413
      - -
      - `008 <008-grid-and-routing-layers.rst>`__
+   * - credit-24
+     - 979633a (scratch patch)
+     - 4
+     - synthesis and bench, 24 payload entries and credits (not adopted)
+     - -439 (before repair)
+     - -
+     - -
+     - -
+     - -
+     - 141,887
+     - 38,919 (cells)
+     - `009 <009-credit-loop.rst>`__
+   * - route-6
+     - b197fea
+     - 4
+     - final (GDS), notch pin pockets before detailed routing
+     - +6.3 (scan-in bound; registers +18.7)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 166,413
+     - 25,512 (cells)
+     - `013 <013-notch-pins.rst>`__
+   * - ctree-e
+     - e3dda3a
+     - 4
+     - final (GDS), chains in clock-tree order, 20 ps tree bound
+     - -41.0 (scan-in bound; registers +30.8)
+     - -
+     - +10.7 (FF)
+     - 0
+     - 0 (120 at the notch pins, left out)
+     - 155,394
+     - 24,794 (cells)
+     - `012 <012-clock-tree.rst>`__
+   * - ctree-f
+     - c609d17
+     - 4
+     - final (GDS), routed repair with both modes
+     - +30.8 (registers; scan-in +38.2)
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0 (120 at the notch pins, left out)
+     - 155,392
+     - 24,793 (cells)
+     - `012 <012-clock-tree.rst>`__
+   * - signoff-4
+     - 979633a
+     - 4
+     - whole make signoff from a clean checkout, route-5 rebuilt to the same DEF; ended by the memory limit after 3,887 s
+     - pass (slack)
+     - 0
+     - pass (slack)
+     - 0
+     - drc pass
+     - 166,413
+     - -
+     - `015 <015-whole-signoff-runs.rst>`__
+   * - signoff-5
+     - ad01a63
+     - 4
+     - whole make signoff from a clean checkout on route-6; stopped after 607 s for signoff-6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 166,413
+     - -
+     - `015 <015-whole-signoff-runs.rst>`__
