@@ -70,6 +70,57 @@ Clocks and resets
   high, and both resets are held high. The 16 chains go from ``scan_in`` to
   ``scan_out`` on the left edge.
 
+Power-up and credits
+--------------------
+
+At power-up both clocks must run before either reset pin rises, and each
+reset pin must stay low for at least three edges of its own clock. The
+order of the two releases is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - event
+     - command credits (``cmd_credit``)
+     - host-write credits (``hw_credit``)
+   * - ``rst_n`` released, alone or with ``host_rst_n``
+     - the sender holds none. After the 256-cycle init walk the block
+       pulses 16, one a cycle, and then one for each freed entry
+     - the block counts pulses from the first cycle after its reset
+       synchronizer releases. The bridge returns none earlier than four
+       ``clk`` cycles after ``rst_n`` rises, and at most 64 in all
+   * - ``host_rst_n`` released alone
+     - unchanged
+     - unchanged
+
+``db_ready`` rises after the walk and after both sides of the doorbell
+FIFO have seen its flush end. The interface note, section Resets, gives
+what each reset clears.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - chains
+     - 16, from ``scan_in[i]`` to ``scan_out[i]`` on the left edge
+   * - length
+     - 1,952 or 1,953 flops, the ``host_clk`` flops at the head of chain 0
+   * - lockup latch
+     - one, at the junction of the ``host_clk`` and ``clk`` parts of chain 0,
+       transparent while ``host_clk`` is low
+   * - shift
+     - ``scan_en`` high, both resets held high, ``clk`` and ``host_clk`` at
+       100 MHz from one tester source with the same phase
+   * - output polarity
+     - the scan flop has only an inverted output, so a chain with an odd
+       flop count shifts out the inverse of what it shifted in
+
 What the NIC top must provide
 -----------------------------
 

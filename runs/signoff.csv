@@ -1,14 +1,17 @@
 name,figure,value
-aqe,cell_area_um2,25511.8
+aqe,bench_ack_per_kcycle,998
+aqe,bench_cmd_per_kcycle,998
+aqe,bench_idle_latency_cycles,7
+aqe,cell_area_um2,24793.3
 aqe,core_area_um2,73094.8
 aqe,die_area_um2,75483.6
 aqe,excepted_endpoints,246
 aqe,exceptions,14
-aqe,hold_slack_ns,0.010224
+aqe,hold_slack_ns,0.010559
 aqe,max_delays_ns,11.909
 aqe,period_ns,0.909
-aqe,power_mw,147.02
-aqe,setup_slack_ns,0.004713
+aqe,power_mw,148.161
+aqe,setup_slack_ns,0.031655
 aqe,synth_cells,131835
 aqe,timed_endpoints,130280
-aqe,wire_length_um,1.42097e+06
+aqe,wire_length_um,1.45678e+06
