@@ -201,3 +201,15 @@ A dash means the stage did not produce the figure.
      - 166,413
      - -
      - `015 <015-whole-signoff-runs.rst>`__
+   * - signoff-6
+     - b9eb0a8
+     - 4
+     - whole make signoff from a clean checkout, with --record; FAIL on an unused pending row of the record check, goals open, every other check passing
+     - +31.7 (sign-off, SS)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 0
+     - drc pass; 0 router markers
+     - 155,392
+     - 24,793 (cells)
+     - `015 <015-whole-signoff-runs.rst>`__

@@ -1,0 +1,117 @@
+015 Whole sign-off runs from a clean checkout
+=============================================
+
+Each run below is one ``make signoff`` in a fresh clone of the repository
+with an empty build folder: synthesis, the layout flow to GDS, the hand-off
+views, the sign-off command on every check, and then the project's own
+checks on the same layout. Sign-off is version 1.6d, and a clone has no
+locked folder beside it, so the lock check reads N/A there (``signoff
+lock`` in the working copy passes).
+
+Runs that did not finish
+------------------------
+
+Run signoff-4 (commit 979633a, ``-j 5``) rebuilt route-5 from scratch to the
+same DEF (md5 57d1a9db), which shows the flow repeats from a clean checkout.
+Every check that reported passed, up to mutants at 3,887 s. The machine then
+ran out of memory while two other sign-off runs and a layout run were going
+beside it, and the kernel ended the command (a 9.8 GB process). clocks,
+sdc, constrained, exceptions, goals and record did not report, and the own
+checks did not run. Since then no more than two sign-off runs go at a time.
+
+Run signoff-5 (commit ad01a63, route-6) was stopped by hand after 607 s,
+when the clock-tree work of record 012 was ready, to leave memory for
+signoff-6.
+
+Run signoff-6
+-------------
+
+Run signoff-6 is ``make signoff SIGNOFF_FLAGS=--record`` on commit
+b9eb0a8, the layout with the clock-tree order of record 012 and the notch
+pin pockets of record 013. Synthesis, the flow and the views took 9
+minutes, the command 6,818 s at ``-j 7``, and the own checks about 7
+minutes. The flow gave the same DEF (md5 e6d60257) in an earlier start of
+the same commit that was stopped after its flow.
+
+The command's verdict was SIGNOFF FAIL, on one item of the record check::
+
+    OPEN  goals        3 of 5 items passed, 0 s
+            fail bench_min_cmd_per_kcycle: 998 (at least 1000) [open: ...]
+            fail bench_min_ack_per_kcycle: 998 (at least 1000) [open: ...]
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row aqe:record: remove the row
+            note: 16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL aqe (not signed off): 26 passed; failed: record; open: goals; ...
+
+The row ``aqe:record`` had been added because the layout's figures had
+moved away from ``runs/signoff.csv``. With ``--record`` the check writes the
+file instead of comparing, so nothing failed under the row, and a row
+under which nothing fails is itself a failure. The row is removed and the
+file renewed from this run. Every other check passed, so without the row
+the verdict would have been SIGNOFF OPEN with the rate goal alone. A whole
+run that compares against the renewed file has not been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-5 (signoff-3, in parts)
+     - signoff-6 (whole)
+   * - setup slack at SS
+     - +4.7 ps
+     - +31.7 ps (the ``scan_in[0]`` path)
+   * - hold slack at FF
+     - +10.2 ps
+     - +10.6 ps
+   * - shift setup at SS
+     - +4.60 ns
+     - +4.80 ns
+   * - port skew, clk at SS
+     - 15.6 ps
+     - 14.9 ps
+   * - clock slew
+     - 39.8 ps
+     - 38.8 ps
+   * - power at the workload, TT
+     - 147.02 mW
+     - 148.16 mW (122.47 mW in the macros)
+   * - IR drop VDD / VSS
+     - 1.47% / 0.75%
+     - 1.17% (8.16 mV) / 0.92% (6.42 mV)
+   * - cells after routing
+     - 166,413
+     - 155,392
+   * - cell area
+     - 25,511.8 um2
+     - 24,793.3 um2
+   * - wire length
+     - 1.421 m
+     - 1.457 m
+   * - drc
+     - pass (3 draws)
+     - pass (default draw, 159 of 792 windows)
+
+The power check gives 122.47 mW for the 24 macros: 74.47 mW from the SRAM
+model's own tables at the workload's activity (71.17 mW internal, 0.21 mW
+switching, 3.09 mW leakage), plus the 2.0 mW a macro that the
+specification sets, 48 mW. The cells draw 25.69 mW.
+
+The project's own checks on the same layout:
+
+- floorplan and scan: 8 passed, 0 failed (utilization 62.9%, 16 chains of
+  1,952 or 1,953 flops)
+- flow: 10 passed, 0 failed (0 router markers, setup +30.8 ps at SS)
+- equivalence of the routed netlist with the RTL: EQUIVALENT
+- scan shift: 16 passed, 0 failed
+- reset X-check: RESET KNOWN PASS
+- clock gates: 12 passed, 0 failed
+- clock tree: 4 passed, 0 failed (clk 23.7 ps skew, 335.0 ps insertion)
+- cell audit: 0 unapproved cells, SLVT 13.2% synthesized, 14.4% routed
+- abstract: every item passed (notch free on every layer, 1,402 ports on
+  their edges and layers, supplies on M7)
+- Liberty: failed at every corner, on the hold arcs of ``rsp_ready`` alone,
+  3.2 to 7.0 ps above the block's own figure (listed in
+  ``signoff/pending``)::
+
+    FAIL rsp_ready hold fall clk: view 156.43 ps, block 150.20 ps, +6.23 ps apart
+    FAIL rsp_ready hold rise clk: view 171.29 ps, block 164.28 ps, +7.00 ps apart

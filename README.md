@@ -1,8 +1,8 @@
 # Khovsgol-AQE
 
 Khovsgol-AQE is the atomic queue and mailbox engine of an 800G NIC. It runs
-remote enqueue and dequeue atomics on 2,048 ring buffers in host memory:
-commands arrive on a credit link, an enqueue reserves a slot and writes its
+remote enqueue and dequeue atomics on 2,048 ring buffers in host memory.
+Commands arrive on a credit link, an enqueue reserves a slot and writes its
 payload to the host, acknowledgments commit slots in order, and dequeues and
 local doorbells move the heads. It is one hardened block, `aqe`, with top
 module `aqe_top`, in ASAP7 at 1.1 GHz on a restricted cell list, with four
@@ -10,102 +10,101 @@ banks of six ECC-protected 256x64 SRAMs (24 macros).
 
 ![Routed layout](doc/images/aqe_layout.png)
 
-The picture is the routed design of run route-5 (RTL commit c071823, flow
-commit 6fbb480): the L outline with the host bridge's notch at the top
-right, eight macro columns under the notch line, command and response pins
-on the left edge, host write and acknowledgment pins on the bottom edge, and
-doorbell pins on the notch's inner edges.
+The picture shows the routed layout of run signoff-6 with cells (grey) and
+macros (yellow) only. The notch for the host bridge is at the top right, the
+eight macro columns stand in pairs below the notch line, the command and
+response pins are on the left edge (cyan), the host write and
+acknowledgment pins on the bottom edge (red), and the doorbell pins on the
+notch's inner edges. `make picture` draws it.
 
-**The design is not signed off.** No `signoff run` has given SIGNOFF PASS:
-the spread workload's rate (998 of 1,000 per kcycle) is still open. The RTL
-is frozen at commit c071823; from there on an RTL change needs a reason
-from a report, a review or a failing test.
+**The design is not signed off. The last whole `make signoff` from a clean checkout (run signoff-6, commit b9eb0a8) gave SIGNOFF FAIL: the spread workload's rate is open at 998 of 1,000 per kcycle, and the record check failed on a pending row that the run's own `--record` left unused (record 015). Every other sign-off check passed. Of the project's own checks, only the Liberty comparison of the hand-off views fails. The RTL is frozen at commit c071823.**
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/index.rst`), on
-the RTL of commit c071823 and the flow of commit 6fbb480 unless the run says
-otherwise. Sign-off figures are from sign-off 1.6d.
+Every figure comes from run signoff-6: one whole `make signoff` from a
+clean checkout of commit b9eb0a8 with an empty build folder, sign-off
+1.6d (run record 015). The rate figures over seeds 1 to 5 come from run
+record 009.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | sign-off setup slack +4.7 ps at SS (the scan-in path under its 909 ps bound); flow +6.3 ps, registers +18.7 ps | signoff-3, route-5 |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | sign-off +27.1 ps at SS, +10.2 ps at FF, both modes | signoff-3 |
-| Scan shift | 10 ns | sign-off setup +4.60 ns at SS, hold +10.2 ps at FF | signoff-3 |
-| Host clock | 1.0 ns, asynchronous | timed in the flow and in sign-off; crossings pass | signoff-3 |
-| Clock tree | propagated, port skew and slew bounded | sign-off clock skew 33.3 ps, port skew 15.6 ps (at most 45.5), clock slew 39.8 ps (at most 60) | signoff-3 |
-| Port budgets | 365 / 455 / 450 ps | in the constraints, passed by the early check | route-5 |
-| Placed cells | about 80,000 | 166,413 cells after routing (131,835 synthesized) | route-5, signoff-3 |
-| Starting utilization | 63% | 62.9% of the L core | route-5 |
-| Sustained rate, hot queue | 1,000 per kcycle | 1,000 commands, 1,000 acknowledgments | bench hot |
-| Sustained rate, spread workload | 1,000 per kcycle | 998 and 998 (open) | bench workload, record 004 |
-| Idle command-to-response latency | at most 9 cycles | 7 cycles | bench latency |
-| Unapproved cells | 0 | 0 in the synthesized and the routed netlist | route-5 |
-| SLVT share | at most 35% | 9.2% of logic cells routed, 13.2% synthesized | route-5 |
-| Scan | 16 balanced chains | 16 chains of 1,952 or 1,953 flops, all pass the shift simulation | route-5 |
-| Power at the workload, TT | - | 147.02 mW, 122.5 mW of it in the macros (estimate: the macros' model) | signoff-3 |
-| Static IR drop | 2% per rail | 1.47% VDD (10.3 mV), 0.75% VSS (5.2 mV) | signoff-3 |
-| DRC | clean | 0 markers outside the stock rules, in three draws of the 159 of 792 windows that sign-off samples | signoff-3 |
+| Target | Specification | Measured in signoff-6 |
+|---|---|---|
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +31.7 ps at SS (the `scan_in[0]` path under its 909 ps bound); flow +30.8 ps |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +31.8 ps at SS, +10.6 ps at FF, both modes |
+| Scan shift | 10 ns | setup +4.80 ns at SS, hold +10.6 ps at FF |
+| Host clock | 1.0 ns, asynchronous | timed in both modes; crossings pass |
+| Clock tree | propagated, skew and slew bounded | clk skew 23.7 ps at the registers (own check, limit 30), insertion 335.0 ps; port skew 14.9 ps, clock slew 38.8 ps |
+| Port budgets | 365 / 455 / 450 ps | set in the constraints; slack and constrained pass |
+| Placed cells | about 80,000 | 155,392 after routing (131,835 synthesized) |
+| Starting utilization | 63% | 62.9% of the L core at the floorplan |
+| Sustained rate, hot queue | 1,000 per kcycle | 1,000 commands and 1,000 acknowledgments |
+| Sustained rate, spread workload | 1,000 per kcycle | 998 and 998 at worst over seeds 1 to 5, 999 at best (open) |
+| Idle command-to-response latency | at most 9 cycles | 7 cycles |
+| Unapproved cells | 0 | 0 in the synthesized, scan and routed netlists |
+| SLVT share | at most 35% | 13.2% synthesized, 14.1% scan, 14.4% routed (of logic instances) |
+| Scan | 16 balanced chains | 16 chains of 1,952 or 1,953 flops, all pass the shift simulation |
+| Power at the workload, TT | - | 148.16 mW: 25.69 mW in cells, 122.47 mW in the macros (estimate: the SRAM model's 74.47 mW plus 2.0 mW a macro) |
+| Static IR drop | 2% per rail | 1.17% VDD (8.2 mV), 0.92% VSS (6.4 mV) |
+| DRC | clean | pass: no marker outside the stock rules in the 159 of 792 windows that sign-off samples |
+| Outline | L, 325.080 x 232.200 um box | die area 75,483.6 um2 |
 
-The cell count is about twice the requirements' estimate at either bank
-count (record 001). Most flip-flops sit in structures whose size the
-specification fixes, and four banks is the count nearer the estimate.
+The cell count is about twice the requirements' estimate (record 001).
+Most flip-flops sit in structures whose size the specification fixes, and
+four banks is the count nearer the estimate.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review (doc/), the Murphi models
-(`make model`, outside CI), the RTL of every unit at full size, the testbench
-and reference model (12 runs, coverage and mutants pass), the restricted
-library and cell list, the constraints for both modes, synthesis, and the
-layout flow through detailed routing, fill and GDS, with the routed netlist
-proved equivalent to the RTL and every scan chain shifted in simulation.
+Closed, on the layout of signoff-6 unless stated:
 
-Sign-off on layout route-5 (run signoff-3, record 008), run in parts with
-`--only`: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, lvs, corners,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions, power,
-ir and drc pass (drc on three draws of 159 of the 792 windows, seeds 1 to
-3). antenna, frozen, rebuilt, levels and faults have nothing to judge (no
-antenna rules in the kit, no frozen table, no listed views, no hardened
-blocks below, no listed faults).
+- The specification, interface, three design reviews and test plan
+  (doc/), the Murphi models (`make model`, outside CI), the RTL at full
+  size, the testbench and reference model.
+- Sign-off checks that pass in signoff-6: size, design, bench, coverage,
+  mutants, gatesim, equiv, rtl, structure, crossings, placement, macros,
+  grid, routing, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+  constrained, exceptions, power, ir and drc. lock passes in the working
+  copy (`signoff lock`); a clone has no locked folder to compare.
+- Own checks that pass on the same layout: floorplan and scan, flow,
+  equivalence, scan shift, reset X-check, clock gates, clock tree, cell
+  audit and the abstract check.
+- Findings of the closure review: the RTL assertions are quiet from an
+  all-ones start and fire on planted faults (record 011); the notch pin
+  markers are gone and the flow check excludes none (record 013); the
+  clock-tree check passes with the chains in clock-tree order, 3,130 hold
+  buffers in place of 16,347, and register setup +30.8 ps in place of
+  +18.7 ps (record 012).
 
-Open:
+Open, each listed in `signoff/pending`:
 
-- goals: the spread workload's rate, 998 per kcycle against 1,000 for
-  commands and for acknowledgments (record 004), listed in
-  `signoff/pending`. It is the only sign-off item that fails.
-- record: `runs/signoff.csv` is written by `signoff run --record` from the
-  parts of signoff-3 run with that flag (power, and the layout and timing
-  checks); no whole run has yet compared against it.
-- The project's clock-tree check reads 45.5 ps of skew at the clk registers
-  of route-5 (extracted, SS), against the 30 ps that the tree builder is
-  given; insertion delay passes (204.2 ps against 455). host_clk passes
-  (1.5 ps). Sign-off's clocks check passes on the same layout.
+- goals: the spread workload's rate, 998 per kcycle at worst over seeds 1
+  to 5. Four attempts missed it, three on the bank lookup cycles (record
+  004) and one on the credit loop (record 009, where 24 entries gave the
+  same rate). The cause is the 2 or 3 cycles a window in which no bank
+  offers retire a result.
+- record: signoff-6 renewed `runs/signoff.csv`, and no whole run has yet
+  compared against the renewed file.
+- views-check: the Liberty views' hold arcs of `rsp_ready` are 3.2 to
+  7.0 ps above the block's own timing, against a 2 ps tolerance, on the
+  safe side (records 014 and 015).
+- mutant-survivors: survivor 101 (an entry clock gate held open) changes
+  no port, and survivor 3 of the second draw (tag 46 never picked while
+  parked) has no test that parks that tag (record 010).
 
 Known weaknesses, left as they are:
 
-- Immediate assertions in `aqe_ack_table` and `aqe_retire` fire in RTL
-  simulations that start from all ones, before the reset synchronizer acts.
-  Sign-off's RTL runs start from zero, and its gate-level runs from all ones
-  pass.
-- Four mutants survive, within the bars: the LRU touch, the cleaner's choice,
-  an apply-entry encoder bit seen only under some seeds, and the doorbell
-  yield.
-- The flow's own router check leaves out 120 router markers between the
-  notch pins and the notch outline; sign-off's routing and drc checks pass on
-  the same layout.
-- Port budgets count from the registers' clock arrival, so the clock tree's
-  insertion delay comes out of the port paths.
-- The routed shift-mode hold repair inserts 3,216 hold buffers; two sit on
-  the path from `scan_in[0]`, which is the worst functional setup path
-  (+4.7 ps in sign-off).
+- The refetch FIFO's overflow assertion has no planted fault that the
+  bench can trip (record 011).
 - The macros' power and every path through them are estimates: the SRAM
   has a typical-only timing view and no power model of its own.
+- VDD drops 1.17%, more than the specification's 1% share for the block;
+  the integration notes give the NIC the rest of the 2%.
+- The chain order of record 012 leaves the worst sign-off setup path on
+  `scan_in[0]` (+31.7 ps), which carries two hold buffers.
 - Commit 794e62c holds a tools/ file together with files outside tools/.
 
-`make views` writes the hand-off views (GDS, LEF, Liberty for SS, TT and FF,
-netlist, SPEF, SDC) into `build/views`; they are built from the routed
-layout (last from route-5) and not signed off.
+`make views` builds the hand-off views (routed database, GDS, abstract
+LEF with the notch free, Liberty at SS, TT and FF, netlists, SPEF, SDC by
+mode, the restriction script and its cell lists, and the Vt and cell
+report) into `build/views`; doc/integration.rst describes them.
 
 ## Building
 
@@ -118,13 +117,21 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the lock, the design description and every bench run, synthesizes
-the full design, runs the layout flow as far as it goes, holds the placed
-design to the floorplan and scan targets, and runs the early sign-off check
-on the placed DEF. Other targets: `make lib`, `make synth`, `make place`,
-`make bench`, `make mutants`, `make coverage`, `make model` (the Murphi
-models, outside CI) and `make signoff`. Results go to `build/`, which may be
-a link to a cache folder.
+It shows each of the project's own checks failing on its bad case, checks
+the lock, the design description, every bench run, coverage and mutants,
+synthesizes the full design, runs the layout flow through detailed routing,
+fill and GDS, holds the layout to the floorplan, scan and flow targets, runs
+the early sign-off check, proves the routed netlist equal to the RTL, and
+runs the scan shift, reset X-check and clock-gate checks.
+
+`make signoff` rebuilds everything from a clean checkout, runs the sign-off
+command on every check and then every own check on the same layout
+(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). It takes about two
+hours, most of it in sign-off's timing audit. Other targets: `make lib`,
+`make synth`, `make place`, `make final`, `make views`, `make views-check`,
+`make bench`, `make mutants`, `make coverage`, `make picture` and `make
+model` (the Murphi models, outside CI). Results go to `build/`, which may
+be a link to a cache folder.
 
 ## Layout of the repository
 
