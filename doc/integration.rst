@@ -333,7 +333,7 @@ pins have plain setup arcs, since the views hold no path-delay bounds.
 Inputs under case analysis (``scan_en``) and the reserved inputs that the
 block never reads have no arcs.
 
-The clock insertion of route-5 as the views give it, at zero slew on the
+The clock insertion of signoff-6 (run record 015) as the views give it, at zero slew on the
 clock pin:
 
 .. list-table::
@@ -344,19 +344,19 @@ clock pin:
      - TT, min to max
      - FF, min to max
    * - ``clk``
-     - 265.7 to 311.1 ps
-     - 197.8 to 233.4 ps
-     - 159.8 to 192.1 ps
+     - 276.4 to 317.6 ps
+     - 208.4 to 241.0 ps
+     - 167.9 to 198.8 ps
    * - ``host_clk``
-     - 281.9 to 296.2 ps
-     - 207.5 to 217.2 ps
-     - 163.8 to 171.0 ps
+     - 288.4 to 304.5 ps
+     - 212.7 to 224.0 ps
+     - 168.5 to 177.0 ps
 
 Estimates
 ~~~~~~~~~
 
 The SRAM has a typical-only model, which the block's timing also uses at
-SS and FF. No port of route-5 has a timed path to or from an SRAM, so no
+SS and FF. No port of signoff-6 has a timed path to or from an SRAM, so no
 port arc of the views rests on that model. What does rest on it:
 
 - paths into and out of the macros inside the block, which the views do
@@ -371,7 +371,7 @@ View checks
 the port table of the Khovsgol-AQE interface note (section Ports), and times the routed netlist with the
 SPEF at each corner to compare every port arc of that corner's view, at
 zero slew and a 5 fF load. A view arc may differ from the block's own
-figure by at most 2 ps. On route-5 (run record 014) the abstract passes,
+figure by at most 2 ps. On signoff-6 (run record 015) the abstract passes,
 and the largest gaps were:
 
 .. list-table::
@@ -382,20 +382,21 @@ and the largest gaps were:
      - hold, 1,214 arcs
      - clock to output, 2,860 arcs
    * - SS
-     - +0.43 ps
-     - +6.18 ps
-     - +0.96 ps
+     - +0.38 ps
+     - +7.00 ps
+     - +0.89 ps
    * - TT
-     - +0.22 ps
-     - +4.35 ps
-     - +0.67 ps
+     - +0.26 ps
+     - +4.76 ps
+     - +0.82 ps
    * - FF
      - +0.17 ps
-     - +3.28 ps
-     - +0.67 ps
+     - +3.19 ps
+     - +0.68 ps
 
-Three hold arcs at every corner exceed the tolerance, those of
-``rsp_ready`` (both edges) and of ``db_valid`` rising, by 2.4 to 6.2 ps.
+Two hold arcs at every corner exceed the tolerance, those of ``rsp_ready``
+(both edges), which are 3.2 to 7.0 ps above the block's figure (on route-5
+``db_valid`` rising was a third).
 The views follow the router's timer there, which computes those paths a
 little differently from OpenSTA. The view asks for more hold than OpenSTA
 finds, so a top timed on the views repairs a little more hold than flat
@@ -410,7 +411,7 @@ routing above M7.
 
 The static drop limit is 2% per rail, and the drops of the two levels add.
 The plan split it evenly, 1% (7 mV) to each level. The routed block
-measures more than its share on VDD (run record 008), so the NIC's grid
+measures more than its share on VDD (run record 015), so the NIC's grid
 has what is left of the 2%:
 
 .. list-table::
@@ -420,14 +421,31 @@ has what is left of the 2%:
      - block, from its M7 pins down (measured)
      - NIC grid, down to the block's M7 pins
    * - VDD
-     - 10.3 mV (1.47%)
-     - at most 3.7 mV
+     - 8.2 mV (1.17%)
+     - at most 5.8 mV
    * - VSS
-     - 5.2 mV (0.75%)
-     - at most 8.8 mV
+     - 6.4 mV (0.92%)
+     - at most 7.5 mV
 
 The block's own check feeds the grid along the whole M7 straps, so the drop
 along M7 between the NIC's M8 landings falls in the NIC's share. The block
-draws 147 mW in the workload test at the typical corner, 122.5 mW of it in
-the 24 macros; the macros' figure rests on their Liberty model and the
-power figure set for them in sign-off, so it is an estimate.
+draws 148.16 mW in the workload test at the typical corner (run record
+015):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+     - how it is formed
+   * - standard cells
+     - 25.69 mW
+     - cell Liberty at TT and the workload's activity
+   * - 24 SRAM macros
+     - 122.47 mW (estimate)
+     - the SRAM model's own tables at the workload's activity, 74.47 mW
+       (71.17 internal, 0.21 switching, 3.09 leakage), plus the
+       specification's 2.0 mW for each macro, 48 mW
+
+The macros' figure rests on a model without a power view of its own, so it
+is an estimate, and so are the drops above.
