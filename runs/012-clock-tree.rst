@@ -393,22 +393,24 @@ equivalence proved the routed netlist equal to the RTL (exit 0, 46 s). The
 flow took 2 min 19 s from detailed routing to the shift report with four
 threads.
 
-Not done
---------
+Layout of record
+----------------
+
+The flow of ctree-f, with the notch pin pockets of record 013, is the
+layout of the whole sign-off run signoff-6 (record 015). There the
+clock-tree check, which now reads the flow's SPEF, passed on ``clk`` with
+23.7 ps of skew and 335.0 ps of insertion. Sign-off gave setup +31.7 ps at
+SS on the ``scan_in[0]`` path, hold +10.6 ps at FF, port skew 14.9 ps,
+clock slew 38.8 ps, and VDD drop 1.17% against 1.47% on route-5, so the
+added clock buffers did not raise the drop.
+
+Left open
+---------
 
 - The host_clk tree still arrives 12.1 ps after the core clock's mean at
   SS once routed, because its delay loop aims it on placement estimates.
-  That was left as it is.
 - The repair after the tree (on placement estimates) still times shift
   mode alone. It put no buffer on the ``scan_in[0]`` path in ctree-e or
   ctree-f.
-- The clock-tree check's ``extract`` mode was not run on ctree-f, and the
-  table of runs has no line for the ctree runs.
-- The clock-tree check's default mode should time the tree on SPEF, either
-  the flow's SPEF or its own extraction written and read back. Until then
-  it fails on ``clk`` for any tree, and it reads a deeper tree as worse.
-- The specification and the sign-off configuration still say that the
-  chains are stitched by location after global placement.
-- Sign-off, the early check, gate-level simulation and IR drop were not run
-  on these layouts. The 1,243 added clock buffers add power near the
-  leaves, where record 008 found the worst drop.
+- The clock-tree check's ``extract`` mode is no longer used: it times the
+  trunk drivers unloaded and reads 58.2 ps on ctree-e.
