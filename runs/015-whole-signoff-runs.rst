@@ -115,3 +115,17 @@ The project's own checks on the same layout:
 
     FAIL rsp_ready hold fall clk: view 156.43 ps, block 150.20 ps, +6.23 ps apart
     FAIL rsp_ready hold rise clk: view 171.29 ps, block 164.28 ps, +7.00 ps apart
+
+Release runs
+------------
+
+``signoff run signoff/aqe.toml --release`` was started on the build of
+signoff-6 three times. The first two (``-j 3`` and ``-j 4``) ran beside the
+whole run and were ended by the kernel when memory ran out (12.9 GB in the
+command's own process), which was marked to go first so that the whole run
+went on. The third (``-j 2``, after the whole run) passed every check that
+reported, up to routing at 3,134 s, and was stopped with the functional
+audit 40 minutes in and the shift audit not started, because at two cores
+the audits would not have ended within the working session. The release
+verdict is therefore not on record. A release run needs the machine to
+itself and about two hours at ``-j 8``.

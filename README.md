@@ -19,6 +19,20 @@ notch's inner edges. `make picture` draws it.
 
 **The design is not signed off. The last whole `make signoff` from a clean checkout (run signoff-6, commit b9eb0a8) gave SIGNOFF FAIL: the spread workload's rate is open at 998 of 1,000 per kcycle, and the record check failed on a pending row that the run's own `--record` left unused (record 015). Every other sign-off check passed. Of the project's own checks, only the Liberty comparison of the hand-off views fails. The RTL is frozen at commit c071823.**
 
+## Release 1.0
+
+Release 1.0 is commit b9eb0a8, tagged `v1.0`, whose whole `make signoff`
+from a clean checkout is run signoff-6. It is released from that routed
+database and is not signed off, because the spread workload's rate (998 of
+1,000 per kcycle), the Liberty views' `rsp_ready` hold arcs and two mutant
+survivors are open, as listed below. `signoff run signoff/aqe.toml
+--release` was started three times on the layout of signoff-6 and gave no
+verdict: the machine's memory ended the first two while the whole run went
+beside them, and the third was stopped with its two timing audits
+unfinished, since they would have run past the working session (record
+015). The release bars fail on any open item, so that run cannot pass
+while the items below stay open.
+
 ## Targets and results
 
 Every figure comes from run signoff-6: one whole `make signoff` from a
