@@ -195,6 +195,8 @@ VIEW_DIR ?= $(flow_root)/build/views
 VIEW_WORK = $(VIEW_DIR)/work
 VIEW_CORNERS = SS TT FF
 VIEW_EXE ?= $(OPENROAD_EXE)
+# Timer settings for the program that writes the views, if it needs any
+VIEW_TIMER_TCL ?=
 # The router's own extraction guesses wire resistance, since the technology
 # LEF gives none, so OpenROAD's extractor writes the parasitics from the
 # platform's rules, as sign-off does.
@@ -207,7 +209,7 @@ view_session = TECH_LEF=$(word 1,$(view_lefs)) SC_LEF=$(word 2,$(view_lefs)) \
   ADDITIONAL_LEFS="$(wordlist 3,$(words $(view_lefs)),$(view_lefs))" \
   VIEW_LIB_FILES="$(call view_libs,$(2))" VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(VIEW_DIR) \
   VIEW_SDC=$(VIEW_DIR)/aqe_func_views.sdc VIEW_SPEF=$(VIEW_DIR)/aqe_top.spef VIEW_RAW_LEF=$(VIEW_WORK)/aqe_top_raw.lef \
-  RCX_RULES=$(view_platform)/rcx_patterns.rules DEF_FILE=$(FINAL_VIEW_DEF) \
+  RCX_RULES=$(view_platform)/rcx_patterns.rules DEF_FILE=$(FINAL_VIEW_DEF) VIEW_TIMER_TCL=$(VIEW_TIMER_TCL) \
   $(3) -exit -no_init -threads $(FLOW_THREADS) $(flow_root)/flow/views.tcl > $(VIEW_WORK)/views_$(1)_$(2).log 2>&1 \
   || { tail -20 $(VIEW_WORK)/views_$(1)_$(2).log; exit 1; }
 FINAL_VIEW_DEF = $(FLOW_WORK)/aqe_top_6_final.def
@@ -249,11 +251,11 @@ $(VIEW_DIR)/aqe_top.spef: $(FINAL_VIEW_DEF) $(flow_root)/flow/views.tcl
 	$(call view_session,parasitics,SS,$(PARASITICS_EXE))
 
 $(VIEW_DIR)/aqe_top_SS.lib $(VIEW_WORK)/aqe_top_raw.lef $(VIEW_DIR)/aqe_top.v $(VIEW_DIR)/aqe_top_lvs.v &: \
-  $(VIEW_DIR)/aqe_top.spef $(VIEW_DIR)/aqe_func_views.sdc $(flow_root)/flow/views.tcl
+  $(VIEW_DIR)/aqe_top.spef $(VIEW_DIR)/aqe_func_views.sdc $(flow_root)/flow/views.tcl $(VIEW_TIMER_TCL)
 	$(call view_session,timing,SS,$(VIEW_EXE))
 
 $(VIEW_DIR)/aqe_top_TT.lib $(VIEW_DIR)/aqe_top_FF.lib: $(VIEW_DIR)/aqe_top_%.lib: \
-  $(VIEW_DIR)/aqe_top.spef $(VIEW_DIR)/aqe_func_views.sdc $(flow_root)/flow/views.tcl
+  $(VIEW_DIR)/aqe_top.spef $(VIEW_DIR)/aqe_func_views.sdc $(flow_root)/flow/views.tcl $(VIEW_TIMER_TCL)
 	$(call view_session,timing,$*,$(VIEW_EXE))
 
 # The written abstract obstructs the bounding box, notch included, so its

@@ -26,6 +26,11 @@ read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+# Settings that make the writer's timer time as the sign-off timer does,
+# given by the make rules for the program that writes the views
+if {[info exists ::env(VIEW_TIMER_TCL)] && $::env(VIEW_TIMER_TCL) ne ""} {
+  source $::env(VIEW_TIMER_TCL)
+}
 write_timing_model -library_name aqe_top_$::env(VIEW_CORNER) $view_dir/aqe_top_$::env(VIEW_CORNER).lib
 
 # ABSTRACT AND NETLISTS
