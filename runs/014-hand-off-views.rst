@@ -227,3 +227,65 @@ arc, so the earliest arrival equals the latest. Both errors are on the
 unsafe side. The views therefore stay as above, and the three hold arcs of
 ``rsp_ready`` and ``db_valid``, 2.4 to 6.2 ps above the block's figure on the
 safe side, stay open in ``signoff/pending``.
+
+Gate inputs timed one at a time
+-------------------------------
+
+The hold gap of ``rsp_ready`` was traced to one arc. On the worst hold path
+at SS in signoff-6's layout (from ``rsp_ready`` to
+``retire.tail_data[74]``), both timers agree up to the OR2x6 that fans the
+signal out, and differ at the OAI22x1 that drives the flop's D pin through
+its B1 input: the views' writer gave 12.90 ps with an output slew of
+13.79 ps, OpenSTA 18.35 ps with 18.75 ps, so the flop's hold time was
+6.21 ps against 4.74 ps and the hold figure 171.29 ps against 164.28 ps.
+The writer's delay report of that arc states why: it takes two inputs of
+the gate that carry the same signal as switching together, and takes
+5.73 ps off the early delay and 4.99 ps off the slew for it. OpenSTA, which
+sign-off runs, times each input alone.
+
+The views' session now sets the writer's timer to take gate inputs one at a
+time (``VIEW_TIMER_TCL``, given by the make rules of the tools), after the
+constraints are read. The three Liberty views were written again from
+signoff-6's netlist, SPEF and constraints, one session a corner, and
+checked against the port timing that ``views-check`` had made in signoff-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - hold gap before
+     - hold gap after
+     - setup gap after
+     - clock to output after
+     - arcs over 2 ps
+   * - SS
+     - +7.00 ps (``rsp_ready`` rise)
+     - +0.26 ps (``scan_in[11]`` fall)
+     - -0.27 ps
+     - +0.89 / -0.68 ps
+     - 0
+   * - TT
+     - +4.76 ps
+     - +0.19 ps
+     - -0.18 ps
+     - +0.82 / -0.63 ps
+     - 0
+   * - FF
+     - +3.19 ps
+     - -0.14 ps
+     - +0.14 ps
+     - +0.68 / -0.37 ps
+     - 0
+
+::
+
+   setup      1218           -0.27  scan_in[2] fall (view -34.08, block -33.81)
+   hold       1214           +0.26  scan_in[11] fall (view 151.50, block 151.24)
+   latest     1430           +0.89  hw_data[149] fall (view 584.07, block 583.18)
+   earliest   1430           -0.68  scan_out[12] fall (view 619.32, block 620.00)
+   liberty: PASS
+
+The clock-to-output arcs did not move. The Liberty row left
+``signoff/pending``. These views were written by hand from signoff-6's
+files; the whole run that follows builds them with ``make views``
+(record 015).
