@@ -1590,6 +1590,9 @@ module aqe_tb;
 
       ack_backlog();
       check_banks();
+
+      ack_park();
+      check_banks();
     endtask
 
     // RUN: MIXED
@@ -2388,6 +2391,56 @@ module aqe_tb;
       end
     endtask
 
+    // ACKNOWLEDGMENTS PARKED IN THE TAG TABLE
+    // Sixty-four queues on one macro of a bank each take an ENQ whose acknowledgment is held, so every tag
+    // is in use and most of the queues have been evicted. The acknowledgments are then released back
+    // to back. Their refetches evict settled dirty entries of the same macro, and each write-back holds
+    // that macro's lookup for a cycle, so the bank takes one every other cycle, its refetch FIFO fills and
+    // ack_ready drops. From then on every acknowledgment of the bank waits in the tag table for the drain.
+    // The second pass starts the release half way round the tags, so the tags that went straight to the
+    // bank in the first pass wait in the second. Banks 0 and 1 put the tags into both drain lanes.
+    task ack_park();
+      int queues[$];
+      int tickets[$];
+      int by_tag[TAG_COUNT];
+      for (int b = 0; b < 2; b++) begin
+        queues.delete();
+        for (int i = 0; i < TAG_COUNT; i++) begin
+          queues.push_back(queue_at(b, 32 + 2 * i));
+          void'(configure(queues[i], ring_base(queues[i], 8), 8, 8'(i + 20), 1, STATUS_OK));
+        end
+        wait_quiet();
+
+        for (int pass = 0; pass < 2; pass++) begin
+          tickets.delete();
+          foreach (queues[i]) begin
+            tickets.push_back(enqueue(queues[i], STATUS_OK, 0, ACK_HOLD));
+          end
+          wait_write(tickets[TAG_COUNT - 1]);
+          foreach (tickets[i]) begin
+            by_tag[writes[ticket_request[tickets[i]]].tag] = tickets[i];
+          end
+          for (int t = 0; t < TAG_COUNT; t++) begin
+            release_ack(by_tag[(t + pass * TAG_COUNT / 2) % TAG_COUNT], LATE_ACK_LIMIT);
+          end
+          wait_quiet();
+
+          tickets.delete();
+          foreach (queues[i]) begin
+            tickets.push_back(read_config(queues[i], STATUS_OK));
+          end
+          wait_responses();
+          foreach (tickets[i]) begin
+            if (ticket_response[tickets[i]].result[31:16] != ticket_response[tickets[i]].result[47:32]) begin
+              fail($sformatf("bank %0d pass %0d: queue %0d has ctail %0d short of rtail %0d after its parked acknowledgment",
+                             b, pass, queues[i], ticket_response[tickets[i]].result[47:32],
+                             ticket_response[tickets[i]].result[31:16]));
+            end
+          end
+        end
+      end
+    endtask
+
     // DOORBELL REFETCH BEHIND A WAITING COMMAND
     // A CFG_WR of a spare queue holds the bank while CFG_RDs of an evicted queue wait behind it, and a
     // doorbell to that queue is taken just after the CFG_WR has been sent. Its refetch lets waiting commands
@@ -2870,6 +2923,10 @@ module aqe_tb;
       "ack_backlog": begin
         suite.start_block();
         suite.ack_backlog();
+      end
+      "ack_park": begin
+        suite.start_block();
+        suite.ack_park();
       end
       "doorbell_yield": begin
         suite.start_block();
