@@ -154,7 +154,8 @@ Runs
        draining doorbells and a ``DEQ`` now and then. This runs in each bank
        alone, in pairs of banks of equal and of different parity and in all
        banks at once, and again on 20 queues a bank, so that hits and misses
-       mix. Then the acknowledgment backlog case below.
+       mix. Then the acknowledgment backlog and parked acknowledgment cases
+       below.
      - ctail equals rtail on every queue at the end of each part, and an
        acknowledgment of each of the 64 tags is then dropped and counted, so
        every tag was free
@@ -241,8 +242,9 @@ The ``config`` run holds these cases, each ending at a quiet point:
 A hot queue at 48-cycle acknowledgments holds about 53 slots pending, and a
 response stall can add only the two places of the response buffer, so
 ``WINDOW`` cannot be reached within the bridge's 48 cycles. The ``WINDOW``
-case therefore holds one acknowledgment for about 75 cycles. It is the only
-place where the bench breaks its own 48-cycle rule.
+case therefore holds one acknowledgment for about 75 cycles. It and the
+parked acknowledgment case are the only places where the bench breaks its
+own 48-cycle rule.
 
 Cache timing cases
 ~~~~~~~~~~~~~~~~~~
@@ -251,7 +253,8 @@ Four cases check rules of the queue state cache that change only when
 or where something happens, not what a response holds. Each runs in every
 bank and can also be run alone as ``+test=cleaner``,
 ``+test=doorbell_refetch``, ``+test=doorbell_yield`` or
-``+test=ack_backlog``.
+``+test=ack_backlog``. A fifth, run alone as ``+test=ack_park``, puts
+every tag through the tag table's drain in both lanes.
 
 - Cleaner (in ``latency``). A bank holds one dirty queue in every entry
   but one, whose queue has just been configured again, and then idles for
@@ -290,6 +293,27 @@ bank and can also be run alone as ``+test=cleaner``,
   acknowledgment sub-slot, up to four deep. The four early queues move by
   two every pass, so every entry waits at every depth. ``CFG_RD`` of every
   queue then checks ctail against the model.
+- Parked acknowledgments (in ``skew``). The drain is seen at the ports
+  only through the acknowledgments it delivers, so every tag must be
+  parked at least once in each lane. In bank 0 and then in bank 1, 64
+  queues of one macro take one ``ENQ`` each with the acknowledgment held,
+  so all 64 tags are in use and most of the queues are evicted. The
+  acknowledgments are then released one a cycle in tag order. Once the
+  first refetches have settled, each refetch evicts a settled dirty entry
+  of the same macro, and a refill from that macro waits for the
+  write-back, so the bank takes only one acknowledgment every other
+  cycle. Its refetch FIFO fills, ``ack_ready`` drops, and every later
+  acknowledgment of the bank is parked until the drain delivers it. A
+  second pass starts the release at tag 32. After each pass ``CFG_RD`` of
+  every queue must read ctail equal to rtail. Like the ``WINDOW`` case,
+  this case holds acknowledgments past the bridge's 48 cycles, up to 144
+  cycles after the write.
+
+  Counted with a print in a scratch copy of the tag table, each pass
+  parks 46 tags in its bank: tags 18 to 63 in the first pass and tags 50
+  to 63 and 0 to 31 in the second. Every tag 0 to 63 is therefore parked
+  in bank 0, which the even lane serves, and in bank 1, which the odd lane
+  serves.
 
 Review findings
 ---------------
@@ -346,12 +370,12 @@ Running and debugging
 
 The sign-off bench check builds the bench with Verilator and runs each
 entry of the bench's plusargs once, ``+test=NAME``. Sign-off allows twelve
-runs, so new cases join an existing run. In the last bench check of run
-record 010 the twelve runs took 15.2 seconds together on a loaded machine,
-9.8 of them in the two ``wrap`` runs, which need one ``ENQ`` a cycle for
-every step of the pointers, and 1.2 and 2.0 in ``latency`` and ``skew``
-(59,846 and 65,337 cycles). ``+seed=N`` changes the
-random traffic.
+runs, so new cases join an existing run. In the bench check of run record
+010 after the parked acknowledgment case was added, the twelve runs took
+11.5 seconds together on a loaded machine, 7.2 of them in the two ``wrap``
+runs, which need one ``ENQ`` a cycle for every step of the pointers, and
+1.1 and 1.8 in ``latency`` and ``skew`` (59,846 and 67,677 cycles).
+``+seed=N`` changes the random traffic.
 ``+trace_queue=Q`` prints every event of queue ``Q`` and the model's doorbell
 decisions, and ``+trace_from=C`` prints the ports for 40 cycles from cycle
 ``C``.
@@ -373,11 +397,13 @@ Not covered
   power only. An enable that is high in more cycles than needed changes no
   port, so no run can see it.
 - Whether an acknowledgment waits in the tag table, and which drain lane
-  delivers it, is not visible at the ports. The bench crowds banks of both
-  parities so that both lanes work, but a fault in one lane for one tag is
-  met only when the random traffic happens to park that tag. Tags are
-  issued lowest first, and in the runs counted for run record 010 no
-  acknowledgment of tags 39 to 41, 44 to 46 or 48 to 63 was parked.
+  delivers it, is not visible at the ports. The parked acknowledgment case
+  parks every tag 0 to 63 in bank 0 and in bank 1, so a lane that loses
+  or misdelivers one tag is seen there. It parks them one bank at a time,
+  so the two lanes deliver parked tags in the same cycle only in the
+  random traffic of ``skew``, which parks tags 0 to 38 and a few above
+  (counted at sign-off's seed: 42 and 43 in the even lane, 47 in the odd
+  lane). Banks 2 and 3 park only tags of that random traffic.
 - The order of a ``DEQ`` and a doorbell that meet in one cycle is accepted
   either way, as the specification allows. The case itself is not forced.
 - The command sender never answers a credit later than the next cycle in a
