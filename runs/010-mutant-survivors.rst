@@ -74,7 +74,9 @@ added, outside the repository.
      - the drain's pick ignores tag 46 in one lane when it is parked in the
        tag table, so its acknowledgment is lost
      - tags are issued lowest first, and no run parks tag 46
-     - none, left (below)
+     - parked acknowledgments, in ``skew`` (added later, section Parked
+       acknowledgments): "bank 0 pass 0: queue 496 has ctail 0 short of
+       rtail 1 after its parked acknowledgment"
 
 The four cases are described in the test plan, section Cache timing cases.
 The bench already has the twelve runs that sign-off allows, so the cases
@@ -106,7 +108,8 @@ Survivors left
   ``CFG_WR`` every 23 commands, the same over all banks interleaved, and
   one bank interleaved with cached queues of the others. The refetches
   never backed up far enough, and they parked at most tags 8 and 19, so no
-  case was kept. A stimulus that parks every tag is still to be found.
+  case was kept at first. The case of section Parked acknowledgments now
+  catches it.
 
 Mutant runs
 -----------
@@ -150,6 +153,18 @@ Mutant runs
      - 20 of 20
      - 3
      - 519 s
+   * - parked acknowledgments (5d57ee5)
+     - default
+     - 30 of 30
+     - 19 of 20
+     - 101
+     - 477 s
+   * - parked acknowledgments (5d57ee5)
+     - seed 2
+     - 30 of 30
+     - 20 of 20
+     - none
+     - 479 s
 
 The first default run was built before the doorbell refetch bound gained
 its cycle of crossing jitter (3 to 4), which the final runs include. In the
@@ -174,9 +189,102 @@ Bench check
 The twelve runs took 15.2 s together on a loaded machine; ``latency`` grew
 from 15,009 to 59,846 cycles and ``skew`` from 26,237 to 65,337.
 
+Parked acknowledgments
+----------------------
+
+Survivor 3 of the seed-2 draw holds ``tag_ready[46]`` at 0 in the drain's
+pick (``pick_mask``). A parked acknowledgment of tag 46 is then never
+picked, so its queue's ctail stops and the tag is never freed. The
+specification's acknowledgment path has the drain deliver every filled
+tag, so a test only has to park tag 46 in the lane that the mutant
+breaks and then read the queue. The stimuli above kept every
+acknowledgment inside the bridge's 48 cycles, and none of them parked tag
+46.
+
+The new case, parked acknowledgments in ``skew`` (test plan, section Cache
+timing cases), holds the acknowledgments instead. In bank 0 and then in
+bank 1, 64 queues on one macro take one ``ENQ`` each with the
+acknowledgment held, so all 64 tags are in use and most of the queues are
+evicted. The acknowledgments are released one a cycle in tag order. After
+the first few refetches, each one evicts a settled dirty entry of the same
+macro and its refill waits for the write-back, so the bank takes one
+acknowledgment every other cycle. The refetch FIFO reaches seven entries
+after 18 acknowledgments, ``ack_ready`` drops, and every later
+acknowledgment of the bank is parked. A second pass releases from tag 32,
+so the 18 tags that went straight to the bank in the first pass are parked
+in the second. ``CFG_RD`` of every queue then checks ctail against rtail
+and the model. Like the ``WINDOW`` case, the case holds acknowledgments
+past the bridge's 48 cycles, up to 144 cycles after the write. It added
+2,340 cycles to ``skew``. The RTL is unchanged.
+
+We counted parked tags with a print on every parked tag in a scratch copy
+of the tag table, outside the repository. The ``skew`` rows are at
+sign-off's seed, and the case alone parked the same tags at ``+seed`` 1,
+2 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Even lane
+     - Odd lane
+   * - ``skew`` before the case
+     - 0 to 38, 42, 43
+     - 0 to 38, 47
+   * - ``skew`` with the case
+     - 0 to 63
+     - 0 to 63
+   * - the case alone (``+test=ack_park``)
+     - 0 to 63 (bank 0)
+     - 0 to 63 (bank 1)
+
+The case alone parks 46 tags in each pass (184 in all), tags 18 to 63 in
+the first and 50 to 63 and 0 to 31 in the second. In the same scratch
+copy, a pick that skips tag 46 in lane 0, and then one that skips it in
+lane 1, failed both ``ack_park`` and ``skew``, for example::
+
+   BENCH FAIL cycle 67549 (61401.587 ns) test skew: request 23319 issued at cycle 67542: CFG_RD queue 497: seen head 0 ctail 0; model allows head 0, ctail 1..1 (rtail 1)
+   BENCH FAIL cycle 67566 (61417.040 ns) test skew: bank 1 pass 0: queue 497 has ctail 0 short of rtail 1 after its parked acknowledgment
+
+These commands were run one at a time on the bench of commit 5d57ee5,
+with three cores:
+
+::
+
+   signoff run signoff/aqe.toml --only lock,design,bench --out build/signoff/bench -j 3
+   signoff run signoff/aqe.toml --only mutants --seed 2 --out build/signoff/mutants2 -j 3
+   signoff run signoff/aqe.toml --only mutants --out build/signoff/mutants1 -j 3
+   make assertion-faults
+
+The bench check passed design 14 of 14 and bench 16 of 16, with
+``bench_cmd_per_kcycle`` 998, ``bench_ack_per_kcycle`` 998 and
+``bench_idle_latency_cycles`` 7 as before. The lock check had no lock
+file to compare and gave N/A. The twelve runs took 11.5 s together
+(``rtl_simulation_s``), and ``skew`` grew from 65,337 to 67,677 cycles.
+The seed-2 mutant check caught mutant 3 in ``skew``, and its run log reads:
+
+::
+
+   BENCH FAIL cycle 66145 (60125.351 ns) test skew: bank 0 pass 0: queue 496 has ctail 0 short of rtail 1 after its parked acknowledgment
+
+The reports read:
+
+::
+
+   default: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+            95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   seed 2:  100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+            100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+In the seed-2 draw the check again proved mutants 21 and 107 equivalent.
+The default draw's only survivor is still 101. ``make assertion-faults``
+passed 24 of 24, ``skew`` included, from the all-ones start.
+
 Not checked
 -----------
 
 - The cases were run only at four banks, the size of the frozen design.
+  The parked acknowledgment case keeps its queues inside a bank at eight
+  banks too, but was not run there.
 - Coverage and the gate-level runs were not repeated with the new cases.
 - Only the default draw and seed 2 were run.
