@@ -217,7 +217,7 @@ and the model. Like the ``WINDOW`` case, the case holds acknowledgments
 past the bridge's 48 cycles, up to 144 cycles after the write. It added
 2,340 cycles to ``skew``. The RTL is unchanged.
 
-We counted parked tags with a print on every parked tag in a scratch copy
+Parked tags were counted with a print on every parked tag in a scratch copy
 of the tag table, outside the repository. The ``skew`` rows are at
 sign-off's seed, and the case alone parked the same tags at ``+seed`` 1,
 2 and 3:
