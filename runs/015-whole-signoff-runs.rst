@@ -116,6 +116,63 @@ The project's own checks on the same layout:
     FAIL rsp_ready hold fall clk: view 156.43 ps, block 150.20 ps, +6.23 ps apart
     FAIL rsp_ready hold rise clk: view 171.29 ps, block 164.28 ps, +7.00 ps apart
 
+Run signoff-7
+-------------
+
+Run signoff-7 is ``make signoff SIGNOFF_CORES=8 FLOW_THREADS=8`` on commit
+4a21fee, in a fresh clone with an empty build folder and the machine to
+itself, without ``--record``, so the record check compared the run against
+the ``runs/signoff.csv`` that signoff-6 wrote. Against signoff-6 it adds
+only the views' timer setting of record 014; the RTL, constraints and
+layout scripts are the same. It took 2 h 13 min (03:18:37 to 05:31:54): the
+command's two timing audits, 7,100 s at ``-j 8``, are the long pole. The
+flow gave the same DEF as signoff-6 (md5 e6d60257), so the layout is the
+same.
+
+The command's verdict was SIGNOFF OPEN, exit 0::
+
+    OPEN  goals        3 of 5 items passed, 0 s
+            fail bench_min_cmd_per_kcycle: 998 (at least 1000) [open: ...]
+            fail bench_min_ack_per_kcycle: 998 (at least 1000) [open: ...]
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_cmd_per_kcycle=998 bench_ack_per_kcycle=998 bench_idle_latency_cycles=7 synth_cells=1.3184e+05 die_area_um2=75484 core_area_um2=73095 cell_area_um2=24793 wire_length_um=1.4568e+06 power_mw=148.16 period_ns=0.909 setup_slack_ns=0.031655 hold_slack_ns=0.010559 timed_endpoints=1.3028e+05 exceptions=14 excepted_endpoints=246 max_delays_ns=11.909
+    SIGNOFF OPEN aqe (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every check but goals passed, and the record check found all 18 figures
+as signoff-6 recorded them. Each figure of report.json equals signoff-6's:
+setup +31.7 ps at SS, hold +10.6 ps at FF, shift setup +4.80 ns, port
+skew 14.9 ps, clock slew 38.8 ps, power 148.16 mW, VDD drop 1.17%
+(8.16 mV), 155,392 placed cells, 24,793.3 um2 of cells, 1.457 m of wire.
+The mutant check kept survivor 101 alone in the default draw.
+
+Every one of the project's own checks passed on the same layout:
+
+- floorplan and scan: 8 passed, 0 failed
+- flow: 10 passed, 0 failed (0 router markers, setup +30.83 ps at SS,
+  hold +10.68 ps at FF)
+- equivalence of the routed netlist with the RTL: EQUIVALENT (exit 0)
+- scan shift: 16 passed, 0 failed
+- reset X-check: RESET KNOWN PASS
+- clock gates: 12 passed, 0 failed
+- clock tree: 4 passed, 0 failed (clk skew 23.7 ps, insertion 335.0 ps;
+  host_clk 6.8 ps and 338.4 ps)
+- cell audit: 0 unapproved cells in the synthesized and scan netlists,
+  SLVT 13.2% synthesized
+- abstract: every item passed
+- Liberty: passed at every corner::
+
+    setup      1218           -0.27  scan_in[2] fall (view -34.08, block -33.81)
+    hold       1214           +0.26  scan_in[11] fall (view 151.50, block 151.24)
+    latest     1430           +0.89  hw_data[149] fall (view 584.07, block 583.18)
+    earliest   1430           -0.68  scan_out[12] fall (view 619.32, block 620.00)
+    liberty: PASS
+
+  with largest hold gaps of +0.26 ps at SS, +0.19 ps at TT and -0.14 ps at
+  FF, against +7.00, +4.76 and +3.19 ps in signoff-6.
+
+In signoff-7 the only items that fail are the two rate goals, which four
+different attempts have missed (records 004 and 009).
+
 Release runs
 ------------
 
