@@ -213,3 +213,15 @@ A dash means the stage did not produce the figure.
      - 155,392
      - 24,793 (cells)
      - `015 <015-whole-signoff-runs.rst>`__
+   * - signoff-7
+     - 4a21fee
+     - 4
+     - whole make signoff from a clean checkout, compared against the record of signoff-6; SIGNOFF OPEN, goals alone open; every own check passing
+     - +31.7 (sign-off, SS)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 0
+     - drc pass; 0 router markers
+     - 155,392
+     - 24,793 (cells)
+     - `015 <015-whole-signoff-runs.rst>`__
