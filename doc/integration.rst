@@ -371,8 +371,8 @@ View checks
 the port table of the Khovsgol-AQE interface note (section Ports), and times the routed netlist with the
 SPEF at each corner to compare every port arc of that corner's view, at
 zero slew and a 5 fF load. A view arc may differ from the block's own
-figure by at most 2 ps. On signoff-6 (run record 015) the abstract passes,
-and the largest gaps were:
+figure by at most 2 ps. On signoff-7 (run record 015) the abstract and the
+three Liberty views pass, with these largest gaps, view minus block:
 
 .. list-table::
    :header-rows: 1
@@ -382,25 +382,23 @@ and the largest gaps were:
      - hold, 1,214 arcs
      - clock to output, 2,860 arcs
    * - SS
-     - +0.38 ps
-     - +7.00 ps
-     - +0.89 ps
-   * - TT
+     - -0.27 ps
      - +0.26 ps
-     - +4.76 ps
-     - +0.82 ps
+     - +0.89 / -0.68 ps
+   * - TT
+     - -0.18 ps
+     - +0.19 ps
+     - +0.82 / -0.63 ps
    * - FF
-     - +0.17 ps
-     - +3.19 ps
-     - +0.68 ps
+     - +0.14 ps
+     - -0.14 ps
+     - +0.68 / -0.37 ps
 
-Two hold arcs at every corner exceed the tolerance, those of ``rsp_ready``
-(both edges), which are 3.2 to 7.0 ps above the block's figure (on route-5
-``db_valid`` rising was a third).
-The views follow the router's timer there, which computes those paths a
-little differently from OpenSTA. The view asks for more hold than OpenSTA
-finds, so a top timed on the views repairs a little more hold than flat
-timing would.
+The views are written with each input of a gate timed on its own, as
+sign-off's timer does. Before that setting, the hold arcs of ``rsp_ready``
+asked for 3.2 to 7.0 ps more than the block needs, because the writer took
+two inputs of one gate that carry the same signal as switching together
+(run record 014).
 
 Power
 -----
