@@ -10,14 +10,14 @@ banks of six ECC-protected 256x64 SRAMs (24 macros).
 
 ![Routed layout](doc/images/aqe_layout.png)
 
-The picture shows the routed layout of run signoff-6 with cells (grey) and
+The picture shows the routed layout of runs signoff-6 and signoff-7 (the same DEF) with cells (grey) and
 macros (yellow) only. The notch for the host bridge is at the top right, the
 eight macro columns stand in pairs below the notch line, the command and
 response pins are on the left edge (cyan), the host write and
 acknowledgment pins on the bottom edge (red), and the doorbell pins on the
 notch's inner edges. `make picture` draws it.
 
-**The design is not signed off. The last whole `make signoff` from a clean checkout (run signoff-6, commit b9eb0a8) gave SIGNOFF FAIL: the spread workload's rate is open at 998 of 1,000 per kcycle, and the record check failed on a pending row that the run's own `--record` left unused (record 015). Every other sign-off check passed. Of the project's own checks, only the Liberty comparison of the hand-off views fails. The RTL is frozen at commit c071823.**
+**The design is not signed off. The last whole `make signoff` from a clean checkout (run signoff-7, commit 4a21fee) gave SIGNOFF OPEN: every sign-off check passed but goals, where the spread workload's rate is open at 998 of 1,000 per kcycle, and the record check found every figure as recorded (record 015). Every one of the project's own checks passed on the same layout, the Liberty comparison of the hand-off views included. The RTL is frozen at commit c071823.**
 
 ## Release 1.0
 
@@ -35,12 +35,13 @@ while the items below stay open.
 
 ## Targets and results
 
-Every figure comes from run signoff-6: one whole `make signoff` from a
-clean checkout of commit b9eb0a8 with an empty build folder, sign-off
-1.6d (run record 015). The rate figures over seeds 1 to 5 come from run
+Every figure comes from run signoff-7: one whole `make signoff` from a
+clean checkout of commit 4a21fee with an empty build folder, sign-off
+1.6d (run record 015). Its layout and figures equal those of signoff-6
+(commit b9eb0a8, the same DEF). The rate figures over seeds 1 to 5 come from run
 record 009.
 
-| Target | Specification | Measured in signoff-6 |
+| Target | Specification | Measured in signoff-7 |
 |---|---|---|
 | Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +31.7 ps at SS (the `scan_in[0]` path under its 909 ps bound); flow +30.8 ps |
 | Hold at SS and FF, 8 ps uncertainty | >= 0 | +31.8 ps at SS, +10.6 ps at FF, both modes |
@@ -67,25 +68,32 @@ four banks is the count nearer the estimate.
 
 ## What is closed and what is open
 
-Closed, on the layout of signoff-6 unless stated:
+Closed, on the layout of signoff-7 unless stated:
 
 - The specification, interface, three design reviews and test plan
   (doc/), the Murphi models (`make model`, outside CI), the RTL at full
   size, the testbench and reference model.
-- Sign-off checks that pass in signoff-6: size, design, bench, coverage,
+- Sign-off checks that pass in signoff-7: size, design, bench, coverage,
   mutants, gatesim, equiv, rtl, structure, crossings, placement, macros,
   grid, routing, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-  constrained, exceptions, power, ir and drc. lock passes in the working
+  constrained, exceptions, power, ir, drc and record (all 18 figures as
+  signoff-6 recorded them). lock passes in the working
   copy (`signoff lock`); a clone has no locked folder to compare.
 - Own checks that pass on the same layout: floorplan and scan, flow,
   equivalence, scan shift, reset X-check, clock gates, clock tree, cell
-  audit and the abstract check.
+  audit, the abstract check and the Liberty check (largest gap 0.89 ps
+  against a 2 ps tolerance; the views' writer now times each gate input on
+  its own, as sign-off does, record 014).
 - Findings of the closure review: the RTL assertions are quiet from an
   all-ones start and fire on planted faults (record 011); the notch pin
   markers are gone and the flow check excludes none (record 013); the
   clock-tree check passes with the chains in clock-tree order, 3,130 hold
   buffers in place of 16,347, and register setup +30.8 ps in place of
-  +18.7 ps (record 012).
+  +18.7 ps (record 012); mutant survivors 17, 20 and 103, and 26, 98 and
+  3 of the second draw, are caught by new cases (record 010). The case
+  for 3 parks every tag 0 to 63 in both drain lanes; it joined the bench
+  after signoff-7 (commit 2ad4762), and its mutant runs are those of
+  record 010.
 
 Open, each listed in `signoff/pending`:
 
@@ -94,14 +102,9 @@ Open, each listed in `signoff/pending`:
   004) and one on the credit loop (record 009, where 24 entries gave the
   same rate). The cause is the 2 or 3 cycles a window in which no bank
   offers retire a result.
-- record: signoff-6 renewed `runs/signoff.csv`, and no whole run has yet
-  compared against the renewed file.
-- views-check: the Liberty views' hold arcs of `rsp_ready` are 3.2 to
-  7.0 ps above the block's own timing, against a 2 ps tolerance, on the
-  safe side (records 014 and 015).
 - mutant-survivors: survivor 101 (an entry clock gate held open) changes
-  no port, and survivor 3 of the second draw (tag 46 never picked while
-  parked) has no test that parks that tag (record 010).
+  no port, so no test at the ports can see it (record 010). The mutant
+  check passes with it (30 of 30 and 19 of 20).
 
 Known weaknesses, left as they are:
 
