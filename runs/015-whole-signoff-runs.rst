@@ -186,3 +186,9 @@ audit 40 minutes in and the shift audit not started, because at two cores
 the audits would not have ended within the working session. The release
 verdict is therefore not on record. A release run needs the machine to
 itself and about two hours at ``-j 8``.
+
+A fourth start, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 44c6013, began at 04:57 beside the last half hour of signoff-7's
+timing audits, marked to go first if memory ran out. Memory ran out at
+05:10 (1.6 GB left), and the kernel ended that command's process (9.4 GB);
+signoff-7 went on. The start decided nothing, and its clone was deleted.
