@@ -110,6 +110,9 @@ Known weaknesses, left as they are:
 
 - The refetch FIFO's overflow assertion has no planted fault that the
   bench can trip (record 011).
+- The parked acknowledgment case parks tags in banks 0 and 1 only, at four
+  banks. Parking in banks 2 and 3, and both drain lanes delivering parked
+  tags in one cycle, are met only by the random traffic (record 010).
 - The macros' power and every path through them are estimates: the SRAM
   has a typical-only timing view and no power model of its own.
 - VDD drops 1.17%, more than the specification's 1% share for the block;
