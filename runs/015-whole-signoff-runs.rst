@@ -192,3 +192,39 @@ commit 44c6013, began at 04:57 beside the last half hour of signoff-7's
 timing audits, marked to go first if memory ran out. Memory ran out at
 05:10 (1.6 GB left), and the kernel ended that command's process (9.4 GB);
 signoff-7 went on. The start decided nothing, and its clone was deleted.
+
+Run signoff-8: the release run
+------------------------------
+
+Run signoff-8 is ``make signoff SIGNOFF_CORES=8 FLOW_THREADS=8
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit 44c6013 with an empty
+build folder, started when signoff-7 had ended, with the machine to itself
+(05:32:02 to 07:53:22). Against signoff-7 it adds the parked acknowledgment
+case of record 010 and documents. The flow gave the same DEF again (md5
+e6d60257), and every figure of report.json equals signoff-7's but the
+bench's simulation time (13.3 s against 9.9 s, with the longer ``skew``
+run).
+
+The release bars fail on any open item, so the verdict is SIGNOFF FAIL, on
+the two rate goals alone::
+
+    FAIL  goals        3 of 5 items passed, 0 s
+            fail bench_min_cmd_per_kcycle: 998 (at least 1000) [open: ...]
+            fail bench_min_ack_per_kcycle: 998 (at least 1000) [open: ...]
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL aqe (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, record included. The mutant check, now with the
+parked case, gave::
+
+    all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    control  95 % (at least 70), 19 of 20 caught; survivor 101 (control)
+
+Every one of the project's own checks passed again on that layout:
+floorplan and scan 8 of 8, flow 10 of 10, equivalence EQUIVALENT, scan
+shift 16 of 16, RESET KNOWN PASS, clock gates 12 of 12, clock tree 4 of 4,
+0 unapproved cells, abstract PASS, and Liberty PASS at SS, TT and FF. Make
+ends with status 2 because the command failed.
+
+Release 1.0 is commit 44c6013, the commit of signoff-8. It is released from
+that routed database, not signed off: the rate goals are open.

@@ -225,3 +225,15 @@ A dash means the stage did not produce the figure.
      - 155,392
      - 24,793 (cells)
      - `015 <015-whole-signoff-runs.rst>`__
+   * - signoff-8
+     - 44c6013
+     - 4
+     - release run: whole make signoff --release from a clean checkout; SIGNOFF FAIL on the open rate goals alone (release bars), every other check and every own check passing
+     - +31.7 (sign-off, SS)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 0
+     - drc pass; 0 router markers
+     - 155,392
+     - 24,793 (cells)
+     - `015 <015-whole-signoff-runs.rst>`__
