@@ -17,28 +17,28 @@ response pins are on the left edge (cyan), the host write and
 acknowledgment pins on the bottom edge (red), and the doorbell pins on the
 notch's inner edges. `make picture` draws it.
 
-**The design is not signed off. The last whole `make signoff` from a clean checkout (run signoff-7, commit 4a21fee) gave SIGNOFF OPEN: every sign-off check passed but goals, where the spread workload's rate is open at 998 of 1,000 per kcycle, and the record check found every figure as recorded (record 015). Every one of the project's own checks passed on the same layout, the Liberty comparison of the hand-off views included. The RTL is frozen at commit c071823.**
+**The design is not signed off. The last whole `make signoff` from a clean checkout without the release bars (run signoff-7, commit 4a21fee) gave SIGNOFF OPEN: every sign-off check passed but goals, where the spread workload's rate is open at 998 of 1,000 per kcycle, and the record check found every figure as recorded (record 015). Every one of the project's own checks passed on the same layout, the Liberty comparison of the hand-off views included. The release run signoff-8 (commit 44c6013, release 1.0) gave SIGNOFF FAIL on the same two goals alone. The RTL is frozen at commit c071823.**
 
 ## Release 1.0
 
-Release 1.0 is commit b9eb0a8, tagged `v1.0`, whose whole `make signoff`
-from a clean checkout is run signoff-6. It is released from that routed
-database and is not signed off, because the spread workload's rate (998 of
-1,000 per kcycle), the Liberty views' `rsp_ready` hold arcs and two mutant
-survivors are open, as listed below. `signoff run signoff/aqe.toml
---release` was started three times on the layout of signoff-6 and gave no
-verdict: the machine's memory ended the first two while the whole run went
-beside them, and the third was stopped with its two timing audits
-unfinished, since they would have run past the working session (record
-015). The release bars fail on any open item, so that run cannot pass
-while the items below stay open.
+Release 1.0 is commit 44c6013, tagged `v1.0`. Its whole `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout is run signoff-8, and the
+release is made from that routed database (the same DEF as signoff-6 and
+signoff-7). It is not signed off. The release verdict is SIGNOFF FAIL,
+because the release bars fail on any open item, and the two rate goals of
+the spread workload (998 of 1,000 per kcycle) are open. Every other
+sign-off check passed in that run, record included, and so did every own
+check, the abstract and Liberty checks of the hand-off views included
+(record 015). Survivor 101 of the mutant check is listed in
+`signoff/pending` but does not fail the check (95%, 19 of 20 control
+mutants, against a bar of 70%).
 
 ## Targets and results
 
 Every figure comes from run signoff-7: one whole `make signoff` from a
 clean checkout of commit 4a21fee with an empty build folder, sign-off
 1.6d (run record 015). Its layout and figures equal those of signoff-6
-(commit b9eb0a8, the same DEF). The rate figures over seeds 1 to 5 come from run
+(commit b9eb0a8) and of the release run signoff-8 (commit 44c6013): the same DEF. The rate figures over seeds 1 to 5 come from run
 record 009.
 
 | Target | Specification | Measured in signoff-7 |
@@ -92,8 +92,8 @@ Closed, on the layout of signoff-7 unless stated:
   +18.7 ps (record 012); mutant survivors 17, 20 and 103, and 26, 98 and
   3 of the second draw, are caught by new cases (record 010). The case
   for 3 parks every tag 0 to 63 in both drain lanes; it joined the bench
-  after signoff-7 (commit 2ad4762), and its mutant runs are those of
-  record 010.
+  after signoff-7 (commit 2ad4762), and signoff-8's mutant check ran with
+  it (30 of 30, and 19 of 20 with survivor 101 left).
 
 Open, each listed in `signoff/pending`:
 
