@@ -3,7 +3,9 @@ kit = "asap7"
 cells = 160000
 
 [limits]
-ir_drop_pct = 2
+# The block's share of the 2% per rail: the drops of the block and of the
+# NIC grid above its M7 pins add, and the specification gives each level 1%.
+ir_drop_pct = 1
 
 [power]
 macro_mw.fakeram_256x64 = 2.0
