@@ -408,9 +408,8 @@ M8 straps should cross them at most every 20 um. The block uses no signal
 routing above M7.
 
 The static drop limit is 2% per rail, and the drops of the two levels add.
-The plan split it evenly, 1% (7 mV) to each level. The routed block
-measures more than its share on VDD (run record 015), so the NIC's grid
-has what is left of the 2%:
+It is split evenly, 1% (7 mV) to each level. The block keeps to its share
+on both rails (run record 016), so the NIC's grid has its full 7 mV:
 
 .. list-table::
    :header-rows: 1
@@ -419,11 +418,11 @@ has what is left of the 2%:
      - block, from its M7 pins down (measured)
      - NIC grid, down to the block's M7 pins
    * - VDD
-     - 8.2 mV (1.17%)
-     - at most 5.8 mV
+     - 3.87 mV (0.55%)
+     - 7 mV (1%)
    * - VSS
-     - 6.4 mV (0.92%)
-     - at most 7.5 mV
+     - 4.08 mV (0.58%)
+     - 7 mV (1%)
 
 The block's own check feeds the grid along the whole M7 straps, so the drop
 along M7 between the NIC's M8 landings falls in the NIC's share. The block

@@ -338,16 +338,12 @@ each macro of a pair, so the band below the notch line holds eight columns.
   room for five hold buffers on each macro input. Each macro output
   register is placed within 20 um of the macro pins.
 - The power grid has M1 and M2 rails, and M5 (0.12 um), M6 (0.288 um) and
-  M7 (0.544 um) straps. Their pitches are derived in the grid script from
-  the drop budget of each rail (a strip of width s fed from both ends by a
-  uniform load J drops J s r L^2 / 8), sharing the budget 0.4, 0.3 and 0.2
-  over M5, M6 and M7. At 1.0 uW a cell this gave 25.152, 8.576 and 20.544 um
-  for 14 mV a rail, which dropped 4.08% in sign-off (run record 007). The M5
-  and M7 pitches are now sized for four times that load, and M6 keeps the
-  plain load's pitch, since a denser M6 overflowed global routing at the
-  notch: 12.576, 8.576 and 10.240 um. The M7 straps are the block's supply
-  pins, on which the NIC's M8 and M9 grid lands. The macros get a grid of
-  their own that reaches their M4 supply pins.
+  M7 (0.544 um) straps, at pitches of 6.672, 8.576 and 10.240 um, with an
+  M5 pair at every row end. The M5 pitch comes from the block's share of
+  the drop and the measured clusters of load (see IR budget). The M7 straps
+  are the block's supply pins, on which the NIC's M8 and M9 grid lands. The
+  macros get a grid of their own, 0.216 um M5 straps that reach their M4
+  supply pins.
 - Signals route within M1 to M7: signal wires from M2 to M7, reaching the
   cells' M1 pins through V1. M8 and M9 carry only the NIC's power.
 - Macro clock pins hang on the register clock tree, not on a tree of their
@@ -584,35 +580,53 @@ IR budget
 Static drop is judged at the typical corner (0.70 V), where 2% is 14 mV per
 rail. The drops of the block and of the NIC's grid above it add, so the block is
 held to 7 mV (1%) measured from its M7 pins, leaving the other 7 mV to
-the NIC (see the Khovsgol-AQE integration notes).
+the NIC (see the Khovsgol-AQE integration notes). The grid aims at 6.3 mV
+(0.9%), so that a tenth of the share is kept for the macro power, which is
+an estimate.
 
-- Power: 24 macros x 2.0 mW = 48 mW, and about 40 mW of logic (some 15,000
-  flops clocked in an average cycle at about 1 fJ, the clock tree and the
-  data switching). In all 88 mW, or 126 mA per rail.
-- Logic current density: 57 mA over the 41,300 um2 outside the macros is
-  1.4 uA/um2, and twice that is taken, 2.8 uA/um2, for the dense channels.
-- Drop in a strap fed from both ends is J x band x r x span^2 / 8. With the
-  platform's layer resistances this gives 0.03 mV in the M1 and M2 rails,
-  0.06 mV in M5 and 1.8 mV in M6 at a 30 um M7 pitch. The via stacks add
-  about 1.0 mV (four cuts at each M6 to M7 crossing), so the logic sees
-  about 2.9 mV.
-- A macro draws 2.9 mA. With an M7 pair over its column the current runs at
-  most 8.4 um along M6 (0.8 mV), and through the vias (0.6 mV) and M5
-  (0.1 mV), about 1.5 mV.
+The load is the measured one, 148 mW in the workload test at TT:
 
-The block's worst drop is about 3 mV, well inside its 7 mV, which leaves room
-for a power figure twice the estimate.
+- Each macro draws about 5.1 mW (the SRAM model's own power and the 2.0 mW
+  added for each), about 7 mA, and a column of three about 22 mA.
+- The standard cells draw 25.7 mW, 37 mA over the rows. Spread evenly this
+  would drop about 0.2 mV in the rails, but clock leaf buffers, clock gates
+  and port buffers gather in clusters that draw about 54 uA from one rail.
 
-Measured (run record 008): sign-off's power-grid analysis at the workload's
-147 mW, fed over the M7 pins, gives 10.3 mV (1.47%) on VDD and 5.2 mV
-(0.75%) on VSS. Both meet the 2% limit; VDD does not meet the block's own
-7 mV share above. The estimate above fell short in three ways that the runs
-showed: the macros draw about 5.1 mW each in the workload, not 2.0; the
-rails and the via stacks into them, not M6, carry most of the drop; and rows
-that end beside a macro column or at the notch were fed from one side. The
-grid script now sizes M5 and M7 for four times the assumed load and puts an
-M5 pair at every row end. The NIC's grid therefore keeps to 3.7 mV on VDD
-and 8.8 mV on VSS (see the Khovsgol-AQE integration notes).
+The grid is sized from where the drop was measured to lie (run record
+016):
+
+- M1 and M2 rails and the via stacks into M5: 40% of 6.3 mV. A cluster of
+  current I midway between two M5 straps of its net drops I r L / 4 in the
+  rails (r = 27.9 ohm/um for M1 and M2 together), which gives an M5 pitch
+  of 6.672 um.
+- Row ends fed from one side: every row end, at a macro column, at the
+  notch and at the core's own sides, gets an M5 pair 0.3 um inside it.
+- Macros: their M5 straps are 0.216 um wide (four of each net over a
+  macro), for more cuts at the M4 and M6 crossings.
+- M6 (8.576 um) and M7 (10.240 um) carried under a tenth of the logic drop
+  and keep their pitches.
+
+Measured in sign-off's grid analysis, fed over the M7 pins (run record 016,
+grid-only run on commit 32cff8a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block share
+     - release 1.0 grid
+     - current grid
+   * - VDD
+     - 7 mV (1%)
+     - 8.16 mV (1.17%)
+     - 3.87 mV (0.55%)
+   * - VSS
+     - 7 mV (1%)
+     - 6.42 mV (0.92%)
+     - 4.08 mV (0.58%)
+
+The worst nodes are now macros, so the margin rests on the macro power
+estimate; logic reaches 3.5 mV.
 
 Scan chains
 ~~~~~~~~~~~

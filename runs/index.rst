@@ -237,3 +237,27 @@ A dash means the stage did not produce the figure.
      - 155,392
      - 24,793 (cells)
      - `015 <015-whole-signoff-runs.rst>`__
+   * - grid-a
+     - 32cff8a
+     - 4
+     - routed with the grid for the 1% share (M5 at 6.672 um, pairs at the core's sides, 0.216 um macro straps); ir check alone: VDD 3.87 mV, VSS 4.08 mV; kept
+     - +31.8 (flow, SS)
+     - 0
+     - +11.8 (flow, FF)
+     - 0
+     - 0 router markers
+     - 154,180
+     - 24,704 (cells)
+     - `016 <016-grid-for-the-block-share.rst>`__
+   * - grid-b
+     - -
+     - 4
+     - as grid-a with 0.12 um macro straps at twice the count; ir check alone: VDD 3.83 mV, VSS 3.65 mV; setup under release 1.0's, not kept
+     - +28.4 (flow, SS)
+     - 0
+     - +10.6 (flow, FF)
+     - 0
+     - 0 router markers
+     - 156,590
+     - 24,816 (cells)
+     - `016 <016-grid-for-the-block-share.rst>`__
