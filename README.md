@@ -19,19 +19,18 @@ notch's inner edges. `make picture` draws it.
 
 **The design is not signed off. The last whole `make signoff` from a clean checkout without the release bars (run signoff-7, commit 4a21fee) gave SIGNOFF OPEN: every sign-off check passed but goals, where the spread workload's rate is open at 998 of 1,000 per kcycle, and the record check found every figure as recorded (record 015). Every one of the project's own checks passed on the same layout, the Liberty comparison of the hand-off views included. The release run signoff-8 (commit 44c6013, release 1.0) gave SIGNOFF FAIL on the same two goals alone. The RTL is frozen at commit c071823.**
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 44c6013, tagged `v1.0`. Its whole `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout is run signoff-8, and the
-release is made from that routed database (the same DEF as signoff-6 and
-signoff-7). It is not signed off. The release verdict is SIGNOFF FAIL,
-because the release bars fail on any open item, and the two rate goals of
-the spread workload (998 of 1,000 per kcycle) are open. Every other
-sign-off check passed in that run, record included, and so did every own
-check, the abstract and Liberty checks of the hand-off views included
-(record 015). Survivor 101 of the mutant check is listed in
-`signoff/pending` but does not fail the check (95%, 19 of 20 control
-mutants, against a bar of 70%).
+A release is named by its commit; the repository holds no release tags.
+
+| Release | Commit | Runs | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | 44c6013 | signoff-8, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (record 015) | SIGNOFF FAIL on the two open rate goals alone (the release bars fail on any open item); every other check and every own check passed | first release: routed, timing closed at SS and FF, hand-off views checked |
+
+Release 1.0 is not signed off. The release is made from the routed database
+of signoff-8, the same DEF as signoff-6 and signoff-7. Survivor 101 of the
+mutant check is listed in `signoff/pending` but does not fail the check
+(95%, 19 of 20 control mutants, against a bar of 70%).
 
 ## Targets and results
 
