@@ -2,16 +2,16 @@ name,figure,value
 aqe,bench_ack_per_kcycle,998
 aqe,bench_cmd_per_kcycle,998
 aqe,bench_idle_latency_cycles,7
-aqe,cell_area_um2,24793.3
+aqe,cell_area_um2,24703.5
 aqe,core_area_um2,73094.8
 aqe,die_area_um2,75483.6
 aqe,excepted_endpoints,246
 aqe,exceptions,14
-aqe,hold_slack_ns,0.010559
+aqe,hold_slack_ns,0.011551
 aqe,max_delays_ns,11.909
 aqe,period_ns,0.909
-aqe,power_mw,148.161
-aqe,setup_slack_ns,0.031655
+aqe,power_mw,148.305
+aqe,setup_slack_ns,0.036256
 aqe,synth_cells,131835
 aqe,timed_endpoints,130280
-aqe,wire_length_um,1.45678e+06
+aqe,wire_length_um,1.46453e+06
