@@ -409,7 +409,8 @@ routing above M7.
 
 The static drop limit is 2% per rail, and the drops of the two levels add.
 It is split evenly, 1% (7 mV) to each level. The block keeps to its share
-on both rails (run record 016), so the NIC's grid has its full 7 mV:
+on both rails (run signoff-9, run record 017), so the NIC's grid has its
+full 7 mV:
 
 .. list-table::
    :header-rows: 1
@@ -426,8 +427,8 @@ on both rails (run record 016), so the NIC's grid has its full 7 mV:
 
 The block's own check feeds the grid along the whole M7 straps, so the drop
 along M7 between the NIC's M8 landings falls in the NIC's share. The block
-draws 148.16 mW in the workload test at the typical corner (run record
-015):
+draws 148.31 mW in the workload test at the typical corner (run signoff-9,
+run record 017):
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +437,7 @@ draws 148.16 mW in the workload test at the typical corner (run record
      - power
      - how it is formed
    * - standard cells
-     - 25.69 mW
+     - 25.83 mW
      - cell Liberty at TT and the workload's activity
    * - 24 SRAM macros
      - 122.47 mW (estimate)

@@ -606,8 +606,9 @@ The grid is sized from where the drop was measured to lie (run record
 - M6 (8.576 um) and M7 (10.240 um) carried under a tenth of the logic drop
   and keep their pitches.
 
-Measured in sign-off's grid analysis, fed over the M7 pins (run record 016,
-grid-only run on commit 32cff8a):
+Measured in sign-off's grid analysis, fed over the M7 pins (run records 016
+and 017; the grid-only run and the whole run signoff-9 of commit 32cff8a
+give the same figures):
 
 .. list-table::
    :header-rows: 1

@@ -261,3 +261,15 @@ A dash means the stage did not produce the figure.
      - 156,590
      - 24,816 (cells)
      - `016 <016-grid-for-the-block-share.rst>`__
+   * - signoff-9
+     - 32cff8a
+     - 4
+     - whole make signoff --record from a clean checkout, release 1.1's grid; SIGNOFF OPEN, goals alone open; ir passes at the 1% share (VDD 3.87 mV, VSS 4.08 mV); every own check passing
+     - +36.3 (sign-off, SS)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 0
+     - drc pass; 0 router markers
+     - 154,180
+     - 24,704 (cells)
+     - `017 <017-release-1.1-runs.rst>`__

@@ -10,14 +10,14 @@ banks of six ECC-protected 256x64 SRAMs (24 macros).
 
 ![Routed layout](doc/images/aqe_layout.png)
 
-The picture shows the routed layout of runs signoff-6 and signoff-7 (the same DEF) with cells (grey) and
-macros (yellow) only. The notch for the host bridge is at the top right, the
+The picture shows the routed layout of run signoff-9 (commit 32cff8a) with
+cells (grey), macros (yellow) and the M7 supply straps. The notch for the host bridge is at the top right, the
 eight macro columns stand in pairs below the notch line, the command and
 response pins are on the left edge (cyan), the host write and
 acknowledgment pins on the bottom edge (red), and the doorbell pins on the
 notch's inner edges. `make picture` draws it.
 
-**The design is not signed off. The last whole `make signoff` from a clean checkout without the release bars (run signoff-7, commit 4a21fee) gave SIGNOFF OPEN: every sign-off check passed but goals, where the spread workload's rate is open at 998 of 1,000 per kcycle, and the record check found every figure as recorded (record 015). Every one of the project's own checks passed on the same layout, the Liberty comparison of the hand-off views included. The release run signoff-8 (commit 44c6013, release 1.0) gave SIGNOFF FAIL on the same two goals alone. The RTL is frozen at commit c071823.**
+**The design is not signed off. The last whole `make signoff` from a clean checkout (run signoff-9, commit 32cff8a, with `--record`) gave SIGNOFF OPEN: every sign-off check passed but goals, where the spread workload's rate is open at 998 of 1,000 per kcycle (record 017). The static drop now meets the block's 1% share on both rails (VDD 0.55%, VSS 0.58%, record 016). Every one of the project's own checks passed on the same layout. The release run of this layout (`--release`) has not been made yet. The RTL is frozen at commit c071823.**
 
 ## Releases
 
@@ -26,38 +26,41 @@ A release is named by its commit; the repository holds no release tags.
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 44c6013 | signoff-8, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (record 015) | SIGNOFF FAIL on the two open rate goals alone (the release bars fail on any open item); every other check and every own check passed | first release: routed, timing closed at SS and FF, hand-off views checked |
+| 1.1 | 32cff8a | signoff-9, whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (record 017); the release run is not yet made | SIGNOFF OPEN on the two rate goals alone; every own check passed | power grid for the block's 1% share of the static drop: VDD 8.16 to 3.87 mV, VSS 6.42 to 4.08 mV (record 016) |
 
-Release 1.0 is not signed off. The release is made from the routed database
-of signoff-8, the same DEF as signoff-6 and signoff-7. Survivor 101 of the
+Neither release is signed off. Release 1.0 is made from the routed
+database of signoff-8, the same DEF as signoff-6 and signoff-7. Release 1.1
+is made from the routed database of signoff-9; its release run
+(`SIGNOFF_FLAGS=--release` on the same layout) is still to be made, and
+until then its release verdict is unchecked. Survivor 101 of the
 mutant check is listed in `signoff/pending` but does not fail the check
 (95%, 19 of 20 control mutants, against a bar of 70%).
 
 ## Targets and results
 
-Every figure comes from run signoff-7: one whole `make signoff` from a
-clean checkout of commit 4a21fee with an empty build folder, sign-off
-1.6d (run record 015). Its layout and figures equal those of signoff-6
-(commit b9eb0a8) and of the release run signoff-8 (commit 44c6013): the same DEF. The rate figures over seeds 1 to 5 come from run
+Every figure comes from run signoff-9: one whole `make signoff` from a
+clean checkout of commit 32cff8a with an empty build folder, sign-off
+1.6d (run record 017). The rate figures over seeds 1 to 5 come from run
 record 009.
 
-| Target | Specification | Measured in signoff-7 |
+| Target | Specification | Measured in signoff-9 |
 |---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +31.7 ps at SS (the `scan_in[0]` path under its 909 ps bound); flow +30.8 ps |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +31.8 ps at SS, +10.6 ps at FF, both modes |
-| Scan shift | 10 ns | setup +4.80 ns at SS, hold +10.6 ps at FF |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +36.3 ps at SS (a register into an SRAM address pin); flow +31.8 ps register to register |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +30.6 ps at SS, +11.6 ps at FF, both modes |
+| Scan shift | 10 ns | setup +4.80 ns at SS, hold +11.6 ps at FF |
 | Host clock | 1.0 ns, asynchronous | timed in both modes; crossings pass |
-| Clock tree | propagated, skew and slew bounded | clk skew 23.7 ps at the registers (own check, limit 30), insertion 335.0 ps; port skew 14.9 ps, clock slew 38.8 ps |
+| Clock tree | propagated, skew and slew bounded | clk skew 23.3 ps at the registers (own check, limit 30), insertion 358.5 ps; port skew 13.3 ps, clock slew 39.5 ps |
 | Port budgets | 365 / 455 / 450 ps | set in the constraints; slack and constrained pass |
-| Placed cells | about 80,000 | 155,392 after routing (131,835 synthesized) |
+| Placed cells | about 80,000 | 154,180 after routing (131,835 synthesized) |
 | Starting utilization | 63% | 62.9% of the L core at the floorplan |
 | Sustained rate, hot queue | 1,000 per kcycle | 1,000 commands and 1,000 acknowledgments |
 | Sustained rate, spread workload | 1,000 per kcycle | 998 and 998 at worst over seeds 1 to 5, 999 at best (open) |
 | Idle command-to-response latency | at most 9 cycles | 7 cycles |
 | Unapproved cells | 0 | 0 in the synthesized, scan and routed netlists |
-| SLVT share | at most 35% | 13.2% synthesized, 14.1% scan, 14.4% routed (of logic instances) |
+| SLVT share | at most 35% | 13.2% synthesized, 10.4% routed (of logic instances) |
 | Scan | 16 balanced chains | 16 chains of 1,952 or 1,953 flops, all pass the shift simulation |
-| Power at the workload, TT | - | 148.16 mW: 25.69 mW in cells, 122.47 mW in the macros (estimate: the SRAM model's 74.47 mW plus 2.0 mW a macro) |
-| Static IR drop | 2% per rail | 1.17% VDD (8.2 mV), 0.92% VSS (6.4 mV) |
+| Power at the workload, TT | - | 148.31 mW: 25.83 mW in cells, 122.47 mW in the macros (estimate: the SRAM model's 74.47 mW plus 2.0 mW a macro) |
+| Static IR drop | 2% per rail; the block's share 1% (7 mV) | 0.55% VDD (3.87 mV), 0.58% VSS (4.08 mV), from the M7 pins |
 | DRC | clean | pass: no marker outside the stock rules in the 159 of 792 windows that sign-off samples |
 | Outline | L, 325.080 x 232.200 um box | die area 75,483.6 um2 |
 
@@ -67,22 +70,27 @@ four banks is the count nearer the estimate.
 
 ## What is closed and what is open
 
-Closed, on the layout of signoff-7 unless stated:
+Closed, on the layout of signoff-9 unless stated:
 
 - The specification, interface, three design reviews and test plan
   (doc/), the Murphi models (`make model`, outside CI), the RTL at full
   size, the testbench and reference model.
-- Sign-off checks that pass in signoff-7: size, design, bench, coverage,
+- Sign-off checks that pass in signoff-9: size, design, bench, coverage,
   mutants, gatesim, equiv, rtl, structure, crossings, placement, macros,
   grid, routing, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-  constrained, exceptions, power, ir, drc and record (all 18 figures as
-  signoff-6 recorded them). lock passes in the working
+  constrained, exceptions, power, ir (at the block's 1% share) and drc.
+  signoff-9 ran with `--record` and renewed `runs/signoff.csv`, so its
+  record check was not applicable; signoff-7 and signoff-8 passed it on the
+  release 1.0 layout. lock passes in the working
   copy (`signoff lock`); a clone has no locked folder to compare.
 - Own checks that pass on the same layout: floorplan and scan, flow,
   equivalence, scan shift, reset X-check, clock gates, clock tree, cell
-  audit, the abstract check and the Liberty check (largest gap 0.89 ps
-  against a 2 ps tolerance; the views' writer now times each gate input on
-  its own, as sign-off does, record 014).
+  audit, the abstract check and the Liberty check (largest gap 1.21 ps
+  against a 2 ps tolerance; the views' writer times each gate input on its
+  own, as sign-off does, record 014).
+- The static drop: the grid was redesigned from where release 1.0's drop
+  lay (the core's left side and the rails, record 016), and meets the 1%
+  share with 3.1 mV to spare on VDD and 2.9 mV on VSS.
 - Findings of the closure review: the RTL assertions are quiet from an
   all-ones start and fire on planted faults (record 011); the notch pin
   markers are gone and the flow check excludes none (record 013); the
@@ -114,10 +122,13 @@ Known weaknesses, left as they are:
   tags in one cycle, are met only by the random traffic (record 010).
 - The macros' power and every path through them are estimates: the SRAM
   has a typical-only timing view and no power model of its own.
-- VDD drops 1.17%, more than the specification's 1% share for the block;
-  the integration notes give the NIC the rest of the 2%.
-- The chain order of record 012 leaves the worst sign-off setup path on
-  `scan_in[0]` (+31.7 ps), which carries two hold buffers.
+- The release run of release 1.1 (`--release` on the signoff-9 layout)
+  has not been made (record 017).
+- The split of the drop into layers is a path estimate, 12% to 22% over
+  the solved drop for logic nodes, and does not settle for the macros
+  (record 016).
+- The `scan_in[0]` path, the worst sign-off setup path of release 1.0,
+  carries two hold buffers and is at +51.3 ps in signoff-9.
 - Commit 794e62c holds a tools/ file together with files outside tools/.
 
 `make views` builds the hand-off views (routed database, GDS, abstract
