@@ -213,9 +213,9 @@ run --only ir``, four cores).
 The tightest global-route area of every layout lies over the pin edge of
 bank 3's first macro column (x = 250.8 to 267.5 um), in the same place as
 with the old grid. Global routing ended without overflow in the flow's own
-check for each grid. The congestion map itself was not drawn. The flow's
-layout picture of grid A was viewed, and shows the same columns, pins and
-notch as before; it is too dense to show congestion.
+check for each grid. The flow's layout picture of grid A was viewed, and
+shows the same columns, pins and notch as before; it is too dense to show
+congestion, so the maps of the next section were drawn.
 
 With grid A no node is over 6 mV on either rail. The worst VDD node is now a
 macro (3.87 mV, bank 0), then the core's right side (3.63 mV, also a
@@ -223,6 +223,86 @@ macro), the rows beside the columns (3.57 mV) and logic (3.38 mV); the left
 side fell from 8.16 to 2.61 mV. On VSS the worst is a macro (4.08 mV), then
 logic (3.50 mV). The margin to the 7 mV share is 3.1 mV on VDD and 2.9 mV
 on VSS, and to the 6.3 mV aim 2.4 mV and 2.2 mV.
+
+Congestion maps
+---------------
+
+The maps were drawn after the grid was chosen, from the guides that global
+routing wrote, by ``scripts/congestion_map.py`` (``make congestion-map``):
+the release 1.0 grid from a fresh global route of commit 44c6013 (four
+threads, the same flow), grid A from the build of run grid-a (commit
+32cff8a, the same DEF as signoff-9). At each gcell edge (0.57 um), demand is
+the number of guides that cross it on a layer, and capacity the layer's
+tracks across it less those that supply wires (widened by half a track
+pitch) and, on M1 to M4, the macros cover. The figure is an estimate of the
+router's usage: it leaves out via blockage and the router's layer
+adjustments, so it reads lower than the router's own tightest-area figure
+above, which counts what detailed routing can fill.
+
+Each picture has the horizontal layers (M2, M4, M6) on the left and the
+vertical ones (M3, M5, M7) on the right; a gcell shows the busiest layer of
+its direction, from dark blue (0) through yellow (70%) to red (100%), and
+the macros are outlined in white.
+
+.. image:: images/016-congestion-1.0.png
+   :alt: Routing demand against capacity, release 1.0 grid
+
+.. image:: images/016-congestion-grid-a.png
+   :alt: Routing demand against capacity, grid A
+
+.. list-table:: Demand over capacity by region (sum over the region; gcell
+   edges over 80% and highest edge)
+   :header-rows: 1
+
+   * - region, layer
+     - release 1.0 grid
+     - grid A
+   * - beside the macro columns (3 um), M5
+     - 8.8%; 0; 58%
+     - 11.7%; 0; 67%
+   * - beside the macro columns (3 um), M6
+     - 22.7%; 2; 89%
+     - 22.8%; 5; 89%
+   * - beside the macro columns (3 um), M3
+     - 13.4%; 2; 82%
+     - 14.9%; 0; 75%
+   * - notch edges (5 um), M4
+     - 9.3%; 10; 83%
+     - 10.3%; 14; 92%
+   * - notch edges (5 um), M6
+     - 9.5%; 11; 89%
+     - 9.4%; 10; 89%
+   * - notch edges (5 um), M5
+     - 3.9%; 0; 64%
+     - 3.9%; 0; 73%
+   * - left core edge (10 um), M3
+     - 21.1%; 0; 67%
+     - 22.4%; 1; 83%
+   * - left core edge (10 um), M5
+     - 18.9%; 0; 58%
+     - 19.4%; 0; 67%
+   * - other logic, M4
+     - 31.4%; 62; 91%
+     - 31.5%; 23; 83%
+   * - other logic, M5
+     - 22.7%; 8; 83%
+     - 21.7%; 6; 83%
+   * - other logic, M6
+     - 31.2%; 78; 89%
+     - 31.5%; 123; 89%
+   * - over the macros, M6
+     - 28.7%; 117; 89%
+     - 29.1%; 144; 89%
+
+No gcell edge is over its track count on any layer in either layout. The
+denser M5 takes its share beside the macro columns, where M5 use rose from
+8.8% to 11.7% and its busiest edge from 58% to 67%, and at the notch, where
+M4 carries 14 edges over 80% against 10 and its busiest edge is at 92%.
+The busiest rows are the same in both: M6 across the macro stacks at the
+joints between macros, the logic at the notch corner, and the pin edge of
+bank 3's first column near the bottom edge, where the router's tightest area
+lies. The whole tables are in the maps' output (``build/maps``); the rest
+of the regions and layers moved by less than two points.
 
 What was not checked
 --------------------

@@ -159,7 +159,8 @@ command on every check and then every own check on the same layout
 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). It takes about two
 hours, most of it in sign-off's timing audit. Other targets: `make lib`,
 `make synth`, `make place`, `make final`, `make views`, `make views-check`,
-`make bench`, `make mutants`, `make coverage`, `make picture` and `make
+`make bench`, `make mutants`, `make coverage`, `make picture`, `make maps`
+(the drop and congestion maps of run record 016) and `make
 model` (the Murphi models, outside CI). Results go to `build/`, which may
 be a link to a cache folder.
 
