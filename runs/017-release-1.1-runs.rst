@@ -1,5 +1,5 @@
-017 Whole sign-off run of release 1.1
-=====================================
+017 Whole sign-off runs of release 1.1
+======================================
 
 Run signoff-9 was one whole ``make signoff SIGNOFF_CORES=8 FLOW_THREADS=8
 SIGNOFF_FLAGS=--record`` from a fresh clone of commit 32cff8a, the grid of
@@ -41,7 +41,7 @@ Figures
 
    * - figure
      - release 1.0 (signoff-8, commit 44c6013)
-     - release 1.1 (signoff-9, commit 32cff8a)
+     - release 1.1 (signoff-9, commit 32cff8a; signoff-10 the same)
    * - placed cells
      - 155,392
      - 154,180
@@ -91,12 +91,41 @@ Figures
 The scan_in[0] path that was the worst sign-off setup path of release 1.0
 is now at +51.3 ps; the worst is a register into an SRAM address pin.
 
-Not run
--------
+Run signoff-10: the release run
+-------------------------------
 
-The release run (``SIGNOFF_FLAGS=--release``) on this layout was not made
-in this session: the whole run took 2 h 40 min and a second one would not
-have ended before the session's limit. Release 1.1 is therefore commit
-32cff8a with run signoff-9 only. Its release verdict is expected to be
-SIGNOFF FAIL on the two open rate goals alone, as for release 1.0, but that
-stays unchecked until the release run is made.
+Run signoff-10 is ``make signoff SIGNOFF_CORES=8 FLOW_THREADS=8
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit db76cf5 with an empty
+build folder and sign-off 1.6d, with the machine to itself apart from one
+four-thread global route of release 1.0 for the congestion maps of record
+016 (17:59:38 to 20:52:23). Against 32cff8a, the commit of signoff-9,
+db76cf5 changes documents only and holds the ``runs/signoff.csv`` that
+signoff-9 renewed; design, constraints and flow scripts are the same. The
+flow gave the same DEF (md5 cad353a4), and every figure of report.json
+equals signoff-9's but the bench's simulation time (13.7 s against 16.0 s).
+
+The release bars fail on any open item, so the verdict is SIGNOFF FAIL, on
+the two rate goals alone::
+
+    FAIL  goals        3 of 5 items passed, 0 s
+            fail bench_min_cmd_per_kcycle: 998 (at least 1000) [open: ...]
+            fail bench_min_ack_per_kcycle: 998 (at least 1000) [open: ...]
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL aqe (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, ir at the 1% share and record included; the
+record check compared the run with the ``runs/signoff.csv`` of signoff-9
+and passed 18 of 18. The mutant check gave 30 of 30 and 19 of 20 again,
+with survivor 101 left.
+
+Every one of the project's own checks passed on that layout: floorplan and
+scan, flow (setup +31.81 ps and hold +30.85 ps at SS, hold +11.75 ps at
+FF), equivalence (EQUIVALENT, exit 0), scan shift 16 of 16, RESET KNOWN
+PASS, clock gates, clock tree (clk skew 23.3 ps, insertion 358.5 ps), 0
+unapproved cells in the synthesized and scan netlists, abstract PASS, and
+Liberty PASS at SS, TT and FF (largest gap 1.21 ps, scan_out[7] at SS,
+against the 2 ps tolerance). The run's exit status is 2: make stops with
+the sign-off command's failure once the own checks have run.
+
+Release 1.1 is commit db76cf5, the commit of signoff-10. It is released
+from that routed database, not signed off: the rate goals are open.

@@ -273,3 +273,15 @@ A dash means the stage did not produce the figure.
      - 154,180
      - 24,704 (cells)
      - `017 <017-release-1.1-runs.rst>`__
+   * - signoff-10
+     - db76cf5
+     - 4
+     - release run of release 1.1: whole make signoff --release from a clean checkout, same DEF as signoff-9; SIGNOFF FAIL on the open rate goals alone (release bars), record and every other check and every own check passing
+     - +36.3 (sign-off, SS)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 0
+     - drc pass; 0 router markers
+     - 154,180
+     - 24,704 (cells)
+     - `017 <017-release-1.1-runs.rst>`__

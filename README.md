@@ -17,7 +17,7 @@ response pins are on the left edge (cyan), the host write and
 acknowledgment pins on the bottom edge (red), and the doorbell pins on the
 notch's inner edges. `make picture` draws it.
 
-**The design is not signed off. The last whole `make signoff` from a clean checkout (run signoff-9, commit 32cff8a, with `--record`) gave SIGNOFF OPEN: every sign-off check passed but goals, where the spread workload's rate is open at 998 of 1,000 per kcycle (record 017). The static drop now meets the block's 1% share on both rails (VDD 0.55%, VSS 0.58%, record 016). Every one of the project's own checks passed on the same layout. The release run of this layout (`--release`) has not been made yet. The RTL is frozen at commit c071823.**
+**The design is not signed off. Release 1.1 is commit db76cf5. Its release run, a whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run signoff-10), gave SIGNOFF FAIL on the two rate goals alone: the spread workload's rate is open at 998 of 1,000 per kcycle, and the release bars fail on any open item. Every other sign-off check passed, record included, and so did every one of the project's own checks on the same layout (record 017). The static drop meets the block's 1% share on both rails (VDD 0.55%, VSS 0.58%, record 016). The RTL is frozen at commit c071823.**
 
 ## Releases
 
@@ -26,13 +26,13 @@ A release is named by its commit; the repository holds no release tags.
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 44c6013 | signoff-8, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (record 015) | SIGNOFF FAIL on the two open rate goals alone (the release bars fail on any open item); every other check and every own check passed | first release: routed, timing closed at SS and FF, hand-off views checked |
-| 1.1 | 32cff8a | signoff-9, whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (record 017); the release run is not yet made | SIGNOFF OPEN on the two rate goals alone; every own check passed | power grid for the block's 1% share of the static drop: VDD 8.16 to 3.87 mV, VSS 6.42 to 4.08 mV (record 016) |
+| 1.1 | db76cf5 | signoff-10, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-9 with `--record` on 32cff8a, the same design and DEF (record 017) | SIGNOFF FAIL on the two open rate goals alone; every other check, record included, and every own check passed | power grid for the block's 1% share of the static drop: VDD 8.16 to 3.87 mV, VSS 6.42 to 4.08 mV (record 016) |
 
 Neither release is signed off. Release 1.0 is made from the routed
 database of signoff-8, the same DEF as signoff-6 and signoff-7. Release 1.1
-is made from the routed database of signoff-9; its release run
-(`SIGNOFF_FLAGS=--release` on the same layout) is still to be made, and
-until then its release verdict is unchecked. Survivor 101 of the
+is made from the routed database of signoff-10, the same DEF as signoff-9
+(md5 cad353a4); commit db76cf5 differs from 32cff8a in documents and in the
+`runs/signoff.csv` that signoff-9 renewed. Survivor 101 of the
 mutant check is listed in `signoff/pending` but does not fail the check
 (95%, 19 of 20 control mutants, against a bar of 70%).
 
@@ -40,7 +40,8 @@ mutant check is listed in `signoff/pending` but does not fail the check
 
 Every figure comes from run signoff-9: one whole `make signoff` from a
 clean checkout of commit 32cff8a with an empty build folder, sign-off
-1.6d (run record 017). The rate figures over seeds 1 to 5 come from run
+1.6d (run record 017). The release run signoff-10 (commit db76cf5, the
+same DEF) gave the same figures. The rate figures over seeds 1 to 5 come from run
 record 009.
 
 | Target | Specification | Measured in signoff-9 |
@@ -79,9 +80,8 @@ Closed, on the layout of signoff-9 unless stated:
   mutants, gatesim, equiv, rtl, structure, crossings, placement, macros,
   grid, routing, lvs, corners, parasitics, slack, clocks, electrical, sdc,
   constrained, exceptions, power, ir (at the block's 1% share) and drc.
-  signoff-9 ran with `--record` and renewed `runs/signoff.csv`, so its
-  record check was not applicable; signoff-7 and signoff-8 passed it on the
-  release 1.0 layout. lock passes in the working
+  signoff-9 ran with `--record` and renewed `runs/signoff.csv`; the
+  release run signoff-10 passed the record check against it (18 of 18). lock passes in the working
   copy (`signoff lock`); a clone has no locked folder to compare.
 - Own checks that pass on the same layout: floorplan and scan, flow,
   equivalence, scan shift, reset X-check, clock gates, clock tree, cell
@@ -90,7 +90,9 @@ Closed, on the layout of signoff-9 unless stated:
   own, as sign-off does, record 014).
 - The static drop: the grid was redesigned from where release 1.0's drop
   lay (the core's left side and the rails, record 016), and meets the 1%
-  share with 3.1 mV to spare on VDD and 2.9 mV on VSS.
+  share with 3.1 mV to spare on VDD and 2.9 mV on VSS. The congestion maps
+  of the old and the new grid, drawn from the global-route guides, show no
+  gcell edge over its track count on either (`make maps`, record 016).
 - Findings of the closure review: the RTL assertions are quiet from an
   all-ones start and fire on planted faults (record 011); the notch pin
   markers are gone and the flow check excludes none (record 013); the
@@ -122,8 +124,6 @@ Known weaknesses, left as they are:
   tags in one cycle, are met only by the random traffic (record 010).
 - The macros' power and every path through them are estimates: the SRAM
   has a typical-only timing view and no power model of its own.
-- The release run of release 1.1 (`--release` on the signoff-9 layout)
-  has not been made (record 017).
 - The split of the drop into layers is a path estimate, 12% to 22% over
   the solved drop for logic nodes, and does not settle for the macros
   (record 016).
@@ -157,7 +157,8 @@ runs the scan shift, reset X-check and clock-gate checks.
 `make signoff` rebuilds everything from a clean checkout, runs the sign-off
 command on every check and then every own check on the same layout
 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). It takes about two
-hours, most of it in sign-off's timing audit. Other targets: `make lib`,
+hours and 50 minutes at eight cores (signoff-10), most of it in
+sign-off's timing audit. Other targets: `make lib`,
 `make synth`, `make place`, `make final`, `make views`, `make views-check`,
 `make bench`, `make mutants`, `make coverage`, `make picture`, `make maps`
 (the drop and congestion maps of run record 016) and `make
