@@ -115,3 +115,18 @@ eqcheck-fault:
 # The flow-facing name of the equivalence check
 .PHONY: equivalence
 equivalence: eqcheck
+
+# SUSTAINED RATE OVER SEEDS
+# The bench is built with the options of sign-off's bench build, and
+# scripts/rate_seeds.py runs and judges it.
+rate_bench_files = tb/models/fakeram_256x64.sv $(reset_model) \
+  $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+rate-bench:
+	mkdir -p $(CHECK_DIR)/rate
+	$(POPPY) verilate --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --cc --main --exe --build -j 4 --prefix Vbench --top-module aqe_tb -o bench --Mdir $(CHECK_DIR)/rate/obj \
+	  -Irtl -Imodel -Itb $(rate_bench_files) > $(CHECK_DIR)/rate/build.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/rate/build.log; exit 1; }
+	test -x $(CHECK_DIR)/rate/obj/bench
