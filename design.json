@@ -82,7 +82,7 @@
     ]
   },
   "goal": {
-    "figure": "cmd_per_kcycle",
+    "figure": "sustained_cmd_per_kcycle",
     "claimed": null
   },
   "lineage": {

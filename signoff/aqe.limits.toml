@@ -67,12 +67,16 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# Sustained rate: commands and acknowledgments accepted at the ports while
+# the block holds its full credit backlog, where a cycle without a retire
+# refuses a command. The response count of a window that opens on an idle
+# block also counts the backlog's fill, in which nothing is refused.
 [[goal]]
-figure = "bench_min_cmd_per_kcycle"
+figure = "bench_min_sustained_cmd_per_kcycle"
 min = 1000
 
 [[goal]]
-figure = "bench_min_ack_per_kcycle"
+figure = "bench_min_sustained_ack_per_kcycle"
 min = 1000
 
 [[goal]]

@@ -99,3 +99,33 @@ scheme = "qualified"
 from = ["doorbell.fifo.memory"]
 to = ["doorbell.bk_db", "doorbell.bk_db_valid"]
 reason = "FIFO words are read only after the synchronized write pointer shows them written, so they are stable when read"
+
+# POWER
+# Activity of the spread workload's unbroken stream from idle, over the 2,000 cycles of its response window
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
+# GOALS
+# The hot queue's own sustained rate, which the rate requirement names beside the spread workload's
+[[goal]]
+figure = "bench_hot_sustained_cmd_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_hot_sustained_ack_per_kcycle"
+min = 1000
+
+# FAULTS
+[[fault]]
+patch = "tests/cases/fault_retire_hold.patch"
+fails = "goals:bench_hot_sustained_cmd_per_kcycle"
+
+[[fault]]
+patch = "tests/cases/fault_credit_drop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_lookup_loss.patch"
+fails = "goals:bench_hot_sustained_cmd_per_kcycle"

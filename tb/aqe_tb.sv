@@ -14,6 +14,10 @@ module aqe_tb;
   localparam int UNCONTENDED_LATENCY = 7;
   localparam int WALK_CYCLES_MIN = 200;
   localparam int STEADY_WINDOW = 2000;
+  localparam int SUSTAINED_WINDOW = 50000;
+  localparam int SUSTAINED_WINDOW_MIN = 8000;
+  localparam int ACK_REFILL_CYCLES = 64;
+  localparam int PAUSE_LIMIT = 200;
   localparam int DOORBELL_PROBES = 16;
   localparam int REFETCH_STAGES = 3;
   localparam int CROSSING_JITTER = 1;
@@ -243,6 +247,28 @@ module aqe_tb;
   longint measure_end = 0;
   int measured_responses = 0;
   int measured_acks = 0;
+  realtime steady_from_time = 0.0;
+  realtime steady_to_time = 0.0;
+
+  int commands_accepted = 0;
+  int held_commands = 0;
+  bit stream_watch = 0;
+  int stream_waits = 0;
+  int window_waits = 0;
+  bit ready_hold = 0;
+  bit pausing = 0;
+  int sustained_window = SUSTAINED_WINDOW;
+  bit sustained = 0;
+  longint sustained_start = 0;
+  longint sustained_end = 0;
+  int sustained_commands = 0;
+  int sustained_responses = 0;
+  int sustained_acks = 0;
+  int held_at_start = 0;
+  int held_at_end = 0;
+  int held_off_bound = 0;
+  longint held_off_cycle = -1;
+  int spare_probe_queue = -1;
 
   bit core_in_reset = 1;
   longint core_fall_cycle = 1;
@@ -564,6 +590,9 @@ module aqe_tb;
       if (measuring && cycle >= measure_start && cycle < measure_end) begin
         measured_responses++;
       end
+      if (sustained && cycle >= sustained_start && cycle < sustained_end) begin
+        sustained_responses++;
+      end
       if (!outstanding.exists(request)) begin
         fail($sformatf("response with request id %0d that is not outstanding", request));
         return;
@@ -714,6 +743,9 @@ module aqe_tb;
       if (measuring && ack_cycle >= measure_start && ack_cycle < measure_end) begin
         measured_acks++;
       end
+      if (sustained && ack_cycle >= sustained_start && ack_cycle < sustained_end) begin
+        sustained_acks++;
+      end
       if (bogus) begin
         model.bogus_ack(ack_cycle);
         return;
@@ -737,6 +769,17 @@ module aqe_tb;
       request_t request;
       logic [63:0] header;
       int bank;
+      if (stream_watch && !core_in_reset && pending_send.size() > 0 && command_credits == 0) begin
+        if (sustained) begin
+          window_waits++;
+        end else if (!pausing) begin
+          stream_waits++;
+        end
+        if (commands_accepted - responses_total < CMD_CREDITS) begin
+          fail($sformatf("the sender waits for a credit in cycle %0d while the block holds %0d commands, fewer than its bound of %0d",
+                         cycle + 1, commands_accepted - responses_total, CMD_CREDITS));
+        end
+      end
       if (core_in_reset || pending_send.size() == 0 || command_credits == 0
           || cycle + 1 - last_issue_cycle < longint'(pending_send[0].gap)) begin
         next_cmd_valid = 1'b0;
@@ -876,6 +919,37 @@ module aqe_tb;
           fail($sformatf("command credit %0d cycles after reset, inside the init walk", cycle - core_rise_cycle));
         end
 
+        // HELD COMMANDS
+        // Counted before this cycle's response, so a stream without backlog holds 8.
+        if (cmd_valid === 1'b1) begin
+          commands_accepted++;
+          if (sustained && cycle > sustained_start && cycle <= sustained_end) begin
+            sustained_commands++;
+          end
+        end
+        held_commands = commands_accepted - responses_total;
+        if (pausing && !ready_hold && rsp_ready === 1'b1 && held_commands <= CMD_CREDITS) begin
+          pausing = 0;
+        end
+        if (sustained && cycle == sustained_start) begin
+          held_at_start = held_commands;
+        end
+        if (sustained && cycle >= sustained_start && cycle <= sustained_end && held_commands != CMD_CREDITS) begin
+          held_off_bound++;
+          if (held_off_cycle < 0) begin
+            held_off_cycle = cycle;
+          end
+        end
+        if (sustained && cycle == sustained_end) begin
+          held_at_end = held_commands;
+        end
+        if (measuring && cycle == measure_start) begin
+          steady_from_time = $realtime;
+        end
+        if (measuring && cycle == measure_end) begin
+          steady_to_time = $realtime;
+        end
+
         // COMMAND CREDITS
         if (cmd_credit === 1'b1) begin
           command_credits++;
@@ -935,7 +1009,9 @@ module aqe_tb;
       end
 
       // RESPONSE READY
-      if (ready_stall > 0) begin
+      if (ready_hold) begin
+        next_rsp_ready = 1'b0;
+      end else if (ready_stall > 0) begin
         next_rsp_ready = 1'b0;
         ready_stall--;
       end else if (ready_percent >= 100) begin
@@ -1283,7 +1359,89 @@ module aqe_tb;
       end
       $display("FIGURE cmd_per_kcycle %0d", measured_responses * 1000 / STEADY_WINDOW);
       $display("FIGURE ack_per_kcycle %0d", measured_acks * 1000 / STEADY_WINDOW);
+      $display("FIGURE steady_from_ns %0d", longint'(steady_from_time));
+      $display("FIGURE steady_to_ns %0d", longint'(steady_to_time));
     endtask
+
+    // The block holds its bound once the sender has no credit left with rsp_ready low, and an
+    // unbroken stream keeps it there, so every cycle without a retire refuses a command.
+    task measure_sustained();
+      int waited = 0;
+      int settled = 0;
+      pausing = 1;
+      while (settled < 4) begin
+        ready_hold = 1;
+        @(cycle_done);
+        waited++;
+        settled = (command_credits == 0 && held_commands >= CMD_CREDITS) ? settled + 1 : 0;
+        if (waited > PAUSE_LIMIT) begin
+          fail($sformatf("rsp_ready low for %0d cycles and the block holds %0d commands, the sender %0d credits; it never reached its bound of %0d",
+                         waited, held_commands, command_credits, CMD_CREDITS));
+          break;
+        end
+      end
+      if (held_commands != CMD_CREDITS + 2 || command_credits != 0) begin
+        fail($sformatf("after the pause the block holds %0d commands and the sender %0d credits, expected %0d and none (16 with credits out, 2 answered in the response registers)",
+                       held_commands, command_credits, CMD_CREDITS + 2));
+      end
+      ready_hold = 0;
+
+      // A pause leaves one finished result more in a busy bank's output FIFO than a stream does,
+      // which would hide the first lost lookup of the window. A doorbell to an unconfigured queue of
+      // that bank takes one lookup in the refill and uses it up.
+      if (spare_probe_queue >= 0) begin
+        plan_doorbell(spare_probe_queue, 16'd1, 1);
+        model.drops[bank_of(11'(spare_probe_queue))]++;
+      end
+      wait_cycles(ACK_REFILL_CYCLES);
+      if (spare_probe_queue >= 0 && (planned_for(spare_probe_queue) > 0 || cycle < last_doorbell_cycle + 32)) begin
+        fail($sformatf("the refill's doorbell to queue %0d was taken in cycle %0d, too late to act before the window",
+                       spare_probe_queue, last_doorbell_cycle));
+      end
+
+      // WINDOW
+      sustained_commands = 0;
+      sustained_responses = 0;
+      sustained_acks = 0;
+      // The acknowledgment of a cycle is planned at the edge before it, so the window opens one edge later.
+      sustained_start = cycle + 2;
+      sustained_end = sustained_start + sustained_window;
+      sustained = 1;
+      while (cycle < sustained_end) begin
+        @(cycle_done);
+      end
+      sustained = 0;
+      if (pending_send.size() == 0) begin
+        fail("bench rule: the command stream ended inside the sustained window");
+      end
+      $display("sustained window of %0d cycles from cycle %0d (rsp_ready low for %0d cycles): %0d commands, %0d responses, %0d acknowledgments, %0d cycles without a command, %0d held at the start and %0d at the end, %0d credit waits in the window and %0d in the rest of the stream, the pause aside",
+               sustained_window, sustained_start, waited, sustained_commands, sustained_responses, sustained_acks,
+               sustained_window - sustained_commands, held_at_start, held_at_end, window_waits, stream_waits);
+      if (held_at_start != CMD_CREDITS) begin
+        fail($sformatf("the block holds %0d commands at the start of the sustained window, not its bound of %0d",
+                       held_at_start, CMD_CREDITS));
+      end
+      if (held_at_end != CMD_CREDITS) begin
+        fail($sformatf("the block holds %0d commands at the end of the sustained window, not its bound of %0d",
+                       held_at_end, CMD_CREDITS));
+      end
+      if (held_off_bound > 0) begin
+        fail($sformatf("the block left its bound of %0d commands in %0d cycles of the sustained window, first in cycle %0d",
+                       CMD_CREDITS, held_off_bound, held_off_cycle));
+      end
+      if (sustained_responses != sustained_commands) begin
+        fail($sformatf("sustained window: %0d responses taken in cycles %0d to %0d, but %0d commands accepted in cycles %0d to %0d",
+                       sustained_responses, sustained_start, sustained_end - 1, sustained_commands,
+                       sustained_start + 1, sustained_end));
+      end
+      $display("FIGURE sustained_cmd_per_kcycle %0d", longint'(sustained_commands) * 1000 / sustained_window);
+      $display("FIGURE sustained_ack_per_kcycle %0d", longint'(sustained_acks) * 1000 / sustained_window);
+      if (test_name == "hot") begin
+        $display("FIGURE hot_sustained_cmd_per_kcycle %0d", longint'(sustained_commands) * 1000 / sustained_window);
+        $display("FIGURE hot_sustained_ack_per_kcycle %0d", longint'(sustained_acks) * 1000 / sustained_window);
+      end
+    endtask
+
 
     function logic [63:0] ring_base(int queue, int log2_size);
       return (64'(queue) << 24) | (64'(pick(0, 7)) << 21);
@@ -1292,7 +1450,7 @@ module aqe_tb;
     // RUN: WORKLOAD
     task run_workload();
       int queues[$];
-      cycle_limit = 20000;
+      cycle_limit = 22000 + sustained_window;
       ack_default_mode = ACK_BLOCK;
       start_block();
       for (int q = 0; q < QUEUE_COUNT; q++) begin
@@ -1302,10 +1460,16 @@ module aqe_tb;
       wait_responses();
       doorbell_mode = DOORBELL_DRAIN;
       doorbell_limit = 1;
+      stream_watch = 1;
       for (int i = 0; i < 3000; i++) begin
         void'(enqueue(pick(0, QUEUE_COUNT - 1), STATUS_OK));
       end
       measure_steady();
+      for (int i = 0; i < sustained_window + 1000; i++) begin
+        void'(enqueue(pick(0, QUEUE_COUNT - 1), STATUS_OK));
+      end
+      measure_sustained();
+      stream_watch = 0;
       wait_quiet();
       doorbell_mode = DOORBELL_NONE;
       wait_quiet();
@@ -1317,20 +1481,27 @@ module aqe_tb;
     task run_hot();
       int queues[$];
       int hot = 5;
-      cycle_limit = 12000;
+      cycle_limit = 14000 + sustained_window;
       ack_default_mode = ACK_EXACT;
       ack_default_delay = ACK_LIMIT;
       start_block();
       void'(configure(hot, 64'h000F_FFFF_FFE0_0000, 15, 8'h5A, 1));
       queues.push_back(hot);
+      spare_probe_queue = queue_at(bank_of(11'(hot)), 300);
       wait_responses();
       doorbell_mode = DOORBELL_DRAIN;
       doorbell_limit = 2;
       doorbell_batch = 8;
+      stream_watch = 1;
       for (int i = 0; i < 3000; i++) begin
         void'(enqueue(hot));
       end
       measure_steady();
+      for (int i = 0; i < sustained_window + 1000; i++) begin
+        void'(enqueue(hot, STATUS_OK));
+      end
+      measure_sustained();
+      stream_watch = 0;
       wait_quiet();
       doorbell_mode = DOORBELL_NONE;
       wait_quiet();
@@ -2901,6 +3072,12 @@ module aqe_tb;
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
+    end
+    if ($value$plusargs("window=%d", sustained_window)) begin
+      if (sustained_window < SUSTAINED_WINDOW_MIN) begin
+        suite.fail($sformatf("+window=%0d is shorter than the %0d cycles that the rate needs", sustained_window,
+                             SUSTAINED_WINDOW_MIN));
+      end
     end
     suite.model_trace = trace_queue;
     case (test_name)
