@@ -42,7 +42,7 @@ early: $(FLOW_WORK)/aqe_top_3_place.def
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci ci-function ci-flow ci-cases
-ci-cases: audit-selftest check-floorplan-cases check-flow-cases assertion-faults assertion-faults-bad views-cases
+ci-cases: audit-selftest check-floorplan-cases check-flow-cases assertion-faults assertion-faults-bad views-cases rate-seeds-cases
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
@@ -58,7 +58,7 @@ ci: ci-cases ci-function ci-flow
 signoff: synth final views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-floorplan check-flow equivalence scan-shift reset-known clock-gates clock-tree audit views-check \
+	$(MAKE) -k check-floorplan check-flow equivalence scan-shift reset-known clock-gates clock-tree audit views-check rate-seeds \
 	  AUDIT_NETLISTS="$(SYNTH_NETLIST) build/checks/scan/aqe_top.v" || status=1; \
 	exit $$status
 

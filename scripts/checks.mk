@@ -51,3 +51,32 @@ clock-faults:
 	moved=$$(sed -n 's/.*FLW-0992\] Moved \(.*\) to the clock root\./\1/p' $(CHECK_DIR)/clock_faults/root_fault.log); \
 	  test -n "$$moved" && grep -qF "earliest $$moved/CLK" $(CHECK_DIR)/clock_faults/root.log
 	@echo "clock-faults: 2 passed, 0 failed"
+
+# SUSTAINED RATE OVER SEEDS
+# Sign-off measures the rate on the bench's own seed. This runs the workload
+# and hot runs on seeds 1 to 5, at the default window and at 27,000 cycles,
+# and fails if any sustained figure is below 1,000 per kcycle.
+RATE_SEEDS ?= 1 2 3 4 5
+RATE_WINDOWS ?= default 27000
+
+.PHONY: rate-seeds rate-seeds-cases
+rate-seeds: rate-bench
+	rm -rf $(CHECK_DIR)/rate/runs
+	python3 scripts/rate_seeds.py run --bench $(CHECK_DIR)/rate/obj/bench --out $(CHECK_DIR)/rate/runs \
+	  --seeds '$(RATE_SEEDS)' --windows '$(RATE_WINDOWS)' --jobs 5
+	python3 scripts/rate_seeds.py judge --logs $(CHECK_DIR)/rate/runs --seeds '$(RATE_SEEDS)' \
+	  --windows '$(RATE_WINDOWS)' | tee $(CHECK_DIR)/rate/judge.txt; exit $${PIPESTATUS[0]}
+
+# A log below the rate, a failed run, a missing figure and a missing log
+# must each be named.
+rate-seeds-cases:
+	mkdir -p $(CHECK_DIR)
+	! python3 scripts/rate_seeds.py judge --logs tests/cases/rate_seeds_bad --seeds '1 2' \
+	  --windows 'default' > $(CHECK_DIR)/rate_seeds_bad.txt
+	cat $(CHECK_DIR)/rate_seeds_bad.txt
+	grep -q '^FAIL workload seed 1 window default: sustained_cmd_per_kcycle 999, below 1000' $(CHECK_DIR)/rate_seeds_bad.txt
+	grep -q '^FAIL hot seed 1 window default: no BENCH PASS' $(CHECK_DIR)/rate_seeds_bad.txt
+	grep -q '^FAIL hot seed 1 window default: missing FIGURE sustained_ack_per_kcycle' $(CHECK_DIR)/rate_seeds_bad.txt
+	grep -q '^FAIL hot seed 2 window default: no log' $(CHECK_DIR)/rate_seeds_bad.txt
+	python3 scripts/rate_seeds.py judge --logs tests/cases/rate_seeds_good --seeds '1' --windows 'default'
+	@echo "rate-seeds-cases: 1 passed, 0 failed"
