@@ -120,7 +120,7 @@ min = 1000
 # FAULTS
 [[fault]]
 patch = "tests/cases/fault_retire_hold.patch"
-fails = "goals:bench_hot_sustained_cmd_per_kcycle"
+fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_credit_drop.patch"
@@ -128,4 +128,4 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_lookup_loss.patch"
-fails = "goals:bench_hot_sustained_cmd_per_kcycle"
+fails = "bench"

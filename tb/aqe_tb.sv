@@ -269,6 +269,7 @@ module aqe_tb;
   int held_off_bound = 0;
   longint held_off_cycle = -1;
   int spare_probe_queue = -1;
+  longint probe_taken_cycle = -1;
 
   bit core_in_reset = 1;
   longint core_fall_cycle = 1;
@@ -1069,6 +1070,9 @@ module aqe_tb;
           doorbell_first_host_cycle = host_cycle;
         end
         doorbell_planned[doorbell_offer.queue]--;
+        if (doorbell_offer.probe) begin
+          probe_taken_cycle = cycle;
+        end
         doorbell_handshakes++;
         last_doorbell_cycle = cycle;
         doorbell_offered = 0;
@@ -1368,6 +1372,7 @@ module aqe_tb;
     task measure_sustained();
       int waited = 0;
       int settled = 0;
+      int probe_waited = 0;
       pausing = 1;
       while (settled < 4) begin
         ready_hold = 1;
@@ -1390,13 +1395,21 @@ module aqe_tb;
       // which would hide the first lost lookup of the window. A doorbell to an unconfigured queue of
       // that bank takes one lookup in the refill and uses it up.
       if (spare_probe_queue >= 0) begin
+        probe_taken_cycle = -1;
         plan_doorbell(spare_probe_queue, 16'd1, 1);
         model.drops[bank_of(11'(spare_probe_queue))]++;
       end
       wait_cycles(ACK_REFILL_CYCLES);
-      if (spare_probe_queue >= 0 && (planned_for(spare_probe_queue) > 0 || cycle < last_doorbell_cycle + 32)) begin
-        fail($sformatf("the refill's doorbell to queue %0d was taken in cycle %0d, too late to act before the window",
-                       spare_probe_queue, last_doorbell_cycle));
+
+      // The doorbell crosses and takes its lookup within 32 cycles of its handshake.
+      while (spare_probe_queue >= 0 && (probe_taken_cycle < 0 || cycle < probe_taken_cycle + 32)) begin
+        @(cycle_done);
+        probe_waited++;
+        if (probe_waited > PAUSE_LIMIT) begin
+          fail($sformatf("the refill's doorbell to queue %0d was not taken in %0d cycles", spare_probe_queue,
+                         ACK_REFILL_CYCLES + PAUSE_LIMIT));
+          break;
+        end
       end
 
       // WINDOW
@@ -1436,6 +1449,11 @@ module aqe_tb;
       end
       $display("FIGURE sustained_cmd_per_kcycle %0d", longint'(sustained_commands) * 1000 / sustained_window);
       $display("FIGURE sustained_ack_per_kcycle %0d", longint'(sustained_acks) * 1000 / sustained_window);
+      // A hot queue whose own doorbells and acknowledgments are its bank's only other work loses no cycle.
+      if (test_name == "hot" && (sustained_commands != sustained_window || sustained_acks != sustained_window)) begin
+        fail($sformatf("the hot queue took %0d commands and %0d acknowledgments in the %0d cycles of the sustained window",
+                       sustained_commands, sustained_acks, sustained_window));
+      end
       if (test_name == "hot") begin
         $display("FIGURE hot_sustained_cmd_per_kcycle %0d", longint'(sustained_commands) * 1000 / sustained_window);
         $display("FIGURE hot_sustained_ack_per_kcycle %0d", longint'(sustained_acks) * 1000 / sustained_window);
