@@ -280,3 +280,126 @@ lookup cycles) were sound as well. So were the credits across a core reset
 in mid-traffic and a host reset alone, and the cost of the 24-entry variant,
 which lies between 4,336 flops for the payload entries and header store and
 6,000 with eight deeper input FIFOs.
+
+Fourth review
+-------------
+
+The rate measurement was changed from a response count over a window that
+opens on an idle block to a count taken while the block holds its full
+backlog (specification, section Sustained state, and interface note,
+section Latency and throughput). Before the testbench changed, a reviewer
+who had no part in the change read the requirements and those sections
+alone and worked failing cases through them. The RTL did not change. The
+faults below were fixed in the testbench and the documents. The planted
+faults (S8 to S10) are ``[[fault]]`` entries of the sign-off configuration,
+each a patch in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A command that the block keeps without an answer holds its credit
+       for good. The held count stays at 16 because it counts the stuck
+       command, responses still come with pulses, and with 15 live commands
+       the window reads 1,000. The section claimed that a result the block
+       keeps breaks the equality, which is false.
+     - serious
+     - The claim is removed. The section now says that such a command is
+       found after the window, where the stream ends and every command must
+       be answered, every write acknowledged and all 16 credits returned.
+     - the quiet point after the window in ``workload`` and ``hot``; no
+       planted fault
+   * - S2
+     - The check failed only below 16. A third result taken into a full
+       pair of response registers, or a credit pulsed twice in the refill,
+       lifts the count to 17 at both window edges, and the equality and
+       the figure still pass.
+     - serious
+     - The held count must be exactly 16 in every cycle of the window, and
+       exactly 18 by the port count, with no credit at the sender, when the
+       pause ends.
+     - ``workload`` and ``hot``; the sender also fails when it holds more
+       than 16 credits; no planted fault
+   * - S3
+     - During the pause the hot queue's bank keeps looking up until its 6
+       output places are full, so the window opens with one finished result
+       more than a stream has. The first lookup that the bank loses after
+       the pause only uses that result, and one refetch in the window costs
+       nothing.
+     - serious
+     - In the refill the ``hot`` run sends one doorbell to an unconfigured
+       queue of the hot bank, which takes one lookup and uses the result
+       up. The run fails if that doorbell is not taken 32 cycles before the
+       window.
+     - ``hot``; S10
+   * - S4
+     - A window of 8,000 cycles misses a loss of one cycle in 10,000 at
+       random times with a probability of 45%, and then reads 1,000.
+     - serious
+     - The window is 50,000 cycles by default (0.7% missed), and the run
+       prints the cycles without a command. A longer window fills the small
+       rings of the spread workload faster than its doorbells drain them.
+       ``make rate-seeds`` runs seeds 1 to 5 at this window and at 27,000
+       cycles. One lost cycle fails the goal.
+     - ``workload`` and ``hot``; S8
+   * - S5
+     - With the extra result of S3 each hot result waits one cycle more, so
+       the hot queue holds 54 slots pending, 2 below the 56-slot window.
+     - minor
+     - The refill doorbell of S3 restores the state of a stream. The
+       ``hot`` run acknowledges every write at exactly 48 cycles, so this
+       corner runs, and every ``ENQ`` of its stream must answer ``OK``.
+     - ``hot``
+   * - S6
+     - Step 3 did not say what the window carries. With one ``DEQ`` in 8, a
+       correct block reads 875 acknowledgments per kcycle, and an ``ENQ``
+       answered ``WINDOW`` or ``FULL`` gives a response without a write.
+     - minor
+     - The interface note now says that the window carries ``ENQ`` commands
+       to rings with room, and every ``ENQ`` of both streams must answer
+       ``OK``.
+     - ``workload`` and ``hot``
+   * - S7
+     - The acknowledgment figure counts acknowledgments accepted at the
+       port, which follow the host writes, so it repeats the ``ENQ`` rate.
+       A bank that applies one acknowledgment in 500 a cycle late is not
+       seen by it.
+     - minor
+     - None. The port takes one acknowledgment a cycle with no way to
+       refuse it. The block's handling is seen through the tags, which
+       come back on ``hw_tag`` only after their acknowledgment took effect
+       (54 of 64 in use at one a cycle), and through the reference model's
+       ctail bounds. A late application that stays inside those margins
+       changes no port.
+     - ``hot`` (every acknowledgment at 48 cycles); not covered inside the
+       margins
+   * - S8
+     - Retire takes no result in one cycle of every 500 in an unbroken
+       stream.
+     - serious
+     - None needed: each such cycle refuses one command.
+     - planted fault ``fault_retire_hold``: the hot queue's figure falls to
+       998 and its goal fails (run record 018)
+   * - S9
+     - One ``cmd_credit`` pulse in every 500 is never sent.
+     - serious
+     - None needed: the equality of the window and the sender's wait below
+       the bound both fail.
+     - planted fault ``fault_credit_drop``: the bench fails (run record 018)
+   * - S10
+     - The hot queue's bank loses one lookup cycle in every 500.
+     - serious
+     - None needed: each costs the hot queue one command. A lost lookup in
+       the spread workload is absorbed by the results waiting in other
+       banks and is not a test of the figure.
+     - planted fault ``fault_lookup_loss``: the hot queue's figure falls to
+       998 and its goal fails (run record 018)
+
+The report of this review ended after its seventh case, so the cases that
+it found sound are not listed here.

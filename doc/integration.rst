@@ -371,8 +371,11 @@ View checks
 the port table of the Khovsgol-AQE interface note (section Ports), and times the routed netlist with the
 SPEF at each corner to compare every port arc of that corner's view, at
 zero slew and a 5 fF load. A view arc may differ from the block's own
-figure by at most 2 ps. On signoff-7 (run record 015) the abstract and the
-three Liberty views pass, with these largest gaps, view minus block:
+figure by at most 2 ps. On the layout of release 1.1 (run signoff-10, run
+record 017, DEF md5 cad353a4) the abstract and the three Liberty views
+pass. The largest gap is 1.21 ps, the earliest clock to output of
+``scan_out[7]`` at SS. The gaps by corner, view minus block, are those of
+``make views-check`` on the same DEF (run record 018):
 
 .. list-table::
    :header-rows: 1
@@ -380,19 +383,19 @@ three Liberty views pass, with these largest gaps, view minus block:
    * - corner
      - setup, 1,218 arcs
      - hold, 1,214 arcs
-     - clock to output, 2,860 arcs
+     - clock to output, 2,860 arcs (latest / earliest)
    * - SS
-     - -0.27 ps
-     - +0.26 ps
-     - +0.89 / -0.68 ps
+     - -0.25 ps
+     - -0.21 ps
+     - -1.06 / -1.21 ps
    * - TT
-     - -0.18 ps
-     - +0.19 ps
-     - +0.82 / -0.63 ps
+     - -0.24 ps
+     - +0.20 ps
+     - +0.91 / -0.57 ps
    * - FF
-     - +0.14 ps
      - -0.14 ps
-     - +0.68 / -0.37 ps
+     - +0.12 ps
+     - +0.71 / -0.51 ps
 
 The views are written with each input of a gate timed on its own, as
 sign-off's timer does. Before that setting, the hold arcs of ``rsp_ready``

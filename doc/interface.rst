@@ -656,6 +656,55 @@ crowds more than eight active queues into one bank can run below the rate,
 because the bank then writes back cached queues on its single macro port,
 but it always completes.
 
+The rate is the one kept in the sustained state of the specification
+(section Sustained state), in which the block holds every credit that the
+sender's turnaround leaves it: 16 commands that were at the command port and
+whose responses have not been taken, for a sender that sends on a credit in
+the cycle after its pulse. In that state every command answers the pulse
+of the cycle before it, and every pulse comes with a response taken, so:
+
+- A cycle in which the block takes no response refuses the command of the
+  next cycle, and nothing makes up for it later.
+- Over a window, the commands accepted, counted one cycle later, equal the
+  responses taken. A lost credit breaks the equality.
+- An unbroken stream stays in the state, and a stream from idle reaches it
+  only after 8 cycles without a response, because the held count rises
+  only in such a cycle. A sender that waits for a credit while the block
+  holds fewer than 16 commands has lost a credit.
+
+The testbench measures the rate as follows, in the ``workload`` and ``hot``
+runs alike, in a stream of ``ENQ`` commands to rings with room:
+
+1. It holds ``rsp_ready`` low until the sender has no credit left. The
+   block then holds 18 commands by the port count, 16 whose credits are
+   out and 2 answered ones that wait on the link.
+2. It raises ``rsp_ready`` and waits 64 cycles, more than the 48 in which
+   the acknowledgment stream fills again. In the ``hot`` run it also sends
+   one doorbell to an unconfigured queue of the hot queue's bank, which
+   uses up the extra result that the pause left in that bank (specification,
+   section Sustained state).
+3. Over the window, 50,000 cycles by default or any length from 8,000
+   cycles with ``+window=N``, it counts the commands accepted at the command port and
+   the acknowledgments accepted at the acknowledgment port, per kcycle and
+   rounded down. These are ``sustained_cmd_per_kcycle`` and
+   ``sustained_ack_per_kcycle``, for which the specification asks 1,000.
+   The ``hot`` run also prints them as ``hot_sustained_cmd_per_kcycle`` and
+   ``hot_sustained_ack_per_kcycle``.
+4. It fails if the block holds other than 16 commands in any cycle of the
+   window, if the responses taken in the window differ from the commands
+   accepted one cycle later, or if any ``ENQ`` of the stream is answered
+   other than ``OK``. After the window the stream ends and every command
+   must be answered, every write acknowledged and all 16 credits returned.
+
+One lost cycle in a window makes the figure 999. A block that loses one
+cycle in 10,000 at random shows it in a 50,000-cycle window with a
+probability of 99%.
+
+The response count of a 2,000-cycle window that opens 210 cycles after the
+first response of a stream from idle is still printed (``cmd_per_kcycle``
+and ``ack_per_kcycle``). It is the response rate while the backlog fills
+and is not the specified rate.
+
 A hot queue also runs below the rate when its bank gets doorbells or
 acknowledgments of queues that are not cached. Each of them becomes a
 refetch that takes one lookup cycle of the bank. A doorbell refetch lets

@@ -503,12 +503,11 @@ refetch in that bank costs one command cycle. The sender waits for a credit
 only when the backlog reaches the spare credits less its turnaround.
 
 Measured on the workload over seeds 1 to 5 (run record 009), with a sender
-that answers every credit at once, the block held 9 to 12 commands in the
-measured window and at most 16 in a stream of 27,000 cycles, and the sender
-never waited for a credit while it sent ``ENQ`` commands. The rate in the
-window is set by the 2 or 3 cycles in which retire found no result, and not
-by the credit count. A variant with 24 entries gave the same rates and costs
-about 5,300 flops and 2,600 um2, so we keep 16.
+that answers every credit at once, the block held 9 to 12 commands in a
+2,000-cycle window that opened 210 cycles after the first response, and at
+most 16 in a stream of 27,000 cycles. The sender never waited for a credit
+while it sent ``ENQ`` commands. A variant with 24 entries gave the same
+rates and costs about 5,300 flops and 2,600 um2, so we keep 16.
 
 Because the block never holds more than 16 commands, the 16-entry bank input
 FIFO cannot overflow. An output FIFO place is held from LK (cycle 2) until
@@ -529,6 +528,82 @@ then holds 10 credits, which leaves 6 for the turnaround and the backlog. An
 output place is then held from cycle 3 to cycle 8, six cycles, so that bank
 needs 7 places to keep one spare (114 flops more a bank), and 8 if the pop
 back to the bank needs a register as well.
+
+Sustained state
+~~~~~~~~~~~~~~~
+
+We count the commands that the block holds at its ports. In cycle t it
+holds every command that was at the command port in cycle t or earlier and
+whose response had not been taken (``rsp_valid`` and ``rsp_ready`` high) in
+an earlier cycle. While ``rsp_ready`` stays high and no credit is owed, the
+credit of a command is on ``cmd_credit`` in the cycle in which its response
+is taken, so the held count is 16 less the credits that the sender holds
+before it counts the pulse of cycle t. At one command a cycle without
+backlog the count is 8, the commands of cycles t - 7 to t.
+
+A sender that sends on a credit k cycles after its pulse keeps each credit
+k - 1 cycles longer than the loop of 8, so the block can hold at most
+17 - k commands. This is the bound. The block is in the sustained state
+when it holds the bound. For a sender that answers in the next cycle
+(k = 1), which is the turnaround the rate is specified for, the bound is 16.
+
+In the sustained state the sender has no credit of its own, so it sends one
+command k cycles after each pulse and none otherwise. Take k = 1 and a
+sender that always has a command waiting (an unbroken stream). The held
+count of cycle t + 1 is that of cycle t, plus the command of cycle t + 1,
+less the response taken in cycle t. That command is the one sent on the
+pulse of cycle t, which comes with that response, so the count stays at
+the bound and an unbroken stream never leaves the state. It follows that:
+
+- Over a window of cycles s to s + W - 1, the commands accepted in cycles
+  s + 1 to s + W equal the responses taken in cycles s to s + W - 1, and
+  the held count is the bound in every cycle. A credit that the block
+  loses breaks the equality, and a credit pulsed twice lifts the count
+  above the bound. A command that the block keeps without an answer holds
+  its credit for good and leaves the count at the bound, so it is found
+  after the window instead, where every command must be answered and all
+  16 credits must come back.
+- A cycle in which retire takes no result is a cycle without a credit, and
+  the sender sends no command in the cycle after it. The rate in the
+  sustained state is one command a cycle less these cycles, with no backlog
+  left to absorb them.
+- Acknowledgments follow the host writes, one for each ``ENQ`` response,
+  so a stream of ``ENQ`` commands in the sustained state also gives one
+  acknowledgment a cycle less the same cycles, within 48 cycles.
+
+From idle the held count rises only in a cycle without a retire. A block
+that never loses one stays at 8, and the sender never waits. A response
+count over a window that opens on an idle block therefore measures the
+backlog's fill, in which nothing is refused, and reaches 1,000 per kcycle
+only if not a single retire cycle is lost, which asks more than one command
+a cycle. The sender waits for a credit only when the held count has reached
+the bound. A wait at a lower count means that a credit was lost.
+
+A response consumer reaches the state at once by holding ``rsp_ready`` low,
+which the response link allows in any cycle. Retire still moves a result
+into each of its two response registers and returns their credits, then
+takes no more, and the sender sends until it has no credit. The block then
+holds 16 commands whose credits are out and 2 answered ones waiting on the
+link. These 2 are taken in the first two cycles after ``rsp_ready`` returns
+high, which bring no credit, and from then on both counts agree at 16. The
+host writes of the commands held in the pause leave as their responses do,
+so the acknowledgment stream is full again 48 cycles after ``rsp_ready``
+returns.
+
+A pause leaves a busy bank with one finished result more in its output
+FIFO than a stream has, because the bank kept looking up while retire
+waited. That result covers the first lookup cycle that the bank loses
+after the pause. The hot queue's bank would thus hide one refetch, so the
+testbench sends one doorbell to an unconfigured queue of that bank while
+the acknowledgments refill, which takes one lookup and uses the result up.
+The window then opens in the state of an unbroken stream.
+
+The testbench measures the rate in this state (test plan, section Runs).
+Over seeds 1 to 5 with 27,000-cycle windows (run record 018), the hot
+queue took a command and an acknowledgment in every cycle. The spread
+workload lost 0 to 7 cycles a window, which gives 999 commands and 999
+acknowledgments per kcycle at worst. The window that opens on an idle block
+gives the response rate while the backlog fills, 998 at worst.
 
 Reservation loop
 ~~~~~~~~~~~~~~~~

@@ -35,7 +35,8 @@ orders gated clocks.
        again at every quiet point, none during reset or walk
    * - response consumer
      - drives ``rsp_ready`` high, at a random duty, or low for bursts of 5 to
-       30 cycles
+       30 cycles, or low until the sender has no credit (the pause before a
+       sustained window)
      - response held unchanged while ``rsp_ready`` is low, request id
        outstanding, responses of one bank in command order
    * - host bridge
@@ -122,14 +123,29 @@ Runs
    * - ``workload``
      - all 2,048 queues configured by ``CFG_WR``, one a credit, then 3,000
        ``ENQ`` to random queues at one a cycle, block-permuted
-       acknowledgments, doorbells draining every queue; then ``CFG_RD`` of
+       acknowledgments, doorbells draining every queue. After the first
+       window the stream goes on with 51,000 ``ENQ`` more (with the default
+       window), ``rsp_ready`` is held low until the sender has no credit,
+       and after 64 cycles the sustained window opens. Then ``CFG_RD`` of
        every queue and ``STAT_RD`` of every bank
-     - ``FIGURE cmd_per_kcycle`` and ``FIGURE ack_per_kcycle`` over 2,000
-       steady cycles, every ``ENQ`` ``OK``
+     - ``FIGURE cmd_per_kcycle`` and ``FIGURE ack_per_kcycle``, the
+       response rate over 2,000 cycles while the backlog fills;
+       ``FIGURE sustained_cmd_per_kcycle`` and
+       ``FIGURE sustained_ack_per_kcycle`` over the sustained window
+       (interface specification, section Latency and throughput), with the
+       block at its bound of 16 commands in every window cycle and the
+       responses equal to the commands one cycle later; a sender that waits
+       for a credit while the block holds fewer than 16 commands fails the
+       run; every ``ENQ`` ``OK``. ``FIGURE steady_from_ns`` and
+       ``steady_to_ns`` give the first window's span, the activity window
+       for power
    * - ``hot``
      - one queue of 2^15 slots, 3,000 ``ENQ`` at one a cycle, every
-       acknowledgment at exactly 48 cycles, draining doorbells
-     - the same two figures
+       acknowledgment at exactly 48 cycles, draining doorbells; then the
+       same pause and sustained window, with one doorbell to an unconfigured
+       queue of the hot bank in the refill
+     - the same figures and checks, the sustained ones also as
+       ``hot_sustained_cmd_per_kcycle`` and ``hot_sustained_ack_per_kcycle``
    * - ``latency``
      - one queue in every bank, ``ENQ``, ``CFG_RD``, ``DEQ`` and ``STAT_RD``
        one at a time on an idle block; then in every bank one queue more
@@ -375,7 +391,17 @@ runs, so new cases join an existing run. In the bench check of run record
 11.5 seconds together on a loaded machine, 7.2 of them in the two ``wrap``
 runs, which need one ``ENQ`` a cycle for every step of the pointers, and
 1.1 and 1.8 in ``latency`` and ``skew`` (59,846 and 67,677 cycles).
-``+seed=N`` changes the random traffic.
+``+seed=N`` changes the random traffic, and ``+window=N`` sets the
+sustained window of ``workload`` and ``hot`` to any length from 8,000
+cycles (a shorter one fails the run). The default of 50,000 cycles is set
+by the spread workload: in a window of 150,000 cycles its rings of 64 slots
+filled after about 89,000 cycles, faster than the draining doorbells
+emptied them, and ``ENQ`` was answered ``FULL``. With the default the
+twelve runs took RTLSECONDS seconds together, inside the bench's 40. The
+netlist runs of sign-off are about nine times slower and repeat each run
+four times on each of two netlists. ``make rate-seeds`` runs ``workload``
+and ``hot`` on seeds 1 to 5 at the default window and at 27,000 cycles and
+fails if a sustained figure is below 1,000.
 ``+trace_queue=Q`` prints every event of queue ``Q`` and the model's doorbell
 decisions, and ``+trace_from=C`` prints the ports for 40 cycles from cycle
 ``C``.
