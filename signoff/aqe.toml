@@ -129,3 +129,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_lookup_loss.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_result_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_credit_twice.patch"
+fails = "bench"
