@@ -291,8 +291,9 @@ section Latency and throughput). Before the testbench changed, a reviewer
 who had no part in the change read the requirements and those sections
 alone and worked failing cases through them. The RTL did not change. The
 faults below were fixed in the testbench and the documents. The planted
-faults (S8 to S10) are ``[[fault]]`` entries of the sign-off configuration,
-each a patch in ``tests/cases/``.
+faults are ``[[fault]]`` entries of the sign-off configuration, each a
+patch in ``tests/cases/``, and sign-off's faults check requires each to fail
+the bench.
 
 .. list-table::
    :header-rows: 1
@@ -313,8 +314,11 @@ each a patch in ``tests/cases/``.
      - The claim is removed. The section now says that such a command is
        found after the window, where the stream ends and every command must
        be answered, every write acknowledged and all 16 credits returned.
-     - the quiet point after the window in ``workload`` and ``hot``; no
-       planted fault
+       The bench finds it sooner, because responses of one bank must leave
+       in command order.
+     - planted fault ``fault_result_kept`` (the 12,000th result is popped
+       and never answered): the next response of its bank overtakes it and
+       ``workload`` fails in the window
    * - S2
      - The check failed only below 16. A third result taken into a full
        pair of response registers, or a credit pulsed twice in the refill,
@@ -325,7 +329,10 @@ each a patch in ``tests/cases/``.
        exactly 18 by the port count, with no credit at the sender, when the
        pause ends.
      - ``workload`` and ``hot``; the sender also fails when it holds more
-       than 16 credits; no planted fault
+       than 16 credits. Planted fault ``fault_credit_twice`` (two credits
+       owed for the 2,000th freed entry): the ingress assertion that no
+       command comes without a free entry fires first, so the count's upper
+       check is not itself seen to fail
    * - S3
      - During the pause the hot queue's bank keeps looking up until its 6
        output places are full, so the window opens with one finished result
@@ -384,22 +391,24 @@ each a patch in ``tests/cases/``.
        stream.
      - serious
      - None needed: each such cycle refuses one command.
-     - planted fault ``fault_retire_hold``: the hot queue's figure falls to
-       998 and its goal fails (run record 018)
+     - planted fault ``fault_retire_hold``: the hot queue takes 998 commands
+       per kcycle and the ``hot`` run fails (run record 018)
    * - S9
      - One ``cmd_credit`` pulse in every 500 is never sent.
      - serious
      - None needed: the equality of the window and the sender's wait below
        the bound both fail.
-     - planted fault ``fault_credit_drop``: the bench fails (run record 018)
+     - planted fault ``fault_credit_drop``: ``workload`` fails at the end of
+       the pause (16 held, not 18) and ``hot`` when the sender waits with 14
+       held (run record 018)
    * - S10
      - The hot queue's bank loses one lookup cycle in every 500.
      - serious
      - None needed: each costs the hot queue one command. A lost lookup in
        the spread workload is absorbed by the results waiting in other
        banks and is not a test of the figure.
-     - planted fault ``fault_lookup_loss``: the hot queue's figure falls to
-       998 and its goal fails (run record 018)
+     - planted fault ``fault_lookup_loss``: the hot queue takes 998 commands
+       per kcycle and the ``hot`` run fails (run record 018)
 
 The report of this review ended after its seventh case, so the cases that
 it found sound are not listed here.

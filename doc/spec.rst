@@ -560,9 +560,9 @@ the bound and an unbroken stream never leaves the state. It follows that:
   the held count is the bound in every cycle. A credit that the block
   loses breaks the equality, and a credit pulsed twice lifts the count
   above the bound. A command that the block keeps without an answer holds
-  its credit for good and leaves the count at the bound, so it is found
-  after the window instead, where every command must be answered and all
-  16 credits must come back.
+  its credit for good and leaves the count at the bound. It is found by
+  the order of the responses of its bank, and after the window, where
+  every command must be answered and all 16 credits must come back.
 - A cycle in which retire takes no result is a cycle without a credit, and
   the sender sends no command in the cycle after it. The rate in the
   sustained state is one command a cycle less these cycles, with no backlog
