@@ -412,7 +412,7 @@ routing above M7.
 
 The static drop limit is 2% per rail, and the drops of the two levels add.
 It is split evenly, 1% (7 mV) to each level. The block keeps to its share
-on both rails (run signoff-9, run record 017), so the NIC's grid has its
+on both rails (run signoff-11, run record 018), so the NIC's grid has its
 full 7 mV:
 
 .. list-table::
@@ -422,16 +422,17 @@ full 7 mV:
      - block, from its M7 pins down (measured)
      - NIC grid, down to the block's M7 pins
    * - VDD
-     - 3.87 mV (0.55%)
+     - 4.37 mV (0.62%)
      - 7 mV (1%)
    * - VSS
-     - 4.08 mV (0.58%)
+     - 4.09 mV (0.58%)
      - 7 mV (1%)
 
 The block's own check feeds the grid along the whole M7 straps, so the drop
 along M7 between the NIC's M8 landings falls in the NIC's share. The block
-draws 148.31 mW in the workload test at the typical corner (run signoff-9,
-run record 017):
+draws 160.42 mW at the typical corner over the 2,000-cycle window of the
+workload test's stream, one command a cycle (run signoff-11, run record
+018):
 
 .. list-table::
    :header-rows: 1
@@ -440,13 +441,12 @@ run record 017):
      - power
      - how it is formed
    * - standard cells
-     - 25.83 mW
-     - cell Liberty at TT and the workload's activity
+     - 37.81 mW
+     - cell Liberty at TT and the window's activity
    * - 24 SRAM macros
-     - 122.47 mW (estimate)
-     - the SRAM model's own tables at the workload's activity, 74.47 mW
-       (71.17 internal, 0.21 switching, 3.09 leakage), plus the
-       specification's 2.0 mW for each macro, 48 mW
+     - 122.61 mW (estimate)
+     - the SRAM model's own tables at the window's activity, 74.61 mW,
+       plus the specification's 2.0 mW for each macro, 48 mW
 
 The macros' figure rests on a model without a power view of its own, so it
 is an estimate, and so are the drops above.

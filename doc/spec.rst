@@ -659,7 +659,8 @@ the NIC (see the Khovsgol-AQE integration notes). The grid aims at 6.3 mV
 (0.9%), so that a tenth of the share is kept for the macro power, which is
 an estimate.
 
-The load is the measured one, 148 mW in the workload test at TT:
+The grid was sized for the load measured over the whole workload test at
+TT, 148 mW:
 
 - Each macro draws about 5.1 mW (the SRAM model's own power and the 2.0 mW
   added for each), about 7 mA, and a column of three about 22 mA.
@@ -681,28 +682,33 @@ The grid is sized from where the drop was measured to lie (run record
 - M6 (8.576 um) and M7 (10.240 um) carried under a tenth of the logic drop
   and keep their pitches.
 
-Measured in sign-off's grid analysis, fed over the M7 pins (run records 016
-and 017; the grid-only run and the whole run signoff-9 of commit 32cff8a
-give the same figures):
+Measured in sign-off's grid analysis, fed over the M7 pins (run records
+016, 017 and 018). The power check now takes its activity from the 2,000
+cycles of the workload's stream at one command a cycle, which raises the
+load to 160.4 mW, 37.8 mW of it in the cells:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - block share
-     - release 1.0 grid
-     - current grid
+     - release 1.0 grid, whole test
+     - current grid, whole test (signoff-9)
+     - current grid, stream window (signoff-11)
    * - VDD
      - 7 mV (1%)
      - 8.16 mV (1.17%)
      - 3.87 mV (0.55%)
+     - 4.37 mV (0.62%)
    * - VSS
      - 7 mV (1%)
      - 6.42 mV (0.92%)
      - 4.08 mV (0.58%)
+     - 4.09 mV (0.58%)
 
-The worst nodes are now macros, so the margin rests on the macro power
-estimate; logic reaches 3.5 mV.
+Over the whole test the worst nodes were macros and logic reached 3.5 mV.
+Over the stream window the worst VDD node is a clock buffer and the worst
+VSS node a macro, with 2.6 and 2.9 mV of the share to spare.
 
 Scan chains
 ~~~~~~~~~~~

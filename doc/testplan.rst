@@ -397,7 +397,7 @@ cycles (a shorter one fails the run). The default of 50,000 cycles is set
 by the spread workload: in a window of 150,000 cycles its rings of 64 slots
 filled after about 89,000 cycles, faster than the draining doorbells
 emptied them, and ``ENQ`` was answered ``FULL``. With the default the
-twelve runs took 18.7 seconds together (run record 018), inside the 40 allowed. The
+twelve runs took 20.0 seconds together in run signoff-11 (run record 018), inside the 40 allowed. The
 netlist runs of sign-off are about nine times slower and repeat each run
 four times on each of two netlists. ``make rate-seeds`` runs ``workload``
 and ``hot`` on seeds 1 to 5 at the default window and at 27,000 cycles and

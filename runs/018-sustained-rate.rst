@@ -30,8 +30,8 @@ holds fewer than 16 commands.
 The window length is set by the spread workload. A trial window of 150,000
 cycles failed at the bench's seed after about 89,000 window cycles, where
 queues of 64 slots answered ``FULL`` because the draining doorbells fell
-behind. At 50,000 cycles the twelve runs took 18.7 s together in the bench
-check (of the 40 s allowed), and a loss of one cycle in 10,000 at random
+behind. At 50,000 cycles the twelve runs took 18.7 s together in a bench
+check before the whole run and 20.0 s in it (of the 40 s allowed), and a loss of one cycle in 10,000 at random
 shows with a probability of 99%.
 
 The pause leaves the hot bank one finished result more than a stream has,
@@ -84,7 +84,7 @@ build of commit 413aef9 gave:
 The windows of one seed differ in traffic, because the extra commands of
 the longer stream draw their queues from the same random sequence.
 ``make rate-seeds`` runs the same seeds with the project's simulator build,
-whose random sequence differs; its table is given under the sign-off run
+whose random sequence differs; its table is given under run signoff-11
 below. The worst sustained figure is 999 for the spread workload in either
 build, and 1,000 for the hot queue. The from-idle figure is 998 at worst,
 as in release 1.1.
@@ -173,7 +173,106 @@ workload's stream from idle (``[power]`` from ``steady_from_ns`` to
 ``steady_to_ns``, 2,000 cycles at one command a cycle). Before, it took
 the whole workload run, which also holds the configuration of 2,048 queues
 and the drain. The figure at TT went from 148.31 mW (signoff-9) to
-160.42 mW in the check before the whole run.
+160.42 mW (signoff-11): the cells from 25.83 to 37.81 mW, the macros from
+122.47 to 122.61 mW. The static drop rose with it, on VDD from 3.87 to
+4.37 mV (0.62%, now at a clock buffer) and on VSS from 4.08 to 4.09 mV,
+inside the block's 7 mV share.
+
+Run signoff-11
+--------------
+
+One whole ``make signoff SIGNOFF_CORES=8 FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit 413aef9 with an empty
+build folder and sign-off 1.6d, from 22:45 to 01:21. The flow gave the
+same DEF as release 1.1 (md5 cad353a4). The make check of continuous
+integration ran beside it for 16 minutes. ::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 127 s
+    SIGNOFF PASS aqe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Every check passed. With ``--record`` the record check is not applicable,
+and the run renewed runs/signoff.csv: the sustained and hot-queue figures
+joined it, and power moved. The configuration of 413aef9 planted the first
+three faults; the other two came in commit 8660c9b.
+
+Every own check passed on the same layout except the rate over seeds:
+floorplan and scan, flow (setup +31.81 ps and hold +30.85 ps at SS, hold
++11.75 ps at FF), equivalence, scan shift, reset X-check, clock gates,
+clock tree (clk skew 23.3 ps), cell audit, abstract and Liberty (largest
+gap 1.21 ps, ``scan_out[7]`` at SS). ``make rate-seeds`` failed, so make
+exited with status 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - workload, 50,000 cycles: lost, cmd / ack
+     - workload, 27,000 cycles: lost, cmd / ack
+     - workload from idle, cmd / ack
+     - hot, both windows
+   * - 1
+     - 1, 999 / 999
+     - 0, 1,000 / 1,000
+     - 998 / 998
+     - 0, 1,000 / 1,000
+   * - 2
+     - 1, 999 / 999
+     - 0, 1,000 / 1,000
+     - 998 / 998
+     - 0, 1,000 / 1,000
+   * - 3
+     - 1, 999 / 999
+     - 0, 1,000 / 1,000
+     - 999 / 999
+     - 0, 1,000 / 1,000
+   * - 4
+     - 0, 1,000 / 1,000
+     - 0, 1,000 / 1,000
+     - 998 / 998
+     - 0, 1,000 / 1,000
+   * - 5
+     - 4, 999 / 999
+     - 4, 999 / 999
+     - 998 / 998
+     - 0, 1,000 / 1,000
+
+Sign-off's verdict reads the rate on the bench's own seed, where the spread
+workload lost no cycle in its 50,000. On seeds 1 to 5 it loses up to 10
+cycles a window in one build and up to 4 in the other, so the design does
+not keep one command a cycle on every spread traffic, and it is not signed
+off while ``rate-seeds`` fails. The row stands in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-9 (release 1.1)
+     - signoff-11
+   * - spread workload, sustained, sign-off's seed
+     - (not measured)
+     - 1,000 / 1,000
+   * - spread workload, sustained, worst of seeds 1 to 5
+     - (not measured)
+     - 999 / 999
+   * - hot queue, sustained
+     - (not measured)
+     - 1,000 / 1,000
+   * - response rate from idle, sign-off's seed
+     - 998 / 998
+     - 998 / 998
+   * - power at TT
+     - 148.31 mW
+     - 160.42 mW
+   * - static drop, VDD / VSS
+     - 3.87 / 4.08 mV
+     - 4.37 / 4.09 mV
+   * - setup at SS / hold at FF
+     - +36.3 / +11.6 ps
+     - +36.3 / +11.6 ps
+
+The twelve bench runs took 20.0 s together in this run, against 40 s
+allowed.
 
 Not run or not checked
 ----------------------
@@ -186,3 +285,5 @@ Not run or not checked
 - The review's report ended after seven cases, so its sound cases are not
   listed.
 - The eight-bank build was not measured.
+- The release run (``--release`` from a clean checkout of the release
+  commit) has not been made yet.

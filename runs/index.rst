@@ -285,3 +285,15 @@ A dash means the stage did not produce the figure.
      - 154,180
      - 24,704 (cells)
      - `017 <017-release-1.1-runs.rst>`__
+   * - signoff-11
+     - 413aef9
+     - 4
+     - whole make signoff --record from a clean checkout, rate measured in the sustained state, same DEF as release 1.1; SIGNOFF PASS (sustained 1,000 / 1,000 on sign-off's seed); power 160.42 mW with the stream's activity, ir VDD 4.37 mV, VSS 4.09 mV; every own check passing but rate-seeds (999 on the spread workload, seeds 1 to 5)
+     - +36.3 (sign-off, SS)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 0
+     - drc pass; 0 router markers
+     - 154,180
+     - 24,704 (cells)
+     - `018 <018-sustained-rate.rst>`__

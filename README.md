@@ -10,14 +10,14 @@ banks of six ECC-protected 256x64 SRAMs (24 macros).
 
 ![Routed layout](doc/images/aqe_layout.png)
 
-The picture shows the routed layout of run signoff-9 (commit 32cff8a) with
+The picture shows the routed layout of run signoff-9 (commit 32cff8a, the same DEF as signoff-11) with
 cells (grey), macros (yellow) and the M7 supply straps. The notch for the host bridge is at the top right, the
 eight macro columns stand in pairs below the notch line, the command and
 response pins are on the left edge (cyan), the host write and
 acknowledgment pins on the bottom edge (red), and the doorbell pins on the
 notch's inner edges. `make picture` draws it.
 
-**The design is not signed off. Release 1.1 is commit db76cf5. Its release run, a whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run signoff-10), gave SIGNOFF FAIL on the two rate goals alone: the spread workload's rate is open at 998 of 1,000 per kcycle, and the release bars fail on any open item. Every other sign-off check passed, record included, and so did every one of the project's own checks on the same layout (record 017). The static drop meets the block's 1% share on both rails (VDD 0.55%, VSS 0.58%, record 016). The RTL is frozen at commit c071823.**
+**The design is not signed off. The rate is now measured in the block's sustained state, with its full backlog of 16 commands (record 018). Run signoff-11, a whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 413aef9, gave SIGNOFF PASS: on the bench's own seed the spread workload and the hot queue both keep 1,000 commands and 1,000 acknowledgments per kcycle. Every own check passed on the same layout except `make rate-seeds`: on seeds 1 to 5 the spread workload loses up to 10 cycles in 50,000 and reads 999, so one command a cycle is not kept on every spread traffic. That miss stands in `signoff/pending`. Release 1.2's release run has not been made yet. Release 1.1 is commit db76cf5. The RTL is frozen at commit c071823.**
 
 ## Releases
 
@@ -27,8 +27,9 @@ A release is named by its commit; the repository holds no release tags.
 |---|---|---|---|---|
 | 1.0 | 44c6013 | signoff-8, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (record 015) | SIGNOFF FAIL on the two open rate goals alone (the release bars fail on any open item); every other check and every own check passed | first release: routed, timing closed at SS and FF, hand-off views checked |
 | 1.1 | db76cf5 | signoff-10, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-9 with `--record` on 32cff8a, the same design and DEF (record 017) | SIGNOFF FAIL on the two open rate goals alone; every other check, record included, and every own check passed | power grid for the block's 1% share of the static drop: VDD 8.16 to 3.87 mV, VSS 6.42 to 4.08 mV (record 016) |
+| 1.2 | not yet made | signoff-11, whole `make signoff SIGNOFF_FLAGS=--record` on 413aef9, the same DEF (record 018); the release run is still to be made | signoff-11: SIGNOFF PASS; every own check passed but `rate-seeds` (999 on the spread workload over seeds 1 to 5) | rate measured in the sustained state; power activity over the stream's window; five planted faults; no RTL, constraint or flow change |
 
-Neither release is signed off. Release 1.0 is made from the routed
+No release is signed off. Release 1.0 is made from the routed
 database of signoff-8, the same DEF as signoff-6 and signoff-7. Release 1.1
 is made from the routed database of signoff-10, the same DEF as signoff-9
 (md5 cad353a4); commit db76cf5 differs from 32cff8a in documents and in the
@@ -38,13 +39,14 @@ mutant check is listed in `signoff/pending` but does not fail the check
 
 ## Targets and results
 
-Every figure comes from run signoff-9: one whole `make signoff` from a
-clean checkout of commit 32cff8a with an empty build folder, sign-off
-1.6d (run record 017). The release run signoff-10 (commit db76cf5, the
-same DEF) gave the same figures. The rate figures over seeds 1 to 5 come from run
-record 009.
+Every figure comes from run signoff-11: one whole `make signoff` from a
+clean checkout of commit 413aef9 with an empty build folder, sign-off 1.6d
+(run record 018). Its layout is release 1.1's (DEF md5 cad353a4), so the
+layout figures equal those of signoff-9 and signoff-10. The rate over seeds
+1 to 5 comes from `make rate-seeds` in the same run and from the bench
+build of sign-off (record 018).
 
-| Target | Specification | Measured in signoff-9 |
+| Target | Specification | Measured in signoff-11 |
 |---|---|---|
 | Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +36.3 ps at SS (a register into an SRAM address pin); flow +31.8 ps register to register |
 | Hold at SS and FF, 8 ps uncertainty | >= 0 | +30.6 ps at SS, +11.6 ps at FF, both modes |
@@ -54,14 +56,15 @@ record 009.
 | Port budgets | 365 / 455 / 450 ps | set in the constraints; slack and constrained pass |
 | Placed cells | about 80,000 | 154,180 after routing (131,835 synthesized) |
 | Starting utilization | 63% | 62.9% of the L core at the floorplan |
-| Sustained rate, hot queue | 1,000 per kcycle | 1,000 commands and 1,000 acknowledgments |
-| Sustained rate, spread workload | 1,000 per kcycle | 998 and 998 at worst over seeds 1 to 5, 999 at best (open) |
+| Sustained rate, hot queue (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 commands and 1,000 acknowledgments on sign-off's seed and on seeds 1 to 5 |
+| Sustained rate, spread workload (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 and 1,000 on sign-off's seed; 999 and 999 at worst over seeds 1 to 5 (open, `rate-seeds`) |
+| Response rate from idle while the backlog fills (2,000 cycles, not the specified rate) | - | 998 and 998 on sign-off's seed and at worst over seeds 1 to 5 |
 | Idle command-to-response latency | at most 9 cycles | 7 cycles |
 | Unapproved cells | 0 | 0 in the synthesized, scan and routed netlists |
 | SLVT share | at most 35% | 13.2% synthesized, 10.4% routed (of logic instances) |
 | Scan | 16 balanced chains | 16 chains of 1,952 or 1,953 flops, all pass the shift simulation |
-| Power at the workload, TT | - | 148.31 mW: 25.83 mW in cells, 122.47 mW in the macros (estimate: the SRAM model's 74.47 mW plus 2.0 mW a macro) |
-| Static IR drop | 2% per rail; the block's share 1% (7 mV) | 0.55% VDD (3.87 mV), 0.58% VSS (4.08 mV), from the M7 pins |
+| Power at the workload, TT, over the stream's 2,000-cycle window | - | 160.42 mW: 37.81 mW in cells, 122.61 mW in the macros (estimate: the SRAM model's 74.61 mW plus 2.0 mW a macro) |
+| Static IR drop | 2% per rail; the block's share 1% (7 mV) | 0.62% VDD (4.37 mV), 0.58% VSS (4.09 mV), from the M7 pins |
 | DRC | clean | pass: no marker outside the stock rules in the 159 of 792 windows that sign-off samples |
 | Outline | L, 325.080 x 232.200 um box | die area 75,483.6 um2 |
 
@@ -71,28 +74,31 @@ four banks is the count nearer the estimate.
 
 ## What is closed and what is open
 
-Closed, on the layout of signoff-9 unless stated:
+Closed, on the layout of signoff-11 unless stated:
 
-- The specification, interface, three design reviews and test plan
+- The specification, interface, four design reviews and test plan
   (doc/), the Murphi models (`make model`, outside CI), the RTL at full
   size, the testbench and reference model.
-- Sign-off checks that pass in signoff-9: size, design, bench, coverage,
-  mutants, gatesim, equiv, rtl, structure, crossings, placement, macros,
-  grid, routing, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-  constrained, exceptions, power, ir (at the block's 1% share) and drc.
-  signoff-9 ran with `--record` and renewed `runs/signoff.csv`; the
-  release run signoff-10 passed the record check against it (18 of 18). lock passes in the working
-  copy (`signoff lock`); a clone has no locked folder to compare.
+- Every sign-off check of signoff-11 passes, goals included: the sustained
+  rate of the spread workload and of the hot queue reads 1,000 on the
+  bench's own seed. signoff-11 ran with `--record` and renewed
+  `runs/signoff.csv`. lock passes in the working copy (`signoff lock`); a
+  clone has no locked folder to compare.
 - Own checks that pass on the same layout: floorplan and scan, flow,
   equivalence, scan shift, reset X-check, clock gates, clock tree, cell
   audit, the abstract check and the Liberty check (largest gap 1.21 ps
   against a 2 ps tolerance; the views' writer times each gate input on its
   own, as sign-off does, record 014).
-- The static drop: the grid was redesigned from where release 1.0's drop
-  lay (the core's left side and the rails, record 016), and meets the 1%
-  share with 3.1 mV to spare on VDD and 2.9 mV on VSS. The congestion maps
-  of the old and the new grid, drawn from the global-route guides, show no
-  gcell edge over its track count on either (`make maps`, record 016).
+- The rate measurement: the bench holds `rsp_ready` low until the block
+  holds its 16 commands, then counts over 50,000 cycles and fails if the
+  held count leaves 16, if responses and commands differ, or if the hot
+  queue loses a cycle. Five planted faults (a lost retire, a dropped and a
+  doubled credit, a lost lookup, a result never answered) each fail the
+  bench in sign-off's faults check (record 018, fourth design review).
+- The static drop meets the 1% share with 2.6 mV to spare on VDD and 2.9
+  mV on VSS, with the activity of the stream's window (record 018). The
+  congestion maps of the old and the new grid show no gcell edge over its
+  track count on either (`make maps`, record 016).
 - Findings of the closure review: the RTL assertions are quiet from an
   all-ones start and fire on planted faults (record 011); the notch pin
   markers are gone and the flow check excludes none (record 013); the
@@ -106,14 +112,16 @@ Closed, on the layout of signoff-9 unless stated:
 
 Open, each listed in `signoff/pending`:
 
-- goals: the spread workload's rate, 998 per kcycle at worst over seeds 1
-  to 5. Four attempts missed it, three on the bank lookup cycles (record
-  004) and one on the credit loop (record 009, where 24 entries gave the
-  same rate). The cause is the 2 or 3 cycles a window in which no bank
-  offers retire a result.
+- rate-seeds: the spread workload's sustained rate is 999 per kcycle at
+  worst over seeds 1 to 5 (`make rate-seeds`, part of `make signoff`).
+  Each lost cycle follows a burst of commands to one bank whose lookups go
+  to acknowledgment and doorbell refetches and to eviction write-backs,
+  while no other bank has a result (record 018). Sign-off's own seed loses
+  no cycle in its window, so its goals pass.
 - mutant-survivors: survivor 101 (an entry clock gate held open) changes
   no port, so no test at the ports can see it (record 010). The mutant
   check passes with it (30 of 30 and 19 of 20).
+- The release run of release 1.2 is still to be made.
 
 Known weaknesses, left as they are:
 
@@ -156,9 +164,11 @@ runs the scan shift, reset X-check and clock-gate checks.
 
 `make signoff` rebuilds everything from a clean checkout, runs the sign-off
 command on every check and then every own check on the same layout
-(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). It takes about two
-hours and 50 minutes at eight cores (signoff-10), most of it in
-sign-off's timing audit. Other targets: `make lib`,
+(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). It took 2 hours and
+35 minutes at eight cores (signoff-11), most of it in sign-off's timing
+audit. The own checks include `make rate-seeds`, which runs the workload
+and hot runs on seeds 1 to 5 and fails if a sustained rate is below 1,000
+per kcycle. Other targets: `make lib`,
 `make synth`, `make place`, `make final`, `make views`, `make views-check`,
 `make bench`, `make mutants`, `make coverage`, `make picture`, `make maps`
 (the drop and congestion maps of run record 016) and `make
