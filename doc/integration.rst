@@ -375,7 +375,8 @@ figure by at most 2 ps. On the layout of release 1.1 (run signoff-10, run
 record 017, DEF md5 cad353a4) the abstract and the three Liberty views
 pass. The largest gap is 1.21 ps, the earliest clock to output of
 ``scan_out[7]`` at SS. The gaps by corner, view minus block, are those of
-``make views-check`` on the same DEF (run record 018):
+``make views-check`` on the same DEF (run record 018). Release 1.2 has the
+same DEF, and its release run signoff-12 gave the same gaps:
 
 .. list-table::
    :header-rows: 1

@@ -274,6 +274,69 @@ off while ``rate-seeds`` fails. The row stands in signoff/pending.
 The twelve bench runs took 20.0 s together in this run, against 40 s
 allowed.
 
+Run signoff-12: release run of release 1.2
+------------------------------------------
+
+One whole ``make signoff SIGNOFF_CORES=8 FLOW_THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit 0baa62f, the release
+commit, with an empty build folder and sign-off 1.6d, from 01:46 to 04:28.
+0baa62f differs from 413aef9 in the two planted faults of review cases S1
+and S2, documents, the renewed runs/signoff.csv and the ``rate-seeds`` row
+of signoff/pending; no RTL, constraint or flow file changed. The flow gave
+the same DEF as release 1.1 (md5 cad353a4). ::
+
+    PASS  bench        16 of 16 items passed, 71 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 157 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS aqe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+With ``--release`` every open item fails the verdict; signoff/pending holds
+only the project's own rows, which sign-off does not read. The record
+check compared the run with the runs/signoff.csv that signoff-11 renewed
+and passed 24 of 24. The figures line gave the same values as signoff-11:
+sustained 1,000 / 1,000 and hot 1,000 / 1,000 on sign-off's seed, 998 /
+998 from idle, idle latency 7 cycles, setup +36.3 ps at SS, hold +11.6 ps
+at FF, power 160.42 mW at TT over 3,828 to 5,646 ns of the workload run,
+drop 4.37 mV on VDD (at a clock buffer) and 4.09 mV on VSS (at a macro of
+bank 1). The twelve bench runs took 20.9 s together.
+
+The faults check planted all five faults of 0baa62f, and each failed the
+bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failure in signoff-12
+   * - ``fault_retire_hold``
+     - ``hot``: 49,901 commands and 49,901 acknowledgments in the 50,000
+       cycles of the sustained window
+   * - ``fault_credit_drop``
+     - ``workload``: after the pause the block holds 16 commands and the
+       sender 0 credits, expected 18
+   * - ``fault_lookup_loss``
+     - ``hot``: 49,901 commands and 49,901 acknowledgments in the 50,000
+       cycles
+   * - ``fault_result_kept``
+     - ``workload``: response 11993 overtakes request 11990 of bank 0
+   * - ``fault_credit_twice``
+     - ``workload``: the ingress assertion, command accepted with no free
+       payload entry
+
+The own checks on the same layout gave what they gave in signoff-11:
+floorplan and scan, flow (setup +31.81 ps and hold +30.85 ps at SS, hold
++11.75 ps at FF), equivalence (equivalent), scan shift, reset X-check,
+clock gates, clock tree (clk skew 23.3 ps, insertion 358.5 ps), cell
+audit, abstract and Liberty (largest gap 1.21 ps, ``scan_out[7]`` at SS)
+pass. ``make rate-seeds`` failed with the same table as in signoff-11
+(worst spread workload 999 / 999 over seeds 1 to 5, hot queue 1,000 /
+1,000, from idle 998 / 998), and make exited with status 2.
+
+Sign-off's verdict on release 1.2 is SIGNOFF PASS. The requirements sign a
+design off when such a run gives SIGNOFF PASS and the project's own
+scripts pass; ``rate-seeds`` does not, so release 1.2 is not signed off.
+
 Not run or not checked
 ----------------------
 
@@ -285,5 +348,3 @@ Not run or not checked
 - The review's report ended after seven cases, so its sound cases are not
   listed.
 - The eight-bank build was not measured.
-- The release run (``--release`` from a clean checkout of the release
-  commit) has not been made yet.

@@ -297,3 +297,15 @@ A dash means the stage did not produce the figure.
      - 154,180
      - 24,704 (cells)
      - `018 <018-sustained-rate.rst>`__
+   * - signoff-12
+     - 0baa62f
+     - 4
+     - release run of release 1.2: whole make signoff --release from a clean checkout, same DEF as release 1.1; SIGNOFF PASS, record and faults (5 of 5) included; every own check passing but rate-seeds (999 on the spread workload, seeds 1 to 5)
+     - +36.3 (sign-off, SS)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 0
+     - drc pass; 0 router markers
+     - 154,180
+     - 24,704 (cells)
+     - `018 <018-sustained-rate.rst>`__

@@ -17,7 +17,7 @@ response pins are on the left edge (cyan), the host write and
 acknowledgment pins on the bottom edge (red), and the doorbell pins on the
 notch's inner edges. `make picture` draws it.
 
-**The design is not signed off. The rate is now measured in the block's sustained state, with its full backlog of 16 commands (record 018). Run signoff-11, a whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 413aef9, gave SIGNOFF PASS: on the bench's own seed the spread workload and the hot queue both keep 1,000 commands and 1,000 acknowledgments per kcycle. Every own check passed on the same layout except `make rate-seeds`: on seeds 1 to 5 the spread workload loses up to 10 cycles in 50,000 and reads 999, so one command a cycle is not kept on every spread traffic. That miss stands in `signoff/pending`. Release 1.2's release run has not been made yet. Release 1.1 is commit db76cf5. The RTL is frozen at commit c071823.**
+**The design is not signed off. Release 1.2 is commit 0baa62f. Its release run, signoff-12, a whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, gave SIGNOFF PASS, with the rate measured in the block's sustained state, its full backlog of 16 commands (record 018): on the bench's own seed the spread workload and the hot queue both keep 1,000 commands and 1,000 acknowledgments per kcycle. Every own check passed on the same layout except `make rate-seeds`: on seeds 1 to 5 the spread workload loses up to 10 cycles in 50,000 and reads 999, so one command a cycle is not kept on every spread traffic. The requirements sign a design off only when sign-off passes and the project's own scripts pass, so that miss, listed in `signoff/pending`, keeps release 1.2 from being signed off. The RTL is frozen at commit c071823.**
 
 ## Releases
 
@@ -27,13 +27,16 @@ A release is named by its commit; the repository holds no release tags.
 |---|---|---|---|---|
 | 1.0 | 44c6013 | signoff-8, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (record 015) | SIGNOFF FAIL on the two open rate goals alone (the release bars fail on any open item); every other check and every own check passed | first release: routed, timing closed at SS and FF, hand-off views checked |
 | 1.1 | db76cf5 | signoff-10, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-9 with `--record` on 32cff8a, the same design and DEF (record 017) | SIGNOFF FAIL on the two open rate goals alone; every other check, record included, and every own check passed | power grid for the block's 1% share of the static drop: VDD 8.16 to 3.87 mV, VSS 6.42 to 4.08 mV (record 016) |
-| 1.2 | not yet made | signoff-11, whole `make signoff SIGNOFF_FLAGS=--record` on 413aef9, the same DEF (record 018); the release run is still to be made | signoff-11: SIGNOFF PASS; every own check passed but `rate-seeds` (999 on the spread workload over seeds 1 to 5) | rate measured in the sustained state; power activity over the stream's window; five planted faults; no RTL, constraint or flow change |
+| 1.2 | 0baa62f | signoff-12, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-11 with `--record` on 413aef9, the same DEF (record 018) | SIGNOFF PASS, record and five planted faults included; every own check passed but `rate-seeds` (999 on the spread workload over seeds 1 to 5), so not signed off | rate measured in the sustained state; power activity over the stream's window; five planted faults; no RTL, constraint or flow change |
 
 No release is signed off. Release 1.0 is made from the routed
 database of signoff-8, the same DEF as signoff-6 and signoff-7. Release 1.1
 is made from the routed database of signoff-10, the same DEF as signoff-9
 (md5 cad353a4); commit db76cf5 differs from 32cff8a in documents and in the
-`runs/signoff.csv` that signoff-9 renewed. Survivor 101 of the
+`runs/signoff.csv` that signoff-9 renewed. Release 1.2 is made from the
+routed database of signoff-12, the same DEF again; commit 0baa62f differs
+from 413aef9 in two more planted faults, documents, the `runs/signoff.csv`
+that signoff-11 renewed and `signoff/pending`. Survivor 101 of the
 mutant check is listed in `signoff/pending` but does not fail the check
 (95%, 19 of 20 control mutants, against a bar of 70%).
 
@@ -44,7 +47,9 @@ clean checkout of commit 413aef9 with an empty build folder, sign-off 1.6d
 (run record 018). Its layout is release 1.1's (DEF md5 cad353a4), so the
 layout figures equal those of signoff-9 and signoff-10. The rate over seeds
 1 to 5 comes from `make rate-seeds` in the same run and from the bench
-build of sign-off (record 018).
+build of sign-off (record 018). The release run signoff-12 (commit
+0baa62f, the same DEF) gave the same figures in sign-off and in every own
+check, and its record check passed against them.
 
 | Target | Specification | Measured in signoff-11 |
 |---|---|---|
@@ -74,15 +79,16 @@ four banks is the count nearer the estimate.
 
 ## What is closed and what is open
 
-Closed, on the layout of signoff-11 unless stated:
+Closed, on the layout of signoff-11 and signoff-12 (the same DEF) unless stated:
 
 - The specification, interface, four design reviews and test plan
   (doc/), the Murphi models (`make model`, outside CI), the RTL at full
   size, the testbench and reference model.
-- Every sign-off check of signoff-11 passes, goals included: the sustained
-  rate of the spread workload and of the hot queue reads 1,000 on the
-  bench's own seed. signoff-11 ran with `--record` and renewed
-  `runs/signoff.csv`. lock passes in the working copy (`signoff lock`); a
+- Every sign-off check of signoff-11 and of the release run signoff-12
+  passes, goals included: the sustained rate of the spread workload and of
+  the hot queue reads 1,000 on the bench's own seed. signoff-11 ran with
+  `--record` and renewed `runs/signoff.csv`; signoff-12 ran with
+  `--release`, and its record check passed against that file. lock passes in the working copy (`signoff lock`); a
   clone has no locked folder to compare.
 - Own checks that pass on the same layout: floorplan and scan, flow,
   equivalence, scan shift, reset X-check, clock gates, clock tree, cell
@@ -94,7 +100,8 @@ Closed, on the layout of signoff-11 unless stated:
   held count leaves 16, if responses and commands differ, or if the hot
   queue loses a cycle. Five planted faults (a lost retire, a dropped and a
   doubled credit, a lost lookup, a result never answered) each fail the
-  bench in sign-off's faults check (record 018, fourth design review).
+  bench in sign-off's faults check (5 of 5 in signoff-12; record 018,
+  fourth design review).
 - The static drop meets the 1% share with 2.6 mV to spare on VDD and 2.9
   mV on VSS, with the activity of the stream's window (record 018). The
   congestion maps of the old and the new grid show no gcell edge over its
@@ -121,7 +128,6 @@ Open, each listed in `signoff/pending`:
 - mutant-survivors: survivor 101 (an entry clock gate held open) changes
   no port, so no test at the ports can see it (record 010). The mutant
   check passes with it (30 of 30 and 19 of 20).
-- The release run of release 1.2 is still to be made.
 
 Known weaknesses, left as they are:
 
@@ -165,8 +171,8 @@ runs the scan shift, reset X-check and clock-gate checks.
 `make signoff` rebuilds everything from a clean checkout, runs the sign-off
 command on every check and then every own check on the same layout
 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). It took 2 hours and
-35 minutes at eight cores (signoff-11), most of it in sign-off's timing
-audit. The own checks include `make rate-seeds`, which runs the workload
+35 minutes at eight cores in signoff-11 and 2 hours and 42 minutes in
+signoff-12, most of it in sign-off's timing audit. The own checks include `make rate-seeds`, which runs the workload
 and hot runs on seeds 1 to 5 and fails if a sustained rate is below 1,000
 per kcycle. Other targets: `make lib`,
 `make synth`, `make place`, `make final`, `make views`, `make views-check`,
