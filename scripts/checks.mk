@@ -80,3 +80,53 @@ rate-seeds-cases:
 	grep -q '^FAIL hot seed 2 window default: no log' $(CHECK_DIR)/rate_seeds_bad.txt
 	python3 scripts/rate_seeds.py judge --logs tests/cases/rate_seeds_good --seeds '1' --windows 'default'
 	@echo "rate-seeds-cases: 1 passed, 0 failed"
+
+# CAUSES OF THE LOST CYCLES
+# A monitor bound into the banks and the top explains every retire-idle cycle of the sustained
+# window. The simulator's build and a plain Verilator build with sign-off's bench options both
+# run it, and scripts/rate_monitor.py fails unless its count agrees with the bench's in every log.
+RATE_MONITOR_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
+RATE_MONITOR_TESTS ?= workload hot
+RATE_MONITOR_WINDOWS ?= default 27000
+RATE_MONITOR_JOBS ?= 8
+RATE_MONITOR_DIR ?= $(CHECK_DIR)/rate_monitor
+rate_monitor_sources = tb/monitor/aqe_rate_monitor.sv
+rate_monitor_cells = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rate_monitor_design = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: rate-monitor rate-monitor-verilator rate-monitor-cases
+rate-monitor-verilator:
+	rm -rf $(RATE_MONITOR_DIR)/verilator
+	mkdir -p $(RATE_MONITOR_DIR)/verilator
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(RATE_MONITOR_DIR)/verilator/obj --cc --main --exe --prefix Vbench \
+	  --top-module aqe_tb -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -Imodel -Itb -Irtl -I. tb/models/fakeram_256x64.sv $(rate_monitor_cells) $(rate_monitor_design) \
+	  $(rate_monitor_sources) > $(RATE_MONITOR_DIR)/verilator/build.log 2>&1 \
+	  || { tail -20 $(RATE_MONITOR_DIR)/verilator/build.log; exit 1; }
+	$(MAKE) -s -C $(RATE_MONITOR_DIR)/verilator/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  >> $(RATE_MONITOR_DIR)/verilator/build.log 2>&1 || { tail -20 $(RATE_MONITOR_DIR)/verilator/build.log; exit 1; }
+	test -x $(RATE_MONITOR_DIR)/verilator/obj/bench
+
+rate-monitor: rate-monitor-bench rate-monitor-verilator
+	rm -rf $(RATE_MONITOR_DIR)/runs
+	python3 scripts/rate_monitor.py run --bench simulator=$(RATE_MONITOR_DIR)/simulator/obj/bench \
+	  --bench verilator=$(RATE_MONITOR_DIR)/verilator/obj/bench --out $(RATE_MONITOR_DIR)/runs \
+	  --seeds '$(RATE_MONITOR_SEEDS)' --tests '$(RATE_MONITOR_TESTS)' --windows '$(RATE_MONITOR_WINDOWS)' \
+	  --jobs $(RATE_MONITOR_JOBS)
+	python3 scripts/rate_monitor.py judge --logs $(RATE_MONITOR_DIR)/runs --builds 'simulator verilator' \
+	  --seeds '$(RATE_MONITOR_SEEDS)' --tests '$(RATE_MONITOR_TESTS)' --windows '$(RATE_MONITOR_WINDOWS)' \
+	  | tee $(RATE_MONITOR_DIR)/judge.txt; exit $${PIPESTATUS[0]}
+
+# A log whose monitor lines were removed, a missing log and a log that lacks one loss line must
+# each be named.
+rate-monitor-cases:
+	mkdir -p $(CHECK_DIR)
+	! python3 scripts/rate_monitor.py judge --logs tests/cases/rate_monitor_bad --builds verilator --seeds '1 2 3' \
+	  --tests workload --windows default > $(CHECK_DIR)/rate_monitor_bad.txt
+	cat $(CHECK_DIR)/rate_monitor_bad.txt
+	grep -q '^FAIL verilator workload seed 1 window default: no monitor lines' $(CHECK_DIR)/rate_monitor_bad.txt
+	grep -q '^FAIL verilator workload seed 2 window default: no log' $(CHECK_DIR)/rate_monitor_bad.txt
+	grep -q '^FAIL verilator workload seed 3 window default: the bench lost 4 cycles, the monitor counts 3' \
+	  $(CHECK_DIR)/rate_monitor_bad.txt
+	@echo "rate-monitor-cases: 1 passed, 0 failed"
