@@ -130,3 +130,16 @@ rate-bench:
 	  -Irtl -Imodel -Itb $(rate_bench_files) > $(CHECK_DIR)/rate/build.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/rate/build.log; exit 1; }
 	test -x $(CHECK_DIR)/rate/obj/bench
+
+# CAUSES OF THE LOST CYCLES
+# The rate bench with the monitor bound in, for scripts/checks.mk's rate-monitor.
+.PHONY: rate-monitor-bench
+rate-monitor-bench:
+	rm -rf $(RATE_MONITOR_DIR)/simulator
+	mkdir -p $(RATE_MONITOR_DIR)/simulator
+	$(POPPY) verilate --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --cc --main --exe --build -j 4 --prefix Vbench --top-module aqe_tb -o bench --Mdir $(RATE_MONITOR_DIR)/simulator/obj \
+	  -Irtl -Imodel -Itb $(rate_bench_files) $(rate_monitor_sources) > $(RATE_MONITOR_DIR)/simulator/build.log 2>&1 \
+	  || { tail -20 $(RATE_MONITOR_DIR)/simulator/build.log; exit 1; }
+	test -x $(RATE_MONITOR_DIR)/simulator/obj/bench
