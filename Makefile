@@ -42,7 +42,8 @@ early: $(FLOW_WORK)/aqe_top_3_place.def
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci ci-function ci-flow ci-cases
-ci-cases: audit-selftest check-floorplan-cases check-flow-cases assertion-faults assertion-faults-bad views-cases rate-seeds-cases
+ci-cases: audit-selftest check-floorplan-cases check-flow-cases assertion-faults assertion-faults-bad views-cases rate-seeds-cases \
+  rate-monitor-cases case-conditions-cases
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)

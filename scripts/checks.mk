@@ -130,3 +130,49 @@ rate-monitor-cases:
 	grep -q '^FAIL verilator workload seed 3 window default: the bench lost 4 cycles, the monitor counts 3' \
 	  $(CHECK_DIR)/rate_monitor_bad.txt
 	@echo "rate-monitor-cases: 1 passed, 0 failed"
+
+# CACHE TIMING CASES
+# A monitor bound into the banks, the tag table and the top counts the events that each directed
+# cache timing case was written to produce, and scripts/case_conditions.py fails unless every one
+# of them still occurs.
+CASE_TESTS ?= doorbell_yield ack_park hot latency ack_backlog skew
+CASE_JOBS ?= 6
+CASE_DIR ?= $(CHECK_DIR)/case_conditions
+case_monitor_sources = tb/monitor/aqe_case_monitor.sv
+
+.PHONY: case-conditions case-conditions-bench case-conditions-cases
+case-conditions-bench:
+	rm -rf $(CASE_DIR)/obj
+	mkdir -p $(CASE_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(CASE_DIR)/obj --cc --main --exe --prefix Vbench \
+	  --top-module aqe_tb -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -Imodel -Itb -Irtl -I. tb/models/fakeram_256x64.sv $(rate_monitor_cells) $(rate_monitor_design) \
+	  $(case_monitor_sources) > $(CASE_DIR)/build.log 2>&1 || { tail -20 $(CASE_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(CASE_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  >> $(CASE_DIR)/build.log 2>&1 || { tail -20 $(CASE_DIR)/build.log; exit 1; }
+	test -x $(CASE_DIR)/obj/bench
+
+case-conditions: case-conditions-bench
+	rm -rf $(CASE_DIR)/runs
+	mkdir -p $(CASE_DIR)/runs
+	printf '%s\n' $(CASE_TESTS) | xargs -P $(CASE_JOBS) -I{} \
+	  sh -c '$(CASE_DIR)/obj/bench +test={} +period_ns=0.909 > $(CASE_DIR)/runs/{}.log 2>&1; true'
+	python3 scripts/case_conditions.py --logs $(CASE_DIR)/runs --tests '$(CASE_TESTS)' \
+	  | tee $(CASE_DIR)/judge.txt; exit $${PIPESTATUS[0]}
+
+# A missing log, a log with a monitor line dropped and one garbled, and a log whose parked tags
+# leave a gap in both lanes must each be named.
+case-conditions-cases:
+	mkdir -p $(CHECK_DIR)
+	! python3 scripts/case_conditions.py --logs tests/cases/case_conditions_bad --tests 'doorbell_yield ack_park hot' \
+	  > $(CHECK_DIR)/case_conditions_bad.txt
+	cat $(CHECK_DIR)/case_conditions_bad.txt
+	grep -q '^FAIL doorbell_yield monitor: unparsed line: CASE_MONITOR evict cycle=2704 bank=2 queue=762 by=command$$' \
+	  $(CHECK_DIR)/case_conditions_bad.txt
+	grep -q '^FAIL doorbell_yield monitor: bank 1 summary gives 4 doorbell_refetch lines, 3 read' $(CHECK_DIR)/case_conditions_bad.txt
+	grep -q '^FAIL doorbell_yield doorbell_yield: bank 1 round ending in cycle [0-9]*: no doorbell refetch of queue 761' \
+	  $(CHECK_DIR)/case_conditions_bad.txt
+	grep -q '^FAIL ack_park ack_park: lane 0: tags 32-39 never parked' $(CHECK_DIR)/case_conditions_bad.txt
+	grep -q '^FAIL hot bench: no log' $(CHECK_DIR)/case_conditions_bad.txt
+	@echo "case-conditions-cases: 1 passed, 0 failed"
