@@ -412,3 +412,126 @@ the bench.
 
 The report of this review ended after its seventh case, so the cases that
 it found sound are not listed here.
+
+Fifth review
+------------
+
+Release 1.3 changes two rules of the bank to remove the cycles that the
+spread workload lost under bursts of misses to one bank (run record 019):
+an acknowledgment refetch that waits alone lets waiting commands go first
+up to eight times, as a doorbell refetch already did, and the most
+recently used pending entry is evicted when every candidate is pending.
+Before the plan was carried out, one reader reviewed it (cases B1 to B5).
+After the specification, the interface note and the bank pipeline model
+had the new rules, and before the RTL was committed, a reviewer who had no
+part in the change read the requirements, those sections and the model,
+but not the RTL, and worked failing cases through them (cases T1 to T5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A write-back buffer alone leaves 10 to 12 of the 15 losses of record
+       018, which are refetches taking the lookup.
+     - serious
+     - The levers were chosen from a monitor of every loss over 20 seeds.
+       Refetches caused 104 of its 149 losses, write-backs blocking a
+       refill 45.
+     - ``make rate-monitor``; lever table of record 019
+   * - B2
+     - More command credits cost 10,028 cells and 189 ps before repair
+       (record 009).
+     - serious
+     - ``CMD_CREDITS`` and ``PAYLOAD_ENTRIES`` stay 16.
+     - ``aqe_pkg`` unchanged
+   * - B3
+     - The bench is locked and imports the package, so a changed bank rule
+       can void a directed run while it still passes.
+     - serious
+     - The condition of each directed run that depends on the bank's rules
+       is counted on the new RTL. ``ack_park`` no longer parks tags 32 to
+       39, and ``ack_backlog`` refetches other queues than it names. Both
+       are listed as open.
+     - ``make case-conditions``; record 019; ``signoff/pending``
+   * - B4
+     - Sizes fitted on the seeds that judge them pass by construction.
+     - serious
+     - Seeds 1 to 20 chose the rules. Seeds 21 to 60 were run on two
+       earlier candidates, which the ``skew`` run and case T1 then rejected
+       for failing cases of their own, and on the final rules, which lost
+       19 cycles there against 364 for release 1.2.
+     - ``make rate-monitor RATE_MONITOR_SEEDS="21 ... 60"``; record 019
+   * - B5
+     - With the bench locked, the model and the assertions carry the new
+       rules' corner cases, so they must come before the RTL.
+     - moderate
+     - The model takes the yield and its bound before the RTL. Two bank
+       assertions and two planted faults cover the yield's count and the
+       new victim's write-back.
+     - ``make model``; assertion faults ``bank_ack_yield`` and
+       ``bank_victim``; faults ``fault_ack_yield_unbounded`` and
+       ``fault_victim_unwritten``
+   * - T1
+     - The reviewed rules let an acknowledgment refetch yield whatever
+       waited behind it. Ten refetches in a row into a bank whose input
+       FIFO never empties, the hot queue's bank for one, leave at one in
+       nine cycles. The refetch FIFO fills, ``ack_ready`` drops, the hot
+       queue's acknowledgments wait in the tag table, all 64 tags are held,
+       and the hot queue is answered ``WINDOW``.
+     - serious
+     - An acknowledgment refetch yields only while it is alone in the
+       refetch FIFO and no acknowledgment is in the bank's acknowledgment
+       register. A run of refetches takes one lookup a cycle, and each
+       bank holds at most one tag up to eight cycles longer.
+     - bank pipeline model (invariant on a lone refetch); bank assertion
+       ``bank_ack_yield``; no bench run sends uncached acknowledgments
+       into a hot bank (test plan, Not covered)
+   * - T2
+     - A warm queue, one command every six cycles, in a bank whose entries
+       are all pending is the most recently used pending entry whenever it
+       is not in flight, so a cold miss evicts it and it is refilled or
+       refetched soon after. The reviewer could not show that this costs
+       more than the old order.
+     - moderate
+     - None. The rate on such traffic is not measured.
+     - not covered (test plan, Not covered)
+   * - T3
+     - The model notes still said that the refetch goes first, lacked the
+       new fault runs and gave old state counts. The model has no
+       doorbells, so the yield count shared with a doorbell is not
+       checked there.
+     - minor
+     - Bank pipeline model notes updated. The shared count is checked by
+       the bench.
+     - ``skew`` and ``doorbell_yield``
+   * - T4
+     - The specification said "eight times in a row" where the count runs
+       from the head to LK, claimed LK within nine cycles where a dirty
+       victim or no victim delays any miss, and left the yield count out
+       of the flop table.
+     - minor
+     - Wording and flop table fixed.
+     - specification, section Memories and the queue state cache
+   * - T5
+     - A ``CFG_WR`` of a flagged queue can answer ``BUSY`` because an
+       acknowledgment of another queue of its bank still waits as a
+       refetch, though it reached the port first.
+     - minor
+     - The interface note says so.
+     - interface note, Where requests meet
+
+The reviewer also worked through and found sound a second access to a
+queue whose refetch is yielding, its eviction again under the new order,
+``CFG_WR``, ``CFG_RD`` and ``ECC_INJ`` of such a queue, an uncorrectable
+word's flag, a core reset and the init walk with refetches waiting, scan,
+the nine-cycle latency, the bound of eight commands past a doorbell, and
+liveness (held tags stall retire, output places fill, and the yields
+stop). It could not judge the LK cycle's timing, for which the
+specification gives no budget, and this is measured in the layout (run
+record 019).

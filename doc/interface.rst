@@ -707,11 +707,11 @@ and is not the specified rate.
 
 A hot queue also runs below the rate when its bank gets doorbells or
 acknowledgments of queues that are not cached. Each of them becomes a
-refetch that takes one lookup cycle of the bank. A doorbell refetch lets
-commands waiting in the bank's input FIFO go first at most eight times in a
-row and then takes the lookup, and an acknowledgment refetch takes it at
-once. While one bank carries all the traffic no other bank can fill the
-cycle in which retire then finds no result, so each such refetch costs the
+refetch that takes one lookup cycle of the bank. A refetch that waits
+alone lets commands waiting in the bank's input FIFO go first at most eight
+times and then takes the lookup. While one bank carries all the traffic no
+other bank can fill the cycle in which retire then finds no result, so each
+such refetch costs the
 hot queue one command cycle, whatever the backlog. One such doorbell every
 9 cycles gives 8 commands in 9 cycles. Doorbells to cached queues,
 including the hot queue's own, and refetches in other banks cost the hot
@@ -747,7 +747,11 @@ cycles.
   either. The same holds for ``DEQ`` (``EMPTY``), ``CFG_RD`` (the ctail it
   returns) and ``CFG_WR`` (``BUSY``). A command never sees an
   acknowledgment that reaches the port after the command's response has
-  appeared. A command always sees an acknowledgment whose tag has appeared
+  appeared. An acknowledgment whose queue is not cached can let later
+  commands of its bank go first, up to eight times, so such a command can
+  still see the ctail from before it, and a ``CFG_WR`` of a flagged queue
+  of that bank can still answer ``BUSY``, because the acknowledgment's host
+  write counts as outstanding until it takes effect. A command always sees an acknowledgment whose tag has appeared
   on ``hw_tag`` again before the command was at the command port, and one
   that reached the port 16 or more cycles before the command when no other
   command or acknowledgment of that bank was in flight.

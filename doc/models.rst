@@ -93,7 +93,10 @@ drain and the cleaner's choice of entry. One cycle runs in this order:
    entry moves to the acknowledgment sub-slot. A miss, or a hit on a filling
    entry, moves to the refetch FIFO.
 2. LK takes the head of the refetch FIFO, else the waiting command if no
-   ``CFG_WR`` is in flight and its output FIFO slot can be reserved. A hit
+   ``CFG_WR`` is in flight and its output FIFO slot can be reserved. A
+   refetch that is alone in the FIFO, with no acknowledgment in the input
+   register, lets such a command go first once (``ACK_YIELDS``, standing in
+   for eight), counted until the refetch enters LK. A hit
    needs no port. A miss chooses a victim that has no operation in flight,
    is not filling and is not commit-pending: an invalid entry first, then one
    without pending reservations, then any. A dirty victim is written back in
@@ -130,6 +133,8 @@ The model checks:
   a ``CFG_WR`` with no write of the bank outstanding.
 - No macro word is written while its refill is in flight, which is why the
   model takes the refill word at FA.
+- An acknowledgment refetch at the head of the FIFO lets at most
+  ``ACK_YIELDS`` commands enter LK before it.
 - Progress: after a "traffic stops" step retire, the drain and the payload
   buffer never hold back, and 24 cycles later every command has retired,
   every tag is free and ctail = rtail for every queue without an error.
@@ -184,7 +189,15 @@ Also left out:
   configured and zero pointers.
 - Retire back-pressure from ``rsp_ready`` and host-write credits. Retire is
   held only by the lack of a tag.
-- LRU order. The cleaner's and the victim's entry are free choices.
+- LRU order. The cleaner's and the victim's entry are free choices within
+  each class of victim, so the least recently used entry without pending
+  reservations and the most recently used pending entry are both covered.
+- The yield of a doorbell refetch and its count shared with an
+  acknowledgment refetch ahead of it, since the model has no doorbells. The
+  bench's ``skew`` and ``doorbell_yield`` runs check the bound of eight
+  commands past a doorbell.
+- A count of more than one yield. With five commands a run, one yield is
+  the most that reaches both a yield and a used-up count.
 - The two-per-cycle drain across banks. One bank takes one acknowledgment a
   cycle, delivered at any time.
 
@@ -193,7 +206,9 @@ Results
 
 Both models pass with the design rules. The model checker found no counterexample to the
 rules of the working contract. The decisions above are the points that the
-rules leave open and that the RTL must follow.
+rules leave open and that the RTL must follow. The bank runs below are of
+the model with the acknowledgment refetch's yield (release 1.3), with 2 to
+3% more states than before it.
 
 .. list-table::
    :header-rows: 1
@@ -207,13 +222,13 @@ rules leave open and that the RTL must follow.
      - 587,360
      - 6 s
    * - ``bank_deq``
-     - 1,128,716
-     - 18,271,433
-     - 159 s
+     - 1,149,365
+     - 18,624,135
+     - 168 s
    * - ``bank_cfg_wr``
-     - 1,133,445
-     - 19,155,934
-     - 148 s
+     - 1,136,314
+     - 19,237,582
+     - 165 s
 
 Each fault run breaks one rule, and the error it reports becomes a bench case.
 
@@ -262,3 +277,13 @@ Each fault run breaks one rule, and the error it reports becomes a bench case.
        ``CFG_WR`` has invalidated, after reading the old descriptor at LK
      - ``CFG_WR`` followed by ``ENQ`` and ``DEQ`` to the same queue at each
        gap from 1 to 6 cycles
+   * - ``bank_ack_yield_unbounded``
+     - a lone acknowledgment refetch yields to every waiting command
+     - a second command enters LK ahead of the refetch
+     - bank assertion that no more than eight commands pass a waiting
+       acknowledgment refetch, seen to fire in ``skew`` (assertion faults
+       check, case ``bank_ack_yield``)
+   * - ``bank_yield_past_cfg_wr``
+     - the yield lets a command enter LK while a ``CFG_WR`` is in flight
+     - a hit entry reallocated before FA, as in ``bank_no_serialize``
+     - as ``bank_no_serialize``

@@ -137,7 +137,11 @@ the fill bitmap. The rules are:
   commit pending, and is not held by an acknowledgment or doorbell in
   flight. An entry with pending reservations is evicted only when every
   entry that could be evicted has them, for commands and refetches alike,
-  and its bitmap then goes to the fill macro.
+  and its bitmap then goes to the fill macro. Among entries without pending
+  reservations the least recently used goes, clean before dirty. Among
+  pending entries the most recently used goes, clean before dirty, because
+  its acknowledgments are the furthest off, so its refetch mostly comes
+  after the burst of misses that forced the eviction.
 - A dirty victim is refilled at once and written back in the next cycle,
   from the entry, which the refill overwrites only at FA. A refill from that
   macro waits for the write-back, so a later refill of the evicted queue
@@ -151,14 +155,25 @@ the fill bitmap. The rules are:
   the other.
 - An acknowledgment or doorbell whose queue is not resident, or is still
   filling, becomes a refetch. It carries its own data through RD and EC,
-  takes effect at FA and needs no output FIFO place. An acknowledgment
-  refetch enters LK ahead of every waiting command, which keeps the
-  acknowledgment loop free of command traffic (review finding R2).
-- A doorbell refetch is not part of that loop. It lets a command waiting in
-  the bank's input FIFO, with an output FIFO place free, go first, at most
-  eight times in a row, and then enters LK ahead of commands. Every doorbell
-  therefore completes, and while one waits the bank takes no further
-  doorbell, so ``db_ready`` can stay low on the host side.
+  takes effect at FA and needs no output FIFO place.
+- A refetch at the head lets a command waiting in the bank's input FIFO,
+  with an output FIFO place free, go first, and then enters LK ahead of
+  commands. It yields at most eight times, counted from when it reaches the
+  head and cleared only when it enters LK. Acknowledgment refetches go
+  ahead of doorbell refetches. A refetch therefore tries LK within nine
+  lookup cycles of reaching the head, and takes it then unless it must wait
+  for a victim or a write-back like any miss. So a bank never refuses or
+  loses an acknowledgment (review finding R2), and while a doorbell waits
+  the bank takes no further doorbell, so ``db_ready`` can stay low on the
+  host side.
+- A refetch stops yielding once another of its kind waits behind it, and an
+  acknowledgment refetch also once an acknowledgment that may join it is in
+  the bank's acknowledgment register. A run of refetches thus takes one
+  lookup a cycle, and no acknowledgment waits more than eight cycles longer
+  than before (review finding T1). While a doorbell refetch waits, an
+  acknowledgment refetch ahead of it yields only where the doorbell would,
+  and each such yield counts for both, so no more than eight commands pass
+  a doorbell.
 - ``CFG_WR`` and ``ECC_INJ`` hold their bank: no younger command of the bank
   enters LK until their words or their mask are in place. Their payload
   comes over the shared port of the payload buffer.
@@ -402,11 +417,12 @@ The flops of each unit are counted from the formats.
        and payload-port registers
      - 337
    * - bank, other
-     - injection register, three counters, walker
-     - 155
+     - injection register, three counters, walker, acknowledgment yield
+       count
+     - 160
    * - **one bank**
      - 
-     - **2,936**
+     - **2,941**
    * - ingress
      - port registers 577, header store 16 x 30, free list
      - 1,137
@@ -423,7 +439,7 @@ The flops of each unit are counted from the formats.
      - capture, FIFO 8 x 27, Gray pointers, synchronizers
      - 310
 
-Eight banks give 23,488 flops and the rest 12,482, about 36,000 in all.
+Eight banks give 23,528 flops and the rest 12,482, about 36,000 in all.
 
 Area and die size
 ~~~~~~~~~~~~~~~~~
@@ -454,7 +470,7 @@ Pins per edge, at one pin per track of the pin layer:
   0.26 um a pin, 5.4 M5 tracks.
 - Notch inner edges: 68 pins on about 200 um.
 
-The bank strips come from the bank's cells (2,936 flops, about 5,600 other
+The bank strips come from the bank's cells (2,941 flops, about 5,600 other
 cells and 1,110 hold buffers, 1,710 um2) at 60% density, 2,850 um2 a bank,
 and from its columns with halos (20.7 x 130 um). A pair needs about
 11,100 um2. The three near pairs have the full 220 um height, and the far
@@ -468,7 +484,12 @@ A tag is allocated at RT (cycle 6) and its host write is at the pins in cycle
 in cycle 58, and the freed tag is usable at RT in cycle 60. A tag is thus held
 for 54 cycles, and one write a cycle keeps 54 of the 64 tags in use. The 10
 spare tags cover acknowledgments that wait in the table behind another of
-their bank, or that reload their queue (about four cycles more).
+their bank, or that reload their queue (about four cycles more). An
+acknowledgment refetch that waits alone can add up to eight cycles more, so
+one bank holds at most one tag eight cycles longer at a time, four tags for
+the block. A refetch yields only while its bank has an output place free,
+so once retire waits for a tag the output places fill within six cycles
+and the refetches go ahead of commands.
 
 Payload entries and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

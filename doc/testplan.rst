@@ -401,7 +401,13 @@ twelve runs took 20.0 seconds together in run signoff-11 (run record 018), insid
 netlist runs of sign-off are about nine times slower and repeat each run
 four times on each of two netlists. ``make rate-seeds`` runs ``workload``
 and ``hot`` on seeds 1 to 5 at the default window and at 27,000 cycles and
-fails if a sustained figure is below 1,000.
+fails if a sustained figure is below 1,000. ``make rate-monitor`` runs the
+same two runs on seeds 1 to 20 (``RATE_MONITOR_SEEDS`` sets others) in the
+simulator's build and in a Verilator build with sign-off's options, with a
+monitor bound in that names what each bank's lookup did before every lost
+cycle (run record 019). ``make case-conditions`` binds a second monitor and
+counts, for the directed runs that depend on the bank's rules, whether
+each still reaches what it was written for.
 ``+trace_queue=Q`` prints every event of queue ``Q`` and the model's doorbell
 decisions, and ``+trace_from=C`` prints the ports for 40 cycles from cycle
 ``C``.
@@ -425,7 +431,12 @@ Not covered
 - Whether an acknowledgment waits in the tag table, and which drain lane
   delivers it, is not visible at the ports. The parked acknowledgment case
   parks every tag 0 to 63 in bank 0 and in bank 1, so a lane that loses
-  or misdelivers one tag is seen there. It parks them one bank at a time,
+  or misdelivers one tag is seen there. Since the most recently used
+  pending entry is the one evicted (release 1.3), the first pass keeps the
+  first queues cached and parks only tags 40 to 63, and tags 32 to 39 are
+  never parked in either lane (``make case-conditions``, run record 019).
+  A lane that loses one of those tags is not seen by this case. It parks
+  them one bank at a time,
   so the two lanes deliver parked tags in the same cycle only in the
   random traffic of ``skew``, which parks tags 0 to 38 and a few above
   (counted at sign-off's seed: 42 and 43 in the even lane, 47 in the odd
@@ -435,4 +446,15 @@ Not covered
 - The command sender never answers a credit later than the next cycle in a
   run that measures the rate, so a slower sender's rate is not measured.
 - No run sends doorbells or acknowledgments of uncached queues into the bank
-  of a hot queue, so the cost of those refetches is not measured.
+  of a hot queue, so the cost of those refetches is not measured. The
+  yield of an acknowledgment refetch in such a bank is checked only by the
+  bank's assertion that no more than eight commands pass it, by the bank
+  pipeline model, and by the review's worked case (design review, fifth
+  review).
+- No run mixes a warm queue, one command every few cycles, into spread
+  traffic whose bank has every entry pending, where the most recently used
+  pending entry is the warm queue (design review, case T2).
+- In ``ack_backlog`` the queues that the case evicts stay cached since
+  release 1.3, and other queues of the case are evicted and refetched in
+  their place, so the case runs refetches with waiting acknowledgments on
+  other queues than its description names.

@@ -21,7 +21,9 @@ FAULTS := \
   bank_ack_refused:$(PIPELINE):FAULT_ACK_REFUSED=true,WITH_CFG_WR=false \
   bank_skip_zero_fill:$(PIPELINE):FAULT_SKIP_ZERO_FILL=true,WITH_CFG_WR=false \
   bank_clean_race:$(PIPELINE):FAULT_CLEAN_RACE=true,WITH_CFG_WR=false \
-  bank_no_serialize:$(PIPELINE):FAULT_NO_SERIALIZE=true,WITH_DEQ=false,COMMAND_BUDGET=4
+  bank_no_serialize:$(PIPELINE):FAULT_NO_SERIALIZE=true,WITH_DEQ=false,COMMAND_BUDGET=4 \
+  bank_ack_yield_unbounded:$(PIPELINE):FAULT_ACK_YIELD_UNBOUNDED=true,WITH_CFG_WR=false \
+  bank_yield_past_cfg_wr:$(PIPELINE):FAULT_YIELD_PAST_CFG_WR=true,WITH_DEQ=false,COMMAND_BUDGET=4
 
 name = $(word 1,$(subst :, ,$(1)))
 source = $(word 2,$(subst :, ,$(1)))

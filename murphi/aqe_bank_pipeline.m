@@ -10,6 +10,7 @@ const
   STEP: 1;                              -- commit cap per advance, stands in for 4
   OUT_DEPTH: 3;                         -- output FIFO, stands in for 6
   REFETCH_DEPTH: 2;
+  ACK_YIELDS: 1;                        -- commands a lone refetch lets go first, stands in for 8
   COMMAND_BUDGET: 5;                    -- commands in one run
   DRAIN_LIMIT: 24;                      -- cycles after traffic stops by which the bank is idle
 
@@ -25,6 +26,8 @@ const
   FAULT_SKIP_ZERO_FILL: false;          -- write-back skips an all-zero bitmap
   FAULT_CLEAN_RACE: false;              -- cleaner clears dirty set by FA in the same cycle
   FAULT_ACK_REFUSED: false;             -- an ack that misses is handed back to the drain
+  FAULT_ACK_YIELD_UNBOUNDED: false;     -- a lone refetch yields to every waiting command
+  FAULT_YIELD_PAST_CFG_WR: false;       -- a yield lets a command enter LK behind CFG_WR
 
 type
   queue_t: scalarset(QUEUES);
@@ -90,6 +93,7 @@ var
   ack_slot: record valid: boolean; tag: tag_t; entry: entry_t; end;
   refetch: array [0..REFETCH_DEPTH-1] of tag_t;
   refetch_count: 0..REFETCH_DEPTH;
+  ack_yields: 0..ACK_YIELDS;            -- yields of the refetch at the head
 
   -- PIPELINE
   rd: stage_t;
@@ -115,6 +119,7 @@ var
   -- GHOST
   generation: array [queue_t] of generation_t;
   slots: array [queue_t] of array [position_t] of slot_state_t;
+  passed: 0..ACK_YIELDS + 1;            -- commands into LK since the refetch reached the head
 
 -- HELPERS
 function distance(origin: pointer_t; target: pointer_t): pointer_t;
@@ -484,6 +489,9 @@ var ack_to_refetch: boolean;
 var lk: stage_t;
 var take_refetch: boolean;
 var take_command: boolean;
+var command_placed: boolean;
+var command_ready: boolean;
+var ack_yield: boolean;
 var q: queue_t;
 var found: boolean;
 var victim_found: boolean;
@@ -545,18 +553,28 @@ begin
   end;
 
   -- LK SELECTION
+  -- A lone refetch, with no acknowledgment arriving behind it, lets a waiting
+  -- command go first, up to ACK_YIELDS times. A yield counts whether or not
+  -- the command then finds its entry.
   port_busy := cfg_write.valid;
   take_refetch := false;
   take_command := false;
+  command_placed := command.valid & result_count + commands_in_pipe() < OUT_DEPTH;
+  command_ready := command_placed & (FAULT_NO_SERIALIZE | !cfg_in_pipe());
+  ack_yield := (command_ready | (FAULT_YIELD_PAST_CFG_WR & command_placed))
+    & refetch_count = 1
+    & !ack_input.valid
+    & (ack_yields < ACK_YIELDS | FAULT_ACK_YIELD_UNBOUNDED);
   if !stall then
-    if refetch_count > 0 then
+    if refetch_count > 0 & !ack_yield then
       take_refetch := true;
       q := tags[refetch[0]].queue;
-    elsif command.valid
-        & (FAULT_NO_SERIALIZE | !cfg_in_pipe())
-        & result_count + commands_in_pipe() < OUT_DEPTH then
+    elsif ack_yield | (refetch_count = 0 & command_ready) then
       take_command := true;
       q := command.queue;
+    end;
+    if ack_yield & ack_yields < ACK_YIELDS then
+      ack_yields := ack_yields + 1;
     end;
   end;
 
@@ -572,7 +590,8 @@ begin
 
     if !found & !port_busy then
       -- Victim: not in flight, not filling, not commit-pending, invalid first,
-      -- then without pending reservations, then any.
+      -- then without pending reservations, then any. Pick orders each pass, so
+      -- it covers the oldest settled entry and the newest pending one alike.
       victim_found := false;
       for pass := 0 to 2 do
         if !victim_found then
@@ -627,7 +646,12 @@ begin
           end;
         end;
         refetch_count := refetch_count - 1;
+        ack_yields := 0;
+        passed := 0;
       else
+        if refetch_count > 0 & passed <= ACK_YIELDS then
+          passed := passed + 1;
+        end;
         lk.op := command.op;
         lk.descriptor := descriptor_macro[q];
         lk.aux := command.op != OP_CFG_WR;
@@ -769,6 +793,8 @@ begin
     undefine refetch[i];
   end;
   refetch_count := 0;
+  ack_yields := 0;
+  passed := 0;
   clear_stage(rd);
   clear_stage(ec);
   clear_stage(fa);
@@ -819,8 +845,8 @@ end;
 -- CLOCK
 -- Each parameter is one input of the cycle: a command from ingress, the CFG_WR
 -- payload, the drain delivering an acknowledgment, and the cleaner (pick also
--- stands in for LRU order among victims and commits). Retire takes a result
--- whenever it has a tag for it.
+-- stands in for the victim and commit order). Retire takes a result whenever it
+-- has a tag for it.
 -- Once traffic stops, retire, the drain and the payload buffer never hold back,
 -- so a bank that is not idle DRAIN_LIMIT cycles later waits for ever.
 ruleset arrival: arrival_t; arrival_queue: queue_t; payload: boolean;
@@ -858,6 +884,10 @@ invariant "current pointers agree with the slots handed out"
   forall q: queue_t do
     broken(q) | (cfg_write.valid & cfg_write.queue = q) | consistent(q)
   end;
+
+-- Commands that enter LK while an acknowledgment refetch waits at the head
+invariant "an acknowledgment refetch at the head lets at most ACK_YIELDS commands go first"
+  passed <= ACK_YIELDS;
 
 -- PROGRESS
 invariant "every command retires and every acknowledgment commits once traffic stops"
