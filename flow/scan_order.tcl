@@ -40,9 +40,11 @@ proc first_input {inst} {
   return NULL
 }
 
+# Repair may also use the clock inverters as data repeaters
 proc is_repeater {inst} {
   set name [[$inst getMaster] getName]
-  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
+  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match CKINV* $name]
+                || [string match HB* $name]}]
 }
 
 proc is_scan_flop {inst} {
