@@ -45,6 +45,7 @@ module aqe_bank
   localparam int REFETCH_DEPTH = 8;
   localparam int APPLY_DEPTH = 4;
   localparam int DOORBELL_YIELDS = 8;
+  localparam int ACK_YIELDS = 8;
   localparam int YIELD_COUNT_BITS = $clog2(DOORBELL_YIELDS + 1);
 
   localparam logic [1:0] KIND_COMMAND = 2'd0;
@@ -377,6 +378,10 @@ module aqe_bank
   logic [YIELD_COUNT_BITS-1:0] db_yields_next;
   logic db_yield_allowed_q;
   logic db_yield;
+  logic [YIELD_COUNT_BITS-1:0] ack_yields_q;
+  logic [YIELD_COUNT_BITS-1:0] ack_yields_next;
+  logic ack_yield_allowed_q;
+  logic ack_yield;
   logic port_write;
   logic lookup_free;
   logic command_ready;
@@ -390,15 +395,19 @@ module aqe_bank
   assign lookup_free = !port_write && !serial_busy_q;
   assign command_ready = command_present && (reserve_count_q < 3'(OUTPUT_FIFO_DEPTH)) && (!command_needs_aux || aux_have_q || aux_valid);
 
-  // A doorbell refetch lets a command waiting in the input FIFO go first, at most DOORBELL_YIELDS times
-  // in a row, so that it mostly takes an idle LK cycle. It stops yielding once another doorbell waits
-  // behind it, so a run of doorbell misses cannot fall behind. An acknowledgment refetch never yields.
-  // The yield reads registered state only, which keeps the lookup key select off the command bypass.
+  // A refetch lets a command waiting in the input FIFO go first, at most DOORBELL_YIELDS or ACK_YIELDS
+  // times, so that it mostly takes an idle LK cycle. It stops yielding once another refetch of its kind
+  // waits behind it or, for an acknowledgment, is about to, so a run of misses keeps one lookup a cycle
+  // and holds no tags back. While a doorbell refetch waits, an acknowledgment refetch yields only where
+  // the doorbell would, and the yield counts for both, so no more than DOORBELL_YIELDS commands pass a
+  // doorbell. The yields read registered state only, which keeps the lookup key select off the command
+  // bypass.
   assign db_yield = !input_empty && !db_look_valid_q && (reserve_count_q < 3'(OUTPUT_FIFO_DEPTH)) && db_yield_allowed_q;
-  assign pick_ack = lookup_free && !refetch_empty;
+  assign ack_yield = !input_empty && (refetch_count == 5'd1) && !ack_look_valid_q && (!db_refetch_valid_q || db_yield) && (reserve_count_q < 3'(OUTPUT_FIFO_DEPTH)) && ack_yield_allowed_q;
+  assign pick_ack = lookup_free && !refetch_empty && !ack_yield;
   assign pick_doorbell = lookup_free && refetch_empty && db_refetch_valid_q && !db_yield;
   assign pick_refetch = pick_ack || pick_doorbell;
-  assign pick_command = lookup_free && refetch_empty && (!db_refetch_valid_q || db_yield) && command_ready;
+  assign pick_command = lookup_free && (refetch_empty ? (!db_refetch_valid_q || db_yield) : ack_yield) && command_ready;
   assign lookup_attempt = pick_refetch || pick_command;
 
   // LOOKUP
@@ -468,6 +477,18 @@ module aqe_bank
     return result;
   endfunction
 
+  function automatic entry_vector_t newest(input entry_vector_t set);
+    entry_vector_t result;
+    entry_vector_t newer;
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int other = 0; other < ENTRIES; other++) begin
+        newer[other] = older_than[other][index];
+      end
+      result[index] = set[index] && ((newer | ~set) == '1);
+    end
+    return result;
+  endfunction
+
   // VICTIM
   entry_vector_t entry_free;
   entry_vector_t entry_pending;
@@ -484,6 +505,7 @@ module aqe_bank
   entry_vector_t ack_apply_vector;
   entry_vector_t db_apply_vector;
   logic free_any;
+  logic settled_any;
   logic all_pending;
   logic victim_found;
   logic victim_clean;
@@ -509,12 +531,14 @@ module aqe_bank
   // An entry with pending reservations goes only when every candidate has them, on a command or a
   // refetch miss alike. The choice leaves out the look-up registers' holds, which come from a key
   // compare, to keep it off the victim path. A miss whose settled candidates are all held that way
-  // waits a cycle.
+  // waits a cycle. Among pending entries the most recently used goes, because its acknowledgments
+  // are the furthest off, so its refetch mostly comes after the burst of misses that evicted it.
   assign entry_candidate = entry_valid & ~entry_held;
   assign settled_candidate = entry_candidate & ~entry_pending;
   assign settled_unblocked = entry_valid & ~entry_blocked & ~entry_pending;
   assign all_pending = &entry_pending;
-  assign eligible = (|settled_unblocked) ? settled_candidate : entry_candidate;
+  assign settled_any = |settled_unblocked;
+  assign eligible = settled_any ? settled_candidate : entry_candidate;
   assign clean_eligible = eligible & ~entry_dirty;
   assign free_any = |entry_free;
   assign victim_found = free_any || (|eligible);
@@ -523,6 +547,8 @@ module aqe_bank
   always_comb begin
     if (free_any) begin
       victim_vector = one_hot(first_index(entry_free));
+    end else if (!settled_any) begin
+      victim_vector = newest((|clean_eligible) ? clean_eligible : eligible);
     end else if (|clean_eligible) begin
       victim_vector = oldest(clean_eligible);
     end else begin
@@ -628,12 +654,40 @@ module aqe_bank
   assign input_pop = !input_empty && pick_command && lookup_take;
   assign input_push = cmd_valid && !(input_empty && pick_command && lookup_take);
 
-  // DOORBELL YIELD COUNT
+  // YIELD COUNTS
   always_comb begin
     if (!db_refetch_valid_q || (pick_doorbell && lookup_take)) begin
       db_yields_next = '0;
     end else begin
-      db_yields_next = db_yields_q + YIELD_COUNT_BITS'(lookup_free && refetch_empty && db_yield);
+      db_yields_next = db_yields_q + YIELD_COUNT_BITS'(lookup_free && db_yield && (refetch_empty || ack_yield));
+    end
+  end
+
+  always_comb begin
+    if (refetch_empty || (pick_ack && lookup_take)) begin
+      ack_yields_next = '0;
+    end else begin
+      ack_yields_next = ack_yields_q + YIELD_COUNT_BITS'(lookup_free && ack_yield);
+    end
+  end
+
+  // The count is back at zero whenever the refetch FIFO is empty
+  logic ack_yield_clk;
+
+  aqe_clock_gate ack_yield_gate (
+    .clk(clk),
+    .enable(!refetch_empty || core_rst),
+    .test_enable(scan_en),
+    .gated_clk(ack_yield_clk)
+  );
+
+  always_ff @(posedge ack_yield_clk) begin
+    if (core_rst) begin
+      ack_yields_q <= '0;
+      ack_yield_allowed_q <= 1'b1;
+    end else begin
+      ack_yields_q <= ack_yields_next;
+      ack_yield_allowed_q <= ack_yields_next != YIELD_COUNT_BITS'(ACK_YIELDS);
     end
   end
 
@@ -1460,8 +1514,22 @@ module aqe_bank
     end
   end
 
+  // Commands taken while an acknowledgment refetch waits
+  logic [YIELD_COUNT_BITS:0] ack_passed_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || refetch_empty || refetch_pop) begin
+      ack_passed_q <= '0;
+    end else if (pick_command && lookup_take) begin
+      ack_passed_q <= ack_passed_q + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_seen && !core_rst) begin
+      assert (ack_passed_q <= (YIELD_COUNT_BITS + 1)'(ACK_YIELDS)) else $error("aqe_bank: acknowledgment refetch passed over more than its yields");
+      assert (!(lookup_allocate && entry_valid[victim_entry] && entry_dirty[victim_entry] && !lookup_evict
+                && !(cleaner_fire && victim_vector[cleaner_entry_q]))) else $error("aqe_bank: dirty victim replaced without a write-back");
       assert (!(apply_push && (apply_count == 3'(APPLY_DEPTH)) && !apply_pop)) else $error("aqe_bank: apply queue overflows");
       assert (!(input_push && (input_count == 5'(INPUT_FIFO_DEPTH)))) else $error("aqe_bank: input FIFO overflows");
       assert (!(refetch_push && (refetch_count == 5'(REFETCH_DEPTH)))) else $error("aqe_bank: refetch FIFO overflows");

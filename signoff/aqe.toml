@@ -137,3 +137,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_credit_twice.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_ack_yield_unbounded.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_victim_unwritten.patch"
+fails = "bench"
