@@ -27,6 +27,10 @@ export ADDITIONAL_LIBS = $(macro_lib)
 export CORE_UTILIZATION = 63
 export CORE_ASPECT_RATIO = 0.7143
 export CORE_MARGIN = 2
+# The outline of releases 1.0 to 1.2, 860 rows (325.080 x 232.200 um), is
+# kept for the NIC's floorplan. The cells of release 1.3 would size it to 865
+# rows at 63%, and fill it to about 63.5% at the floorplan.
+export OUTLINE_ROWS = 860
 export PRE_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
 export FOOTPRINT_TCL = $(flow_dir)/pins.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl

@@ -85,7 +85,15 @@ if {$height_for_columns > $height} {
 }
 
 # SNAP TO THE ROW AND SITE GRID
+# Once the NIC's floorplan holds the block's abstract, OUTLINE_ROWS fixes the
+# height, and the utilization follows from the cells.
 set rows [expr {int(ceil($height / $row_height))}]
+if {[info exists ::env(OUTLINE_ROWS)]} {
+  if {$::env(OUTLINE_ROWS) * $row_height < $height_for_columns} {
+    utl::error FLW 903 "OUTLINE_ROWS $::env(OUTLINE_ROWS) is too low for the bank columns."
+  }
+  set rows $::env(OUTLINE_ROWS)
+}
 set height [expr {$rows * $row_height}]
 set width [expr {ceil($height / $ratio / $site_width) * $site_width}]
 set notch_x [expr {round($width * (1 - $notch_width_share) / $site_width) * $site_width}]
