@@ -517,7 +517,9 @@ more command in the block. Such a
 cycle comes from lookup cycles that a bank gives to refetches or to an
 eviction write-back while no other bank has a result waiting. With spread
 traffic, the larger the backlog, the more often another bank has one, so
-these cycles grow rarer as the backlog grows. This does not hold when one
+these cycles grow rarer as the backlog grows. A refetch that lets the
+waiting commands go first mostly finds an empty input FIFO within its eight
+yields and then costs no command cycle. This does not hold when one
 bank carries all the traffic. The backlog then waits in that bank's input
 FIFO behind its single lookup and never covers a later refetch, so every
 refetch in that bank costs one command cycle. The sender waits for a credit
@@ -620,11 +622,16 @@ the acknowledgments refill, which takes one lookup and uses the result up.
 The window then opens in the state of an unbroken stream.
 
 The testbench measures the rate in this state (test plan, section Runs).
-Over seeds 1 to 5 with 27,000-cycle windows (run record 018), the hot
-queue took a command and an acknowledgment in every cycle. The spread
-workload lost 0 to 7 cycles a window, which gives 999 commands and 999
-acknowledgments per kcycle at worst. The window that opens on an idle block
-gives the response rate while the backlog fills, 998 at worst.
+The hot queue takes a command and an acknowledgment in every cycle. Until
+release 1.2 the spread workload lost 0 to 10 cycles a window on seeds 1 to
+5 (run record 018). With the refetch yield and the eviction order of
+section Memories and the queue state cache, it lost none on seeds 1 to 5,
+4 in the 3.08 million window cycles of seeds 1 to 20 in two simulator
+builds, and 19 in the 6.16 million of seeds 21 to 60, at most 3 in one
+window (run record 019). So it reads 1,000 per kcycle in most windows and
+999 in a few. What is left is a refetch or a write-back on the loaded
+bank's own macro after a burst of misses has left nearly every entry
+pending.
 
 Reservation loop
 ~~~~~~~~~~~~~~~~

@@ -293,3 +293,68 @@ Checks of the new rules
   a ``CFG_WR`` fails the model's serialization check. The model's victim
   choice was already free within each class, so the new eviction order
   needed no change.
+
+Layout
+------
+
+The outline, floorplan, macro and pin placement and power grid are those
+of release 1.2. The floorplan step had sized the outline from the cells,
+and the release 1.3 netlist took it to 865 rows (326.97 x 233.55 um), so
+the outline is now held at release 1.2's 860 rows (325.080 x 232.200 um,
+``OUTLINE_ROWS``), which the cells fill to 63.6% at the floorplan, inside
+the 60 to 66% band. Two flow scripts changed, each for a report:
+
+- The scan chains are stitched again in clock-tree order after the tree.
+  The walk back from ``scan_out[12]`` stopped at a ``CKINVDCx20`` that
+  placement repair had put in as a data repeater (FLW-0967), so the walk
+  now takes the clock inverters as repeaters, as the scan shift check
+  already did.
+- Global routing left two M6 gcell edges one track over, with free tracks,
+  after the repair that follows it, at (267.3, 106.0) and (267.3, 112.3)
+  um. That is above the pin edge of bank 3's first pointer macro, where the
+  columns of banks 2 and 3 stand back to back and M6 is the only
+  horizontal layer that crosses them. The M6 reserve went from 5% to 2%,
+  which left one edge over, and then to none. No pin is on M6 there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (signoff-12)
+     - release 1.3 (this layout)
+   * - synthesized cells, area
+     - 131,859, 36,742 um2
+     - 137,834, 37,164 um2
+   * - registers
+     - 31,237
+     - 31,257
+   * - outline, utilization at the floorplan
+     - 325.080 x 232.200 um, 62.9%
+     - the same, 63.6%
+   * - slack after detailed placement (flow, SS)
+     - +28.4 ps
+     - +2.3 ps
+   * - cells after routing, cell area
+     - 154,180, 24,704 um2
+     - 160,305, 25,120 um2
+   * - setup at SS, hold at FF (flow)
+     - +31.8 ps, +11.8 ps
+     - +28.8 ps, +10.8 ps
+   * - worst hot-queue loop path (to an entry's pointers), SS
+     - +37.9 ps
+     - +29.0 ps
+   * - worst lookup path (entry state through the victim choice), SS
+     - +40.1 ps
+     - +33.1 ps
+   * - router markers, unrouted nets
+     - 0, 0
+     - 0, 0
+   * - DEF md5
+     - cad353a4
+     - 4220faa7
+
+The two path rows come from a timing of each routed netlist with its SPEF
+and the functional constraints at SS. Both the hot-queue loop and the
+lookup lost 7 to 9 ps, because the same outline holds 4% more cells and
+the victim choice has a second ordering; neither rule touches the loop.
+The 16 scan chains hold 1,953 or 1,954 flops each.

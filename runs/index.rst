@@ -309,3 +309,39 @@ A dash means the stage did not produce the figure.
      - 154,180
      - 24,704 (cells)
      - `018 <018-sustained-rate.rst>`__
+   * - synth-13
+     - 1639f48
+     - 4
+     - synthesis of the release 1.3 bank rules (refetch yield, newest pending victim)
+     - -152 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 137,834
+     - 37,164
+     - `019 <019-rate-under-bursts.rst>`__
+   * - place-13
+     - a883791
+     - 4
+     - placement in the outline of release 1.2 (860 rows), 63.6% at the floorplan
+     - +2.3 (flow, after detailed placement)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 41,274 (design)
+     - `019 <019-rate-under-bursts.rst>`__
+   * - route-13
+     - a883791
+     - 4
+     - routed, with M6 at no reserve in global routing (two edges one track over at 5% and 2%)
+     - +28.8 (flow, SS)
+     - 0
+     - +10.8 (flow, FF)
+     - 0
+     - 0 router markers
+     - 160,305
+     - 25,120 (cells)
+     - `019 <019-rate-under-bursts.rst>`__
