@@ -280,6 +280,42 @@ listed in ``signoff/pending`` as the ``case-conditions`` row.
 Checks of the new rules
 -----------------------
 
+Counters in a scratch copy of the bank (not committed) show which of the
+twelve bench runs reach the new branches, on sign-off's seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commands taken past a waiting acknowledgment refetch (past a waiting
+       doorbell too)
+     - cycles with the yield count used up
+     - victims chosen as the newest pending entry (dirty)
+   * - ``workload``
+     - 329 (55)
+     - 0
+     - 2,758 (26)
+   * - ``skew``
+     - 1,110 (211)
+     - 16
+     - 4,500 (1,290)
+   * - ``latency``
+     - 0
+     - 0
+     - 3 (0)
+   * - ``config``
+     - 0
+     - 0
+     - 7 (0)
+
+The other eight runs reach neither rule; ``hot`` has no refetched
+acknowledgment. Merged over the twelve runs, sign-off's coverage check
+counts every line and branch of the bank but the one ``ECC_INJ`` branch of
+release 1.2 (810 of 812 lines, 372 of 373 branches). No run sends
+acknowledgments of uncached queues into a bank with a standing backlog, the
+case of review finding T1, so that case rests on the bank pipeline model
+and on the assertion below.
+
 - Two assertions in the bank: no more than eight commands enter LK while
   an acknowledgment refetch waits at the head, and no dirty victim is
   replaced without a write-back. The assertion faults check plants a patch
