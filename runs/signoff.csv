@@ -1,6 +1,6 @@
 name,figure,value
-aqe,bench_ack_per_kcycle,998
-aqe,bench_cmd_per_kcycle,998
+aqe,bench_ack_per_kcycle,999
+aqe,bench_cmd_per_kcycle,999
 aqe,bench_hot_sustained_ack_per_kcycle,1000
 aqe,bench_hot_sustained_cmd_per_kcycle,1000
 aqe,bench_idle_latency_cycles,7
@@ -8,16 +8,16 @@ aqe,bench_steady_from_ns,3828
 aqe,bench_steady_to_ns,5646
 aqe,bench_sustained_ack_per_kcycle,1000
 aqe,bench_sustained_cmd_per_kcycle,1000
-aqe,cell_area_um2,24703.5
+aqe,cell_area_um2,25119.6
 aqe,core_area_um2,73094.8
 aqe,die_area_um2,75483.6
 aqe,excepted_endpoints,246
 aqe,exceptions,14
-aqe,hold_slack_ns,0.011551
+aqe,hold_slack_ns,0.010687
 aqe,max_delays_ns,11.909
 aqe,period_ns,0.909
-aqe,power_mw,160.417
-aqe,setup_slack_ns,0.036256
-aqe,synth_cells,131835
-aqe,timed_endpoints,130280
-aqe,wire_length_um,1.46453e+06
+aqe,power_mw,161.484
+aqe,setup_slack_ns,0.028804
+aqe,synth_cells,137810
+aqe,timed_endpoints,130368
+aqe,wire_length_um,1.4578e+06
