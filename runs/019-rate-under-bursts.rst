@@ -394,3 +394,63 @@ and the functional constraints at SS. Both the hot-queue loop and the
 lookup lost 7 to 9 ps, because the same outline holds 4% more cells and
 the victim choice has a second ordering; neither rule touches the loop.
 The 16 scan chains hold 1,953 or 1,954 flops each.
+
+Run signoff-13
+--------------
+
+One whole ``make signoff SIGNOFF_CORES=8 FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit 864e882 with an
+empty build folder and sign-off 1.6d, from 07:00 to 09:53. The flow gave
+the DEF above (md5 4220faa7). ::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 192 s
+    SIGNOFF PASS aqe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Every own check passed on the same layout: floorplan and scan, flow,
+equivalence, scan shift (16 chains), reset X-check, clock gates, clock
+tree (clk skew 26.7 ps against 30), cell audit (SLVT 25.0% synthesized,
+18.7% routed, no unapproved cell), abstract and Liberty (largest gap 0.34
+ps), and ``make rate-seeds``, which lost no cycle on seeds 1 to 5, so make
+exited 0. With ``--record`` the run renewed ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-11 (release 1.2 figures)
+     - signoff-13
+   * - setup slack, SS
+     - +36.3 ps
+     - +28.8 ps
+   * - hold slack, FF
+     - +11.6 ps
+     - +10.7 ps
+   * - synthesized cells, placed cells
+     - 131,835, 154,180
+     - 137,810, 160,305
+   * - die area
+     - 75,483.6 um2
+     - 75,483.6 um2
+   * - power at TT, stream window
+     - 160.42 mW
+     - 161.48 mW (122.61 mW in the macros)
+   * - static drop, VDD / VSS
+     - 4.37 / 4.09 mV
+     - 3.93 / 4.10 mV
+   * - sustained rate on sign-off's seed, workload and hot
+     - 1,000 / 1,000
+     - 1,000 / 1,000
+   * - rate from idle, workload
+     - 998
+     - 999
+   * - bench time, twelve runs
+     - 20.0 s
+     - 19.6 s
+   * - mutants, control mutants, coverage of lines and branches
+     - 100%, 95%, 99.8%, 99.7%
+     - 100%, 95%, 99.8%, 99.7%
+
+Not run in this session: the release run with ``--release`` on the same
+layout, the eight-bank build, and a measurement of skewed traffic with a
+warm queue (review case T2).

@@ -345,3 +345,15 @@ A dash means the stage did not produce the figure.
      - 160,305
      - 25,120 (cells)
      - `019 <019-rate-under-bursts.rst>`__
+   * - signoff-13
+     - 864e882
+     - 4
+     - whole make signoff --record from a clean checkout of the release 1.3 RTL and layout; SIGNOFF PASS, faults 7 of 7; every own check passing, rate-seeds included (no cycle lost on seeds 1 to 5); held-out seeds 21 to 60 still lose 19 cycles in 6.16 million
+     - +28.8 (sign-off, SS)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 0
+     - drc pass; 0 router markers
+     - 160,305
+     - 25,120 (cells)
+     - `019 <019-rate-under-bursts.rst>`__
