@@ -10,14 +10,14 @@ banks of six ECC-protected 256x64 SRAMs (24 macros).
 
 ![Routed layout](doc/images/aqe_layout.png)
 
-The picture shows the routed layout of run signoff-9 (commit 32cff8a, the same DEF as signoff-11) with
+The picture shows the routed layout of run signoff-13 (commit 864e882, DEF md5 4220faa7) with
 cells (grey), macros (yellow) and the M7 supply straps. The notch for the host bridge is at the top right, the
 eight macro columns stand in pairs below the notch line, the command and
 response pins are on the left edge (cyan), the host write and
 acknowledgment pins on the bottom edge (red), and the doorbell pins on the
 notch's inner edges. `make picture` draws it.
 
-**The design is not signed off. Release 1.2 is commit 0baa62f. Its release run, signoff-12, a whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, gave SIGNOFF PASS, with the rate measured in the block's sustained state, its full backlog of 16 commands (record 018): on the bench's own seed the spread workload and the hot queue both keep 1,000 commands and 1,000 acknowledgments per kcycle. Every own check passed on the same layout except `make rate-seeds`: on seeds 1 to 5 the spread workload loses up to 10 cycles in 50,000 and reads 999, so one command a cycle is not kept on every spread traffic. The requirements sign a design off only when sign-off passes and the project's own scripts pass, so that miss, listed in `signoff/pending`, keeps release 1.2 from being signed off. The RTL is frozen at commit c071823.**
+**Release 1.3 is not made yet, and no release is signed off. Its candidate is the RTL of commit 1639f48 with the layout of commit a883791. The record run signoff-13, a whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 864e882, gave SIGNOFF PASS, and every own check passed on the same layout, `make rate-seeds` included (no cycle lost on seeds 1 to 5). The release run with `--release` on that layout is still to be made. The spread workload still loses 19 cycles in the 6.16 million window cycles of the held-out seeds 21 to 60, against 364 for release 1.2, so one command a cycle is not yet kept on every spread traffic (`rate-held-out` in `signoff/pending`, run record 019). The RTL was frozen at commit c071823 and changed after the freeze at commit 1639f48, for the failing own check `rate-seeds` of runs signoff-11 and signoff-12. The figures below come from signoff-13.**
 
 ## Releases
 
@@ -28,50 +28,40 @@ A release is named by its commit; the repository holds no release tags.
 | 1.0 | 44c6013 | signoff-8, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (record 015) | SIGNOFF FAIL on the two open rate goals alone (the release bars fail on any open item); every other check and every own check passed | first release: routed, timing closed at SS and FF, hand-off views checked |
 | 1.1 | db76cf5 | signoff-10, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-9 with `--record` on 32cff8a, the same design and DEF (record 017) | SIGNOFF FAIL on the two open rate goals alone; every other check, record included, and every own check passed | power grid for the block's 1% share of the static drop: VDD 8.16 to 3.87 mV, VSS 6.42 to 4.08 mV (record 016) |
 | 1.2 | 0baa62f | signoff-12, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-11 with `--record` on 413aef9, the same DEF (record 018) | SIGNOFF PASS, record and five planted faults included; every own check passed but `rate-seeds` (999 on the spread workload over seeds 1 to 5), so not signed off | rate measured in the sustained state; power activity over the stream's window; five planted faults; no RTL, constraint or flow change |
+| 1.3 (candidate) | not made; RTL 1639f48, layout a883791, figures 0ca76b7 | signoff-13, whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 864e882 (record 019); the release run is still to be made | SIGNOFF PASS, faults 7 of 7; every own check passed, `rate-seeds` included; held-out seeds still lose 19 cycles in 6.16 million | an acknowledgment refetch that waits alone yields to waiting commands up to eight times, and the most recently used pending entry is the victim when all are pending; outline kept at release 1.2's, two flow fixes (scan order after the tree, M6 reserve in global routing) |
 
-No release is signed off. Release 1.0 is made from the routed
-database of signoff-8, the same DEF as signoff-6 and signoff-7. Release 1.1
-is made from the routed database of signoff-10, the same DEF as signoff-9
-(md5 cad353a4); commit db76cf5 differs from 32cff8a in documents and in the
-`runs/signoff.csv` that signoff-9 renewed. Release 1.2 is made from the
-routed database of signoff-12, the same DEF again; commit 0baa62f differs
-from 413aef9 in two more planted faults, documents, the `runs/signoff.csv`
-that signoff-11 renewed and `signoff/pending`. Survivor 101 of the
-mutant check is listed in `signoff/pending` but does not fail the check
-(95%, 19 of 20 control mutants, against a bar of 70%).
+No release is signed off. Releases 1.0 to 1.2 keep the routed database of
+their release runs (DEF md5 cad353a4 for 1.1 and 1.2). Release 1.3 will be
+the commit on which its release run is made, with the DEF of signoff-13.
 
 ## Targets and results
 
-Every figure comes from run signoff-11: one whole `make signoff` from a
-clean checkout of commit 413aef9 with an empty build folder, sign-off 1.6d
-(run record 018). Its layout is release 1.1's (DEF md5 cad353a4), so the
-layout figures equal those of signoff-9 and signoff-10. The rate over seeds
-1 to 5 comes from `make rate-seeds` in the same run and from the bench
-build of sign-off (record 018). The release run signoff-12 (commit
-0baa62f, the same DEF) gave the same figures in sign-off and in every own
-check, and its record check passed against them.
+Every figure comes from run signoff-13: one whole `make signoff` from a
+clean checkout of commit 864e882 with an empty build folder, sign-off 1.6d,
+and the own checks of the same run (run record 019). The rate over seeds
+comes from `make rate-monitor` on commit 1639f48's RTL (record 019).
 
-| Target | Specification | Measured in signoff-11 |
+| Target | Specification | Measured in signoff-13 |
 |---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +36.3 ps at SS (a register into an SRAM address pin); flow +31.8 ps register to register |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +30.6 ps at SS, +11.6 ps at FF, both modes |
-| Scan shift | 10 ns | setup +4.80 ns at SS, hold +11.6 ps at FF |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +28.8 ps at SS; hot-queue loop +29.0 ps, lookup +33.1 ps |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +35.2 ps at SS, +10.7 ps at FF, both modes |
+| Scan shift | 10 ns | setup +4.77 ns at SS, hold +10.7 ps at FF |
 | Host clock | 1.0 ns, asynchronous | timed in both modes; crossings pass |
-| Clock tree | propagated, skew and slew bounded | clk skew 23.3 ps at the registers (own check, limit 30), insertion 358.5 ps; port skew 13.3 ps, clock slew 39.5 ps |
+| Clock tree | propagated, skew and slew bounded | clk skew 26.7 ps at the registers (own check, limit 30), insertion 353.8 ps; port skew 7.9 ps, clock slew 36.9 ps |
 | Port budgets | 365 / 455 / 450 ps | set in the constraints; slack and constrained pass |
-| Placed cells | about 80,000 | 154,180 after routing (131,835 synthesized) |
-| Starting utilization | 63% | 62.9% of the L core at the floorplan |
-| Sustained rate, hot queue (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 commands and 1,000 acknowledgments on sign-off's seed and on seeds 1 to 5 |
-| Sustained rate, spread workload (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 and 1,000 on sign-off's seed; 999 and 999 at worst over seeds 1 to 5 (open, `rate-seeds`) |
-| Response rate from idle while the backlog fills (2,000 cycles, not the specified rate) | - | 998 and 998 on sign-off's seed and at worst over seeds 1 to 5 |
+| Placed cells | about 80,000 | 160,305 after routing (137,810 synthesized) |
+| Starting utilization | 63% | 63.6% of the L core at the floorplan, in release 1.2's outline |
+| Sustained rate, hot queue (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 commands and 1,000 acknowledgments on sign-off's seed and on seeds 1 to 60 |
+| Sustained rate, spread workload (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 and 1,000 on sign-off's seed and on seeds 1 to 5; 4 cycles lost over seeds 1 to 20 and 19 over seeds 21 to 60 in two builds, at most 3 a window, so 999 in a few windows (open, `rate-held-out`) |
+| Response rate from idle while the backlog fills (2,000 cycles, not the specified rate) | - | 999 on sign-off's seed, 998 at worst over seeds 1 to 5 |
 | Idle command-to-response latency | at most 9 cycles | 7 cycles |
 | Unapproved cells | 0 | 0 in the synthesized, scan and routed netlists |
-| SLVT share | at most 35% | 13.2% synthesized, 10.4% routed (of logic instances) |
-| Scan | 16 balanced chains | 16 chains of 1,952 or 1,953 flops, all pass the shift simulation |
-| Power at the workload, TT, over the stream's 2,000-cycle window | - | 160.42 mW: 37.81 mW in cells, 122.61 mW in the macros (estimate: the SRAM model's 74.61 mW plus 2.0 mW a macro) |
-| Static IR drop | 2% per rail; the block's share 1% (7 mV) | 0.62% VDD (4.37 mV), 0.58% VSS (4.09 mV), from the M7 pins |
-| DRC | clean | pass: no marker outside the stock rules in the 159 of 792 windows that sign-off samples |
-| Outline | L, 325.080 x 232.200 um box | die area 75,483.6 um2 |
+| SLVT share | at most 35% | 25.0% synthesized, 18.7% routed (of logic instances) |
+| Scan | 16 balanced chains | 16 chains of 1,953 or 1,954 flops, all pass the shift simulation |
+| Power at the workload, TT, over the stream's 2,000-cycle window | - | 161.48 mW: 122.61 mW in the macros (estimate: the SRAM model's 74.61 mW plus 2.0 mW a macro) |
+| Static IR drop | 2% per rail; the block's share 1% (7 mV) | 0.56% VDD (3.93 mV), 0.59% VSS (4.10 mV), from the M7 pins |
+| DRC | clean | pass: no marker outside the stock rules |
+| Outline | L, 325.080 x 232.200 um box | die area 75,483.6 um2, as release 1.2 |
 
 The cell count is about twice the requirements' estimate (record 001).
 Most flip-flops sit in structures whose size the specification fixes, and
@@ -79,70 +69,57 @@ four banks is the count nearer the estimate.
 
 ## What is closed and what is open
 
-Closed, on the layout of signoff-11 and signoff-12 (the same DEF) unless stated:
+Closed, on the layout of signoff-13 unless stated:
 
-- The specification, interface, four design reviews and test plan
-  (doc/), the Murphi models (`make model`, outside CI), the RTL at full
-  size, the testbench and reference model.
-- Every sign-off check of signoff-11 and of the release run signoff-12
-  passes, goals included: the sustained rate of the spread workload and of
-  the hot queue reads 1,000 on the bench's own seed. signoff-11 ran with
-  `--record` and renewed `runs/signoff.csv`; signoff-12 ran with
-  `--release`, and its record check passed against that file. lock passes in the working copy (`signoff lock`); a
-  clone has no locked folder to compare.
-- Own checks that pass on the same layout: floorplan and scan, flow,
+- The specification, interface, five design reviews and test plan (doc/),
+  the Murphi models (`make model`, outside CI, with the refetch yield and
+  its bound), the RTL at full size, the testbench and reference model.
+- Every sign-off check of signoff-13 passes, goals included: the sustained
+  rate of the spread workload and of the hot queue reads 1,000 on the
+  bench's own seed, and the die area equals release 1.2's. The run renewed
+  `runs/signoff.csv`. Seven planted faults each fail the bench, two of
+  them for the new bank rules.
+- Every own check passes on the same layout: floorplan and scan, flow,
   equivalence, scan shift, reset X-check, clock gates, clock tree, cell
-  audit, the abstract check and the Liberty check (largest gap 1.21 ps
-  against a 2 ps tolerance; the views' writer times each gate input on its
-  own, as sign-off does, record 014).
-- The rate measurement: the bench holds `rsp_ready` low until the block
-  holds its 16 commands, then counts over 50,000 cycles and fails if the
-  held count leaves 16, if responses and commands differ, or if the hot
-  queue loses a cycle. Five planted faults (a lost retire, a dropped and a
-  doubled credit, a lost lookup, a result never answered) each fail the
-  bench in sign-off's faults check (5 of 5 in signoff-12; record 018,
-  fourth design review).
-- The static drop meets the 1% share with 2.6 mV to spare on VDD and 2.9
-  mV on VSS, with the activity of the stream's window (record 018). The
-  congestion maps of the old and the new grid show no gcell edge over its
-  track count on either (`make maps`, record 016).
-- Findings of the closure review: the RTL assertions are quiet from an
-  all-ones start and fire on planted faults (record 011); the notch pin
-  markers are gone and the flow check excludes none (record 013); the
-  clock-tree check passes with the chains in clock-tree order, 3,130 hold
-  buffers in place of 16,347, and register setup +30.8 ps in place of
-  +18.7 ps (record 012); mutant survivors 17, 20 and 103, and 26, 98 and
-  3 of the second draw, are caught by new cases (record 010). The case
-  for 3 parks every tag 0 to 63 in both drain lanes; it joined the bench
-  after signoff-7 (commit 2ad4762), and signoff-8's mutant check ran with
-  it (30 of 30, and 19 of 20 with survivor 101 left).
+  audit, abstract and Liberty (largest gap 0.34 ps against 2 ps), and
+  `make rate-seeds`.
+- The lost cycles of the spread workload: a monitor bound into the bench
+  (`make rate-monitor`) names the cause of each over seeds 1 to 20 in two
+  builds. Release 1.2 lost 149 there, release 1.3 loses 4, and on the
+  held-out seeds 21 to 60 it loses 19 against 364 (record 019).
+- The static drop meets the 1% share on both rails (3.93 and 4.10 mV).
 
 Open, each listed in `signoff/pending`:
 
-- rate-seeds: the spread workload's sustained rate is 999 per kcycle at
-  worst over seeds 1 to 5 (`make rate-seeds`, part of `make signoff`).
-  Each lost cycle follows a burst of commands to one bank whose lookups go
-  to acknowledgment and doorbell refetches and to eviction write-backs,
-  while no other bank has a result (record 018). Sign-off's own seed loses
-  no cycle in its window, so its goals pass.
+- rate-held-out: on seeds 21 to 60 the spread workload still loses 19
+  cycles in 6.16 million window cycles. Each is a refetch or a write-back
+  on the loaded bank's own macro after a burst of misses has left nearly
+  every entry pending (record 019). A fresh draw of seeds for
+  `make rate-seeds` would fail in most cases.
+- case-conditions: the locked bench's parked acknowledgment case no longer
+  parks tags 32 to 39, because the newest pending entry is now evicted, and
+  the acknowledgment backlog case refetches other queues than it names
+  (`make case-conditions`, record 019).
 - mutant-survivors: survivor 101 (an entry clock gate held open) changes
   no port, so no test at the ports can see it (record 010). The mutant
   check passes with it (30 of 30 and 19 of 20).
 
 Known weaknesses, left as they are:
 
+- The release run of release 1.3 is not made.
+- Review case T2: a warm queue in a bank whose entries are all pending is
+  the newest pending entry when not in flight, and may be evicted and
+  refetched more often than under the old order. No run measures such
+  traffic (design review, fifth review).
+- No bench run sends acknowledgments of uncached queues into a bank with a
+  standing backlog (review case T1); the yield's bound there rests on the
+  bank pipeline model and a bank assertion.
 - The refetch FIFO's overflow assertion has no planted fault that the
   bench can trip (record 011).
-- The parked acknowledgment case parks tags in banks 0 and 1 only, at four
-  banks. Parking in banks 2 and 3, and both drain lanes delivering parked
-  tags in one cycle, are met only by the random traffic (record 010).
 - The macros' power and every path through them are estimates: the SRAM
   has a typical-only timing view and no power model of its own.
-- The split of the drop into layers is a path estimate, 12% to 22% over
-  the solved drop for logic nodes, and does not settle for the macros
-  (record 016).
-- The `scan_in[0]` path, the worst sign-off setup path of release 1.0,
-  carries two hold buffers and is at +51.3 ps in signoff-9.
+- The split of the drop into layers is a path estimate (record 016).
+- The eight-bank build was not measured with the new rules.
 - Commit 794e62c holds a tools/ file together with files outside tools/.
 
 `make views` builds the hand-off views (routed database, GDS, abstract
@@ -171,14 +148,18 @@ runs the scan shift, reset X-check and clock-gate checks.
 `make signoff` rebuilds everything from a clean checkout, runs the sign-off
 command on every check and then every own check on the same layout
 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). It took 2 hours and
-35 minutes at eight cores in signoff-11 and 2 hours and 42 minutes in
-signoff-12, most of it in sign-off's timing audit. The own checks include `make rate-seeds`, which runs the workload
+35 minutes at eight cores in signoff-11, 2 hours and 42 minutes in
+signoff-12 and 2 hours and 53 minutes in signoff-13, most of it in
+sign-off's timing audit. The own checks include `make rate-seeds`, which runs the workload
 and hot runs on seeds 1 to 5 and fails if a sustained rate is below 1,000
 per kcycle. Other targets: `make lib`,
 `make synth`, `make place`, `make final`, `make views`, `make views-check`,
 `make bench`, `make mutants`, `make coverage`, `make picture`, `make maps`
-(the drop and congestion maps of run record 016) and `make
-model` (the Murphi models, outside CI). Results go to `build/`, which may
+(the drop and congestion maps of run record 016), `make rate-monitor` (the
+cause of every lost cycle over seeds 1 to 20 in two simulator builds,
+`RATE_MONITOR_SEEDS` for others), `make case-conditions` (whether the
+directed cache cases still reach their conditions) and `make model` (the
+Murphi models, outside CI, with Debian's `rumur`). Results go to `build/`, which may
 be a link to a cache folder.
 
 ## Layout of the repository
