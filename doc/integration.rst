@@ -8,6 +8,16 @@ bottom edge and notch. The port list, formats and protocol rules are in the
 Khovsgol-AQE interface note, and the floorplan and its figures in the
 Khovsgol-AQE specification.
 
+Release 1.3 keeps the ports, the outline, the pins and the power grid of
+release 1.2. The NIC sees two changes. Its timing views, netlists, SPEF
+and GDS are renewed (section View checks), with setup slack at SS down
+from +36.3 to +28.8 ps inside the block. An acknowledgment whose queue is
+not cached may now let up to eight later commands of its bank go first,
+so such a command can still see the ctail from before it, as the
+interface note's section Where requests meet states. The spread workload
+loses far fewer command cycles in the sustained state, though not none
+(run record 019).
+
 Ports and budgets
 -----------------
 
@@ -371,12 +381,14 @@ View checks
 the port table of the Khovsgol-AQE interface note (section Ports), and times the routed netlist with the
 SPEF at each corner to compare every port arc of that corner's view, at
 zero slew and a 5 fF load. A view arc may differ from the block's own
-figure by at most 2 ps. On the layout of release 1.1 (run signoff-10, run
-record 017, DEF md5 cad353a4) the abstract and the three Liberty views
-pass. The largest gap is 1.21 ps, the earliest clock to output of
-``scan_out[7]`` at SS. The gaps by corner, view minus block, are those of
-``make views-check`` on the same DEF (run record 018). Release 1.2 has the
-same DEF, and its release run signoff-12 gave the same gaps:
+figure by at most 2 ps. Release 1.3 has a new netlist and routed layout
+in the same outline, with the same pins, so its timing views, SPEF,
+netlists and GDS are renewed and its abstract keeps release 1.2's
+outline and pins. On its layout (run signoff-13, run record 019, DEF md5
+4220faa7) the abstract and the three Liberty views pass. The largest gap
+is 1.00 ps, the earliest clock to output of ``hw_data[380]`` at SS. The
+gaps by corner, view minus block, are those of ``make views-check`` in the
+same run:
 
 .. list-table::
    :header-rows: 1
@@ -386,17 +398,17 @@ same DEF, and its release run signoff-12 gave the same gaps:
      - hold, 1,214 arcs
      - clock to output, 2,860 arcs (latest / earliest)
    * - SS
-     - -0.25 ps
-     - -0.21 ps
-     - -1.06 / -1.21 ps
+     - +0.34 ps
+     - -0.32 ps
+     - +0.70 / -1.00 ps
    * - TT
-     - -0.24 ps
+     - +0.21 ps
      - +0.20 ps
-     - +0.91 / -0.57 ps
+     - +0.78 / -0.70 ps
    * - FF
      - -0.14 ps
-     - +0.12 ps
-     - +0.71 / -0.51 ps
+     - +0.15 ps
+     - +0.68 / -0.40 ps
 
 The views are written with each input of a gate timed on its own, as
 sign-off's timer does. Before that setting, the hold arcs of ``rsp_ready``
@@ -413,7 +425,7 @@ routing above M7.
 
 The static drop limit is 2% per rail, and the drops of the two levels add.
 It is split evenly, 1% (7 mV) to each level. The block keeps to its share
-on both rails (run signoff-11, run record 018), so the NIC's grid has its
+on both rails (run signoff-13, run record 019), so the NIC's grid has its
 full 7 mV:
 
 .. list-table::
@@ -423,17 +435,17 @@ full 7 mV:
      - block, from its M7 pins down (measured)
      - NIC grid, down to the block's M7 pins
    * - VDD
-     - 4.37 mV (0.62%)
+     - 3.93 mV (0.56%)
      - 7 mV (1%)
    * - VSS
-     - 4.09 mV (0.58%)
+     - 4.10 mV (0.59%)
      - 7 mV (1%)
 
 The block's own check feeds the grid along the whole M7 straps, so the drop
 along M7 between the NIC's M8 landings falls in the NIC's share. The block
-draws 160.42 mW at the typical corner over the 2,000-cycle window of the
-workload test's stream, one command a cycle (run signoff-11, run record
-018):
+draws 161.48 mW at the typical corner over the 2,000-cycle window of the
+workload test's stream, one command a cycle (run signoff-13, run record
+019):
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +454,7 @@ workload test's stream, one command a cycle (run signoff-11, run record
      - power
      - how it is formed
    * - standard cells
-     - 37.81 mW
+     - 38.87 mW
      - cell Liberty at TT and the window's activity
    * - 24 SRAM macros
      - 122.61 mW (estimate)

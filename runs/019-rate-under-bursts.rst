@@ -410,7 +410,7 @@ the DEF above (md5 4220faa7). ::
 Every own check passed on the same layout: floorplan and scan, flow,
 equivalence, scan shift (16 chains), reset X-check, clock gates, clock
 tree (clk skew 26.7 ps against 30), cell audit (SLVT 25.0% synthesized,
-18.7% routed, no unapproved cell), abstract and Liberty (largest gap 0.34
+18.7% routed, no unapproved cell), abstract and Liberty (largest gap 1.00
 ps), and ``make rate-seeds``, which lost no cycle on seeds 1 to 5, so make
 exited 0. With ``--record`` the run renewed ``runs/signoff.csv``.
 

@@ -81,7 +81,7 @@ Closed, on the layout of signoff-13 unless stated:
   them for the new bank rules.
 - Every own check passes on the same layout: floorplan and scan, flow,
   equivalence, scan shift, reset X-check, clock gates, clock tree, cell
-  audit, abstract and Liberty (largest gap 0.34 ps against 2 ps), and
+  audit, abstract and Liberty (largest gap 1.00 ps against 2 ps), and
   `make rate-seeds`.
 - The lost cycles of the spread workload: a monitor bound into the bench
   (`make rate-monitor`) names the cause of each over seeds 1 to 20 in two
