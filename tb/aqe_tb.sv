@@ -276,6 +276,15 @@ module aqe_tb;
   longint core_rise_cycle = 1000000000;
   realtime core_fall_time = 0.0;
   realtime core_rise_time = 1.0e9;
+  // host_clk edges since rst_n last fell, counted until the first command credit after the walk
+  // that follows it, and -1 outside that window
+  int core_fall_host_edges = -1;
+  realtime core_pin_fall_time = 0.0;
+  always @(negedge rst_n) begin
+    core_fall_host_edges = 0;
+    core_pin_fall_time = $realtime;
+  end
+
   bit host_in_reset = 1;
   realtime host_fall_time = 0.0;
   realtime host_rise_time = 1.0e9;
@@ -956,6 +965,9 @@ module aqe_tb;
           command_credits++;
           credit_pulses++;
           last_credit_cycle = cycle;
+          if (core_fall_host_edges >= 0 && cycle > core_rise_cycle) begin
+            core_fall_host_edges = -1;
+          end
           if (command_credits > CMD_CREDITS) begin
             fail($sformatf("sender holds %0d command credits", command_credits));
             command_credits = CMD_CREDITS;
@@ -1046,6 +1058,15 @@ module aqe_tb;
 
       if (checks_armed && $isunknown(db_ready)) begin
         fail($sformatf("unknown db_ready %b", db_ready));
+      end
+      // The doorbell port's registers clear on the third host_clk edge after rst_n falls, so the
+      // value sampled from the fourth edge on is low, through the reset and the walk.
+      if (core_fall_host_edges >= 0 && now > core_pin_fall_time) begin
+        core_fall_host_edges++;
+        if (core_fall_host_edges >= 4 && db_ready !== 1'b0) begin
+          fail($sformatf("db_ready %b on host_clk edge %0d after rst_n fell, before the walk ended%s", db_ready,
+                         core_fall_host_edges, (db_valid === 1'b1) ? ", and a doorbell was taken" : ""));
+        end
       end
       if (db_ready === 1'b1) begin
         if (now > core_fall_time + 8.0 && now < core_rise_time + real'(WALK_CYCLES_MIN) * period_ns) begin
@@ -2837,6 +2858,7 @@ module aqe_tb;
     task run_reset_core();
       int earlier[$];
       int later[$];
+      int group[$];
       int ticket_number;
       longint rise;
       cycle_limit = 20000;
@@ -2894,6 +2916,47 @@ module aqe_tb;
       wait_quiet();
       check_queues(later);
       check_queues(earlier);
+      check_banks();
+
+      // Core resets in mid-traffic while the producer offers a doorbell in every host_clk cycle.
+      // The pin falls at another phase of host_clk each time, and stays low for three to five
+      // clk edges. Each round takes fresh queues, since a doorbell taken as the pin falls may
+      // still be in flight for its queue as far as the model knows.
+      for (int r = 0; r < 7; r++) begin
+        group.delete();
+        for (int b = 0; b < bank_count; b++) begin
+          group.push_back(queue_at(b, 50 + r));
+        end
+        foreach (group[i]) begin
+          void'(configure(group[i], ring_base(group[i], 10), 10, 8'(i + 17 + r), 1, STATUS_OK));
+        end
+        wait_quiet();
+        doorbell_queues = group;
+        if (r == 6) begin
+          doorbell_percent = 20;
+          doorbell_mode = DOORBELL_RANDOM;
+          random_traffic(group, 200);
+          break;
+        end
+        doorbell_percent = 100;
+        doorbell_mode = DOORBELL_RANDOM;
+        random_traffic(group, 20 + 9 * r);
+        wait_cycles(r);
+        pulse_core_reset(3 + r % 3);
+        rise = core_rise_cycle;
+        while (credit_pulses == 0 || last_credit_cycle < rise) begin
+          @(cycle_done);
+          if (cycle > rise + 1500) begin
+            fail("watchdog: no command credit after the core reset");
+            finish_run();
+          end
+        end
+        doorbell_mode = DOORBELL_NONE;
+        wait_quiet();
+      end
+      doorbell_mode = DOORBELL_NONE;
+      wait_quiet();
+      check_queues(group);
       check_banks();
     endtask
 
