@@ -70,9 +70,9 @@ set_input_delay {*}$core_reference -max 365 [get_ports rst_n]
 set_input_delay {*}$core_reference -min 0 [get_ports rst_n]
 set_input_delay {*}$host_reference -max 365 [get_ports host_rst_n]
 set_input_delay {*}$host_reference -min 0 [get_ports host_rst_n]
-# The core reset pin is asynchronous and feeds only the first stage of its synchronizer, so its path is bounded by one core period instead of being timed to clk.
+# The core reset pin is asynchronous and feeds only the first stages of its two synchronizers, one in clk and one in host_clk, so its paths are bounded by one core period instead of being timed to either clock.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909
-# The core reset synchronizer resolves a reset edge that lands near the clock, so hold from the raw pin is not checked.
+# The core reset synchronizers resolve a reset edge that lands near their clock, so hold from the raw pin is not checked.
 set_false_path -hold -from [get_ports rst_n]
 # The host reset pin is asynchronous and feeds only the first stage of its synchronizer, so its path is bounded by one host period instead of being timed to host_clk.
 set_max_delay -ignore_clock_latency -from [get_ports host_rst_n] 1000

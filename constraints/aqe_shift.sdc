@@ -47,9 +47,9 @@ set_input_delay {*}$core_reference -max 3000 [get_ports rst_n]
 set_input_delay {*}$core_reference -min 0 [get_ports rst_n]
 set_input_delay {*}$host_reference -max 3000 [get_ports host_rst_n]
 set_input_delay {*}$host_reference -min 0 [get_ports host_rst_n]
-# The core reset pin stays asynchronous under test and feeds only the first stage of its synchronizer, so its path is bounded by one shift period instead of being timed to clk.
+# The core reset pin stays asynchronous under test and feeds only the first stages of its two synchronizers, one in clk and one in host_clk, so its paths are bounded by one shift period instead of being timed to either clock.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000
-# The core reset synchronizer resolves a reset edge that lands near the clock, so hold from the raw pin is not checked.
+# The core reset synchronizers resolve a reset edge that lands near their clock, so hold from the raw pin is not checked.
 set_false_path -hold -from [get_ports rst_n]
 # The host reset pin stays asynchronous under test and feeds only the first stage of its synchronizer, so its path is bounded by one shift period instead of being timed to host_clk.
 set_max_delay -ignore_clock_latency -from [get_ports host_rst_n] 10000

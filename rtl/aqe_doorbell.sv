@@ -11,6 +11,7 @@ module aqe_doorbell
 
   input  logic                 host_clk,
   input  logic                 host_rst,
+  input  logic                 core_rst_host,         // core reset pin, synchronized into host_clk
 
   input  logic                 db_valid,
   input  logic [63:0]          db_data,
@@ -35,6 +36,7 @@ module aqe_doorbell
   logic                  writer_flush;
   logic [DEPTH_LOG2:0]   writer_level;
   logic                  writer_ready;
+  logic                  core_flush_pending;    // core reset seen, its flush request not yet arrived
 
   // CORE SIDE SIGNALS
   logic                  core_request;          // core reset asks the host side to flush
@@ -123,6 +125,18 @@ module aqe_doorbell
   // The port's db_valid is read only inside this block, next to the registers it steers.
   assign writer_flush = host_request_seen || core_request_host;
 
+  // A core reset clears ready from the host side's own synchronizer of the pin, on the third
+  // host_clk edge after the pin falls, without waiting for the flush handshake. Ready stays low
+  // until the core's flush request has arrived, which then holds it low as writer_flush, so no
+  // order in which the two synchronizers resolve opens a cycle between them.
+  always_ff @(posedge host_clk) begin
+    if (core_rst_host) begin
+      core_flush_pending <= 1'b1;
+    end else if (host_rst || core_request_host) begin
+      core_flush_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge host_clk) begin
     logic accept;
     logic [DEPTH_LOG2+1:0] committed;
@@ -139,7 +153,7 @@ module aqe_doorbell
       hold_data <= db_data[ENTRY_BITS-1:0];
     end
 
-    if (host_rst || host_request || writer_flush) begin
+    if (host_rst || host_request || writer_flush || core_rst_host || core_flush_pending) begin
       db_ready <= 1'b0;
     end else begin
       db_ready <= core_ready_host && (committed < (DEPTH_LOG2+2)'(1 << DEPTH_LOG2));

@@ -47,8 +47,10 @@ module aqe_top #(
   // RESETS
   logic core_reset_n;
   logic host_reset_n;
+  logic core_reset_host_n;
   logic core_rst;
   logic host_rst;
+  logic core_rst_host;
 
   // INGRESS TO PAYLOAD BUFFER AND BANKS
   logic                    pb_wr_en;
@@ -100,7 +102,7 @@ module aqe_top #(
   logic                    walk_done;
 
   // RESET SYNCHRONIZERS
-  // Both take the raw pin as data and act synchronously, since the scan flops have no asynchronous reset.
+  // Each takes a raw pin as data and acts synchronously, since the scan flops have no asynchronous reset.
   aqe_sync #(
     .WIDTH(1),
     .RESET_VALUE(1'b0)
@@ -121,8 +123,21 @@ module aqe_top #(
     .q(host_reset_n)
   );
 
+  // The core reset pin has a second synchronizer in host_clk, which clears the doorbell port's
+  // ready on the third host_clk edge after the pin falls.
+  aqe_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) core_reset_host_sync (
+    .clk(host_clk),
+    .rst(1'b0),
+    .d(rst_n),
+    .q(core_reset_host_n)
+  );
+
   assign core_rst = !core_reset_n;
   assign host_rst = !host_reset_n;
+  assign core_rst_host = !core_reset_host_n;
 
   // INGRESS
   aqe_ingress #(
@@ -265,6 +280,7 @@ module aqe_top #(
     .walk_done(walk_done),
     .host_clk(host_clk),
     .host_rst(host_rst),
+    .core_rst_host(core_rst_host),
     .db_valid(db_valid),
     .db_data(db_data),
     .db_ready(db_ready),

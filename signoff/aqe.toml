@@ -71,6 +71,12 @@ reason = "the core reset pin is synchronized in the clk domain before it acts"
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_host_sync.stage"]
+reason = "the core reset pin is synchronized in the host_clk domain as well, where it clears the doorbell port's ready"
+
+[[crossing]]
+scheme = "reset"
 from = ["host_rst_n"]
 to = ["host_reset_sync.stage"]
 reason = "the host reset pin is synchronized in the host_clk domain before it acts"
