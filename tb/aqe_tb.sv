@@ -279,11 +279,7 @@ module aqe_tb;
   // host_clk edges since rst_n last fell, counted until the first command credit after the walk
   // that follows it, and -1 outside that window
   int core_fall_host_edges = -1;
-  realtime core_pin_fall_time = 0.0;
-  always @(negedge rst_n) begin
-    core_fall_host_edges = 0;
-    core_pin_fall_time = $realtime;
-  end
+  bit core_pin_high_at_host_edge = 0;
 
   bit host_in_reset = 1;
   realtime host_fall_time = 0.0;
@@ -1060,8 +1056,13 @@ module aqe_tb;
         fail($sformatf("unknown db_ready %b", db_ready));
       end
       // The doorbell port's registers clear on the third host_clk edge after rst_n falls, so the
-      // value sampled from the fourth edge on is low, through the reset and the walk.
-      if (core_fall_host_edges >= 0 && now > core_pin_fall_time) begin
+      // value sampled from the fourth edge on is low, through the reset and the walk. rst_n
+      // changes on a falling edge of clk, so this edge is the first after a fall that it sees.
+      if (rst_n !== 1'b1 && core_pin_high_at_host_edge) begin
+        core_fall_host_edges = 0;
+      end
+      core_pin_high_at_host_edge = rst_n === 1'b1;
+      if (core_fall_host_edges >= 0) begin
         core_fall_host_edges++;
         if (core_fall_host_edges >= 4 && db_ready !== 1'b0) begin
           fail($sformatf("db_ready %b on host_clk edge %0d after rst_n fell, before the walk ended%s", db_ready,
