@@ -82,8 +82,11 @@ First review
        response against a limit of 9.
      - serious
      - With the stage folded into FA the pipeline gives 7 cycles, which
-       leaves room for both registers.
-     - ``latency``, one command to a queue of every bank
+       leaves room for both registers for every opcode but ``CFG_WR`` and
+       ``ECC_INJ`` of tables 0 to 2. Those fetch their payload before LK and
+       answer in 9 cycles, so they leave no room for a far-bank register.
+     - ``latency``, one ``ENQ``, ``DEQ``, ``CFG_RD`` and ``STAT_RD`` to a
+       queue of every bank; the two 9-cycle opcodes are not in it
    * - R6
      - A one-slot ring at a 64-byte aligned 64-bit address needs 58 base bits,
        so the descriptor needed 71 bits against the 56 of a word.

@@ -68,12 +68,17 @@ Clocks and resets
   notch's inner corner. Each is a single pin that feeds the block's own
   tree, so the NIC top balances to the pin and the block's insertion delay
   comes from its Liberty view.
-- ``host_clk`` is asynchronous to ``clk``. The only crossing is inside the
-  block, so the NIC top declares the two clocks asynchronous at this block's
-  boundary and needs no path between them.
+- ``host_clk`` is asynchronous to ``clk``. The crossings are inside the
+  block, and its constraints bound every path between ``clk`` and
+  ``host_clk``, in each direction, by a maximum delay of 909 ps and check no
+  hold on them. The NIC top keeps that pair of maximum delay and hold
+  exception for paths between the two clocks, and declares no clock groups
+  and no full false path between them: either would override the bound on
+  the Gray pointers and the FIFO words in timing of the handed-off netlist,
+  and nothing would check it.
 - ``rst_n`` and ``host_rst_n`` are asynchronous active-low inputs,
-  synchronized inside the block in their own domains. Both clocks must run
-  while either reset is low.
+  synchronized inside the block in their own domains, and ``rst_n`` in
+  ``host_clk`` as well. Both clocks must run while either reset is low.
 - The packet pipeline's command sender and the host bridge must share the
   core reset ``rst_n``, because both restart their credit counts with it.
 - In ``shift`` both clocks come from the tester at 10 ns with ``scan_en``
@@ -83,9 +88,9 @@ Clocks and resets
 Power-up and credits
 --------------------
 
-At power-up both clocks must run before either reset pin rises, and each
-reset pin must stay low for at least three edges of its own clock. The
-order of the two releases is free.
+At power-up both clocks must run before either reset pin rises. At every
+reset of either pin, power-up included, the pin must stay low for at least
+three edges of its own clock. The order of the two releases is free.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +110,10 @@ order of the two releases is free.
      - unchanged
 
 ``db_ready`` rises after the walk and after both sides of the doorbell
-FIFO have seen its flush end. The interface note, section Resets, gives
-what each reset clears.
+FIFO have seen its flush end: at the rated clocks, 2 to 3 ``host_clk``
+cycles after the first ``cmd_credit`` pulse of a core reset, and about 8
+``host_clk`` cycles after ``host_rst_n`` is first sampled high at a host
+reset. The interface note, section Resets, gives what each reset clears.
 
 Scan
 ----
@@ -141,12 +148,15 @@ What the NIC top must provide
   workload run again at its turnaround.
 - Host bridge credits: it returns no ``hw_credit`` earlier than four
   ``clk`` cycles after ``rst_n`` rises, and offers at most 64 buffers. A
-  credit pulse can be spent by a host write about two cycles later, so with
-  B buffers one write a cycle holds when the bridge returns each credit
-  within B - 2 cycles of the write (14 cycles with 16 buffers).
+  host write that waits for a credit leaves in the third cycle after the
+  credit pulse, because the pulse is registered at the port and added to
+  the count a cycle later. With B buffers, one write a cycle therefore needs
+  each credit back within B - 3 cycles of its write (13 cycles with 16
+  buffers). A bridge of 16 buffers that returns each credit 14 cycles after
+  its write gives 16 writes every 17 cycles.
 - Acknowledgments: exactly one for each host write, at most one a cycle,
-  in any order, with ``ack_valid`` no more than 48 cycles after the write's
-  ``hw_valid``. A later acknowledgment shrinks the reservation window of a
+  in any order, with ``ack_valid`` in the write's ``hw_valid`` cycle or up
+  to 48 cycles after it. A later acknowledgment shrinks the reservation window of a
   busy queue and costs throughput, and the loop has no cycle to spare for a
   register between the bridge and the block.
 - Response link: ``rsp_ready`` high in the common case. The block holds

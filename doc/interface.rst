@@ -195,7 +195,8 @@ merged with another. The sender holds all 16 credits again once the block
 has answered every command and pulsed every credit it owes.
 
 A freed entry is pulsed 7 cycles after its command was at the port when no
-other credit is owed. A sender that sends on a credit in the cycle after
+other credit is owed, and 9 cycles after it for a ``CFG_WR`` and for an
+``ECC_INJ`` of table 0, 1 or 2. A sender that sends on a credit in the cycle after
 its pulse therefore keeps 8 credits in this loop at one command a cycle,
 and the other 8 cover the commands that the block holds beyond the loop.
 Each further cycle that the sender takes to answer a pulse ties up one more
@@ -560,14 +561,17 @@ Acknowledgments
 An acknowledgment is one cycle of ``ack_valid`` with the tag of a host
 write. There is no ready, at most one acknowledgment is sent a cycle, and
 the block takes every one. The bridge must send the acknowledgment of each
-host write exactly once, in any order, with ``ack_valid`` at most 48 cycles
-after the ``hw_valid`` cycle of that write.
+host write exactly once, in any order, with ``ack_valid`` in the
+``hw_valid`` cycle of that write or up to 48 cycles after it.
 
 An acknowledgment of slot ``p`` sets fill bit ``p - ctail`` of its queue.
 The committed tail then advances over the run of set bits from bit 0, at
 most four slots a cycle, and the fill bitmap shifts with it. A longer run
 keeps advancing in later cycles without further acknowledgments, so ctail
-always reaches the end of a complete prefix.
+always reaches the end of a complete prefix. A complete run commits four
+slots a cycle. While several queues of a bank have runs to commit, one of
+them advances in each cycle, and none in a cycle in which the bank refills
+a queue.
 
 An acknowledgment whose tag is not outstanding is dropped and counted in
 the block's dropped count. An acknowledgment to a queue that carries the
@@ -624,6 +628,10 @@ uncorrectable one. Other masks give whatever the code makes of them.
 
 Every command reads the descriptor word of its queue, so every opcode counts
 descriptor errors and sets the corrected bit for a corrected word. Only
+``ENQ``, ``DEQ``, ``CFG_WR`` and ``CFG_RD`` read the pointer and fill words,
+so only they load a queue, report a pointer or fill correction and raise
+the error flag. ``STAT_RD``, ``ECC_INJ`` and unknown opcodes read only the
+descriptor word. Only
 ``ENQ``, ``DEQ`` and ``CFG_RD`` answer ``ECC`` for an uncorrectable one. A
 ``STAT_RD`` reports the counts of every earlier command of its bank.
 
@@ -638,15 +646,20 @@ Latency and throughput
 ----------------------
 
 An uncontended command is at the command port in cycle 0 and its response is
-on the response link in cycle 7. The specification's limit is 9 cycles for
-every opcode. Uncontended means that the block has no other work in flight,
+on the response link in cycle 7. A ``CFG_WR``, accepted or refused, and an
+``ECC_INJ`` of table 0, 1 or 2 answer in cycle 9, because they fetch their
+payload over the payload buffer's shared port, from a registered request,
+before the lookup. An ``ECC_INJ`` of table 3 and every other opcode answer
+in cycle 7. The specification's limit is 9 cycles for every opcode, so these
+two opcodes have no cycle to spare. Uncontended means that the block has no other work in flight,
 ``rsp_ready`` is high, and an ``ENQ`` finds a free tag and a host-write
 credit. The host write of an ``ENQ`` leaves in the cycle in which its
 response first appears on the response link, or earlier when ``rsp_ready``
 holds the link.
 
-The block sustains one command and one acknowledgment every cycle,
-including a single hot queue that takes every command, when the bridge
+The block sustains one command and one acknowledgment every cycle for
+``ENQ``, ``DEQ``, ``CFG_RD`` and ``STAT_RD`` commands, including a single
+hot queue that takes every command, when the bridge
 acknowledges within its 48 cycles, returns credits fast enough (see the
 integration notes) and ``rsp_ready`` stays high. Rings must have room, so a
 hot queue needs doorbells that keep its head moving. With acknowledgments
@@ -655,6 +668,12 @@ at the full 48 cycles a hot queue holds 53 slots pending, inside the
 crowds more than eight active queues into one bank can run below the rate,
 because the bank then writes back cached queues on its single macro port,
 but it always completes.
+
+The configuration packets do not keep the rate. An accepted ``CFG_WR``
+holds its bank's lookup for 7 cycles, and a refused one or an ``ECC_INJ``
+of table 0, 1 or 2 for 6, where any other command holds it for one. The
+commands of that bank wait behind it, so a hot queue of the bank loses 6 or
+5 command cycles. An ``ECC_INJ`` of table 3 costs nothing.
 
 The rate is the one kept in the sustained state of the specification
 (section Sustained state), in which the block holds every credit that the
@@ -675,9 +694,13 @@ of the cycle before it, and every pulse comes with a response taken, so:
 The testbench measures the rate as follows, in the ``workload`` and ``hot``
 runs alike, in a stream of ``ENQ`` commands to rings with room:
 
-1. It holds ``rsp_ready`` low until the sender has no credit left. The
-   block then holds 18 commands by the port count, 16 whose credits are
-   out and 2 answered ones that wait on the link.
+1. It holds ``rsp_ready`` low until the sender has had no credit left and
+   the block has held at least 16 commands for four cycles in a row, and
+   fails unless the block then holds 18 commands by the port count, 16
+   whose credits are out and 2 answered ones that wait on the link. With
+   refetches in the hot bank the second response register fills a few
+   cycles after the sender first runs out of credits, when the block holds
+   17.
 2. It raises ``rsp_ready`` and waits 64 cycles, more than the 48 in which
    the acknowledgment stream fills again. In the ``hot`` run it also sends
    one doorbell to an unconfigured queue of the hot queue's bank, which
@@ -793,30 +816,41 @@ Resets
 Each clock domain has its own reset pin, synchronized in its own domain by
 two flops, so each reset is asserted and released two edges of its own
 clock after its pin changes, and the registers clear on the edge after
-that. The outputs are therefore undefined until the third edge of a clock
-after its reset pin falls, at power-up too. Both clocks run during reset. No
-port accepts a transfer while the logic behind it is in reset.
+that. ``rst_n`` is also synchronized in ``host_clk``, where it clears the
+doorbell port. The outputs are therefore undefined until the third edge of
+a clock after its reset pin falls, at power-up too, and ``db_ready`` until
+the third ``host_clk`` edge after either pin falls. Both clocks run during
+reset, and each pin stays low for at least three edges of its own clock at
+every reset, not only at power-up. No port accepts a transfer while the
+logic behind it is in reset.
 
 - Core reset alone (``rst_n`` low): every core register clears, the cache is
   emptied, the queue state and counters are lost, and the init walk then
   writes a zero codeword to every word of every table (256 cycles). While the
   core is in reset or walking, ``cmd_valid`` and ``ack_valid`` are ignored,
-  ``rsp_valid`` and ``hw_valid`` stay low, and ``db_ready`` is low. The
-  doorbell FIFO is flushed on both sides and the doorbells in it are lost.
+  ``rsp_valid`` and ``hw_valid`` stay low, and ``db_ready`` is low from the
+  third ``host_clk`` edge after ``rst_n`` falls. The doorbell FIFO is
+  flushed on both sides, and the doorbells in it, with any taken up to that
+  third edge, are lost.
   Commands, responses and host writes in flight are lost, and their tags are
   forgotten, so a late acknowledgment of an old write after the walk is
   dropped and counted. Once the walk ends, the 16 command credits are
-  returned one a cycle and ``db_ready`` rises. A command sent in the cycle
-  after the first ``cmd_credit`` pulse is accepted. Credits of commands
+  returned one a cycle and ``db_ready`` rises. If ``rst_n`` is first sampled
+  high at the end of cycle 0, ``ack_valid`` is taken from cycle 258, and the
+  first ``cmd_credit`` pulse is in cycle 259. ``db_ready`` rises 2 to 3
+  ``host_clk`` cycles after that pulse at the rated clocks. A command sent in
+  the cycle after the first ``cmd_credit`` pulse is accepted. Credits of commands
   freed while the 16 are being returned are counted and follow them one a
   cycle (see `Command link`_). The host domain keeps its state
   apart from the flushed FIFO.
 - Host reset alone (``host_rst_n`` low): the doorbell side clears and the
-  FIFO is flushed on both sides. A doorbell taken in the two ``host_clk`` cycles
-  in which the reset passes its synchronizer, or one still waiting in the
-  FIFO or on the core side, may be applied or lost. ``db_ready`` stays low
-  until both sides have seen the flush end, and the first doorbell offered
-  after that is taken. Commands, responses, host writes and acknowledgments
+  FIFO is flushed on both sides. A doorbell taken in the three ``host_clk``
+  cycles up to the edge at which the host registers clear, that edge
+  included, or one still waiting in the FIFO or on the core side, may be
+  applied or lost. ``db_ready`` stays low until both sides have seen the
+  flush end, about 8 ``host_clk`` cycles after ``host_rst_n`` is first
+  sampled high at the rated clocks, and the first doorbell offered after
+  that is taken. Commands, responses, host writes and acknowledgments
   go on without a break.
 - Both resets together act as a core reset.
 

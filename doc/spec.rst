@@ -195,10 +195,11 @@ FA has four sub-slots, each a single-cycle loop on the entry registers.
 - Acknowledgment: sets the fill bit, counts the leading filled slots (0 to
   4), shifts the bitmap and advances ctail. When bit 0 is still set after the
   advance, or after a refill, the entry becomes commit-pending.
-- Commit: advances one commit-pending entry by up to four slots every cycle,
-  choosing an entry that the acknowledgment sub-slot does not touch in that
-  cycle. A run of any length therefore completes, and a hot queue that takes
-  an acknowledgment every cycle cannot hold back another queue's commit.
+- Commit: advances the lowest commit-pending entry that the acknowledgment
+  sub-slot does not touch in that cycle by up to four slots, in every cycle
+  in which the bank refills no queue. A run of any length therefore
+  completes, and a hot queue that takes an acknowledgment every cycle cannot
+  hold back another queue's commit.
 - Doorbell: writes head after the range check.
 
 The command and acknowledgment sub-slots read the registered ctail and head,
@@ -229,11 +230,13 @@ Clocking
   doorbell. Its pin is at the middle of the left edge.
 - ``host_clk``, 1.0 ns, asynchronous to ``clk``, runs only the doorbell
   capture and the write side of the doorbell FIFO.
-- The only crossing is the doorbell FIFO (Gray-coded pointers through
-  two-stage ``aqe_sync`` synchronizers) and its flush handshakes after a
-  reset. The two clocks are asynchronous groups in the constraints, and the
-  Gray pointer buses carry a maximum delay of one period of the receiving
-  clock, so that no bus skews by more than one code step.
+- The crossings are the doorbell FIFO (Gray-coded pointers through
+  two-stage ``aqe_sync`` synchronizers), its flush handshakes after a reset,
+  and the core reset pin, which has a synchronizer in each clock. The
+  constraints declare no clock groups: they bound every path between
+  ``clk`` and ``host_clk``, in each direction, by a maximum delay of 909 ps
+  and check no hold on them, so that no Gray pointer bus skews by more than
+  one code step.
 - Modes are ``func`` and ``shift``. In ``shift`` both clocks come from the
   tester at 10 ns with ``scan_en`` high.
 
@@ -244,9 +247,13 @@ Resets
 ------
 
 ``rst_n`` and ``host_rst_n`` are the only asynchronous inputs, and only
-their synchronizers see them. Each synchronizer is two plain flops in its
-own domain whose D is the raw pin, so both assertion and release take two
-edges of that clock. No ASAP7 scan flop has an asynchronous reset, so all
+their synchronizers see them. Each synchronizer is two plain flops whose D
+is the raw pin, so both assertion and release take two edges of its clock.
+``host_rst_n`` has one, in ``host_clk``. ``rst_n`` has two: one in ``clk``,
+which resets the core, and one in ``host_clk`` (``core_reset_host_sync``),
+whose output clears ``db_ready`` on the third ``host_clk`` edge after the
+pin falls and keeps it low until the core's flush request reaches the host
+side. No ASAP7 scan flop has an asynchronous reset, so all
 logic resets synchronously, and both clocks run during reset. The core reset
 also starts the init walk, and ``walk_done`` (the AND of every bank's walker)
 gates the command and acknowledgment ports, the command credits and the core
@@ -497,8 +504,9 @@ Payload entries and the credit loop
 An entry is allocated at DQ (cycle 1) and freed at RT (cycle 6). Ingress
 keeps a count of the credits it owes (``credits_owed``, 0 to 16), adds each
 freed entry to it and pulses ``cmd_credit`` once a cycle while the count is
-not zero. When the count is empty the credit is at the pins in cycle 7, and
-a sender that answers it at once sends the next command in cycle 8. One
+not zero. When the count is empty the credit is at the pins in cycle 7 (in
+cycle 9 for ``CFG_WR`` and ``ECC_INJ`` of tables 0 to 2), and a sender that
+answers it at once sends the next command in cycle 8. One
 command a cycle thus keeps 8 credits in the loop, and the other 8 of the 16
 are spare. They cover the sender's own turnaround and the backlog of
 commands that the block holds beyond the loop. The turnaround that keeps
@@ -546,7 +554,10 @@ places of the others. The 2 cycles that the section Latency keeps for the
 far banks are not used.
 
 If a far bank ever gets both registers, its command reaches LK in cycle 3
-and retire in cycle 8, and the credit is at the pins in cycle 9. Its loop
+and retire in cycle 8, and the credit is at the pins in cycle 9. Its
+``CFG_WR`` and ``ECC_INJ`` commands, which answer in cycle 9 without them,
+would then answer past the limit of 9 cycles, and one register alone takes
+them to 10. Its loop
 then holds 10 credits, which leaves 6 for the turnaround and the backlog. An
 output place is then held from cycle 3 to cycle 8, six cycles, so that bank
 needs 7 places to keep one spare (114 flops more a bank), and 8 if the pop
@@ -656,8 +667,12 @@ Latency
 ~~~~~~~
 
 The base pipeline gives a response 7 cycles after the command is at the pins,
-against the specification's 9. The 2 spare cycles are held for the far pair,
-whose dispatch path and result path may each need one more register.
+against the specification's 9. ``CFG_WR`` and ``ECC_INJ`` of tables 0 to 2
+answer in 9 cycles, because they fetch their payload over the payload
+buffer's shared port, from a registered request, before LK. The 2 spare
+cycles of the other opcodes are held for the far pair, whose dispatch path
+and result path may each need one more register, but these two opcodes
+leave none (section Payload entries and the credit loop).
 
 Macro read path
 ~~~~~~~~~~~~~~~

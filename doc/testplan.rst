@@ -56,8 +56,10 @@ orders gated clocks.
      - on ``host_clk``, holds ``db_valid`` and ``db_data`` until taken, random
        bits in [63:27]; drains heads to the settled ctail, or sends random
        heads around the window
-     - ``db_ready`` low in reset and walk, first waiting doorbell taken in
-       the cycle ``db_ready`` rises
+     - ``db_ready`` low from the fourth ``host_clk`` edge after ``rst_n``
+       falls until the first command credit after the walk, so no doorbell
+       is taken there; first waiting doorbell taken in the cycle
+       ``db_ready`` rises
    * - watchdog
      - a cycle limit per run, a time limit, and a limit on every wait
      - a stall names what it waited for
@@ -211,10 +213,15 @@ Runs
        ``DEQ`` to ``EMPTY`` and ``ENQ`` at each stop, ctail below 2^15 again
        after the full turn
    * - ``reset_core``
-     - core reset for 12 cycles in mid-traffic, doorbells waiting through it
+     - core reset for 12 cycles in mid-traffic, doorbells waiting through it;
+       then six more core resets of 3 to 5 cycles in mid-traffic, at other
+       phases of ``host_clk``, with a doorbell offered in every ``host_clk``
+       cycle, each round on fresh queues
      - outputs low in reset, credits from the first legal cycle, the first
        command in the cycle after the first credit, every later ``ENQ``
-       ``OK``, waiting doorbell taken as ``db_ready`` rises
+       ``OK``, waiting doorbell taken as ``db_ready`` rises; ``db_ready`` low
+       from the fourth ``host_clk`` edge after ``rst_n`` falls until the
+       first command credit after the walk
    * - ``reset_host``
      - host reset for 10 cycles in mid-traffic while commands go on, one
        doorbell offered during the reset
