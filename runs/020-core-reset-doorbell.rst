@@ -1,0 +1,116 @@
+020 Doorbell port at a core reset
+=================================
+
+The interface note, section Resets, puts ``db_ready`` low while the core is
+in reset or walking, and the outputs are undefined only until the third
+edge of a clock after its reset pin falls. This record shows that the
+frozen RTL kept ``db_ready`` high for several more ``host_clk`` cycles after
+a core reset had taken effect, gives the RTL change that mends it, and the
+layout and sign-off run of the changed design. It is an RTL change after
+the freeze, and its reason is the failing bench run below.
+
+The failing case
+----------------
+
+In ``aqe_doorbell`` the ``db_ready`` register was cleared only by the host
+reset, the host side's flush request and ``writer_flush``. A core reset
+reached it through ``core_rst``, the ``core_request`` and ``core_ready``
+registers (one ``clk`` edge), their two-flop synchronizers into
+``host_clk``, and the ``db_ready`` register itself (one more ``host_clk``
+edge): about three ``clk`` edges and three ``host_clk`` edges after
+``rst_n`` fell. Every doorbell taken in those cycles went into the FIFO or
+the hold register and was dropped by the flush.
+
+The bench had not seen it. Its host-edge monitor allowed ``db_ready`` for
+8 ns after ``rst_n`` fell, and the ``reset_core`` run offered no new
+doorbell around its one core reset. Two commits change the bench:
+
+- The monitor counts ``host_clk`` edges from the fall of ``rst_n``, at the
+  first edge that sees the pin low, which is the edge at which its
+  synchronizer samples it. From the fourth edge until the first command
+  credit after the walk, ``db_ready`` must be low, so no doorbell can be
+  taken there.
+- ``reset_core`` gains six core resets in mid-traffic after its first one,
+  each with 20 to 65 commands just sent, a doorbell offered in every
+  ``host_clk`` cycle, ``rst_n`` low for 3 to 5 ``clk`` edges and the fall at
+  another phase of ``host_clk``. Each round configures fresh queues, since
+  a doorbell taken as the pin falls may still be in flight for its queue as
+  far as the model knows, and the bench must not configure such a queue.
+
+On the frozen doorbell RTL the run fails at all seven core resets
+(``make bench``, commit d15cd56 with ``rtl/aqe_doorbell.sv`` and
+``rtl/aqe_top.sv`` of commit 33d04e6's parent)::
+
+    BENCH FAIL cycle 819 (744.870 ns) test reset_core: db_ready 1 on host_clk edge 4 after rst_n fell, before the walk ended
+    BENCH FAIL cycle 821 (745.870 ns) test reset_core: db_ready 1 on host_clk edge 5 after rst_n fell, before the walk ended
+    BENCH FAIL cycle 822 (746.870 ns) test reset_core: db_ready 1 on host_clk edge 6 after rst_n fell, before the walk ended
+    BENCH FAIL cycle 1819 (1653.870 ns) test reset_core: db_ready 1 on host_clk edge 4 after rst_n fell, before the walk ended, and a doorbell was taken
+    ...
+    BENCH FAIL 17 errors in test reset_core
+
+``db_ready`` stays high up to the sixth edge, and in five of the seven
+resets a doorbell is taken after the third.
+
+The first version of the monitor had an ``always`` block of its own on the
+falling edge of ``rst_n``. That new process moved the random stream of the
+other simulator's runs, so the planted fault ``ack_release_unheld`` of
+``make assertion-faults`` tripped another assertion first on the workload
+run and its own message was not seen (local CI on commit 261e81d). The
+monitor now lives in the existing host-edge task, and the case table passes
+again.
+
+The change
+----------
+
+Commit 261e81d:
+
+- ``aqe_top`` has a third reset synchronizer, ``core_reset_host_sync``: two
+  flops in ``host_clk`` whose D is ``rst_n``.
+- In ``aqe_doorbell`` its output clears ``db_ready``, so ``db_ready`` is low
+  from the third ``host_clk`` edge after ``rst_n`` falls. A flag that it
+  sets, and that the core's flush request clears when it reaches the host
+  side, keeps ``db_ready`` low in between. Without the flag, a reset pin held
+  low for the shortest legal time could release the new synchronizer one
+  ``host_clk`` cycle before the flush request arrives, if that request's
+  synchronizer resolved late. ``writer_flush`` then holds ``db_ready`` low
+  until the walk ends.
+- A doorbell taken on the third edge itself is lost, as at a host reset;
+  the interface note says so for both resets.
+- The constraints needed no new command: the path from ``rst_n`` to the new
+  first stage is bounded by the existing 909 ps maximum delay from the pin
+  (10 ns in shift) with no hold check, and their comments now name both
+  synchronizers. Sign-off's configuration gains a reset crossing from
+  ``rst_n`` to ``core_reset_host_sync``.
+
+With the change the bench passes 16 of 16 (``make bench``), and
+``reset_core`` ends at cycle 4,719 with 121 doorbells. No other bench run
+changes.
+
+The flag's effect shows only when the two synchronizers resolve a cycle
+apart, which the bench's simulators never do, so no run tells it from its
+absence. A mutant that removes it would survive.
+
+Traces for the documents
+------------------------
+
+The corrections to the documents of the same change were checked with a
+copy of the bench that is not committed, on commit 261e81d's RTL:
+
+- On an idle block, one command in cycle 0 at each bank: ``CFG_WR``
+  accepted or refused, and ``ECC_INJ`` of tables 0 to 2, answer in cycle 9;
+  ``ECC_INJ`` of table 3 in cycle 7, like ``ENQ``, ``DEQ``, ``CFG_RD`` and
+  ``STAT_RD`` in the ``latency`` run.
+- Twelve ``CFG_RD`` commands to one queue of bank 0, one a cycle, answer in
+  7 cycles each. With the seventh replaced by a command to another queue of
+  the same bank, the five after it answer in 13 cycles behind an accepted
+  ``CFG_WR``, in 12 behind a refused ``CFG_WR`` or an ``ECC_INJ`` of table
+  0, and in 7 behind an ``ECC_INJ`` of table 3 or a ``STAT_RD``. So an
+  accepted ``CFG_WR`` holds the bank's lookup for 7 cycles, the other two
+  for 6.
+- In the ``reset_core`` and ``reset_host`` runs ``db_ready`` rose 2.0 to
+  3.1 ns after the first command credit of each of the eight core resets,
+  and 8 ``host_clk`` edges after ``host_rst_n`` was first sampled high.
+
+The host-write credit path (pulse registered at the port, added to the
+count a cycle later, write in the third cycle) was read from
+``aqe_retire``, and the commit sub-slot's choice from ``aqe_bank``.
