@@ -444,9 +444,9 @@ The flops of each unit are counted from the formats.
      - 1,899
    * - doorbell and reset synchronizers
      - capture, FIFO 8 x 27, Gray pointers, synchronizers
-     - 310
+     - 313
 
-Eight banks give 23,528 flops and the rest 12,482, about 36,000 in all.
+Eight banks give 23,528 flops and the rest 12,485, about 36,000 in all.
 
 Area and die size
 ~~~~~~~~~~~~~~~~~
