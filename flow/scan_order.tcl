@@ -254,6 +254,36 @@ foreach inst $::walk {
   }
 }
 
+# A first stage of a synchronizer ends no part of a chain in one clock: not
+# the chain, where it would reach a scan port, and not the part of chain 0 in
+# host_clk, where it would feed the lockup latch. Such a flop changes place
+# with the nearest earlier flop of its part that is no first stage.
+proc move_off_part_ends {chain first_stages domains} {
+  set length [llength $chain]
+  for {set end 0} {$end < $length} {incr end} {
+    set inst [lindex $chain $end]
+    set next [expr {$end + 1}]
+    if {$next < $length && [dict get $domains [lindex $chain $next]] == [dict get $domains $inst]} {
+      continue
+    }
+    if {$inst ni $first_stages} {
+      continue
+    }
+    for {set back [expr {$end - 1}]} {$back >= 0} {incr back -1} {
+      set other [lindex $chain $back]
+      if {[dict get $domains $other] != [dict get $domains $inst]} {
+        break
+      }
+      if {$other ni $first_stages} {
+        lset chain $end $other
+        lset chain $back $inst
+        break
+      }
+    }
+  }
+  return $chain
+}
+
 # CHAINS OF EQUAL LENGTH
 set base [expr {$flop_count / $chain_count}]
 set extra [expr {$flop_count % $chain_count}]
@@ -262,17 +292,7 @@ set first 0
 for {set index 0} {$index < $chain_count} {incr index} {
   set length [expr {$base + ($index < $extra)}]
   set chain [lrange $::walk $first [expr {$first + $length - 1}]]
-  if {[lindex $chain end] in $first_stages} {
-    for {set back [expr {$length - 2}]} {$back >= 0} {incr back -1} {
-      if {[lindex $chain $back] ni $first_stages} {
-        set last [lindex $chain end]
-        lset chain end [lindex $chain $back]
-        lset chain $back $last
-        break
-      }
-    }
-  }
-  lappend chains $chain
+  lappend chains [move_off_part_ends $chain $first_stages [array get domain]]
   incr first $length
 }
 if {$host_count > [llength [lindex $chains 0]]} {
