@@ -114,3 +114,24 @@ copy of the bench that is not committed, on commit 261e81d's RTL:
 The host-write credit path (pulse registered at the port, added to the
 count a cycle later, write in the third cycle) was read from
 ``aqe_retire``, and the commit sub-slot's choice from ``aqe_bank``.
+
+A chain end on the new synchronizer
+-----------------------------------
+
+The first record run of the change, a whole ``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit d15cd56 started at
+17:55, was stopped at 18:55 after sign-off's crossings check had failed::
+
+    FAIL  crossings    8 of 9 items passed, 228 s
+            fail reset/rst_n#2: rst_n to core_reset_host_sync.stage[0]: stage 1 of 2 (core_reset_host_sync.stage[0]) must feed one flip-flop of its own clock and nothing else, and feeds core_reset_host_sync.stage[1], scan_lockup_0_0
+
+Both stitch scripts kept a synchronizer's first stage off the end of a
+whole chain, but not off the end of the ``host_clk`` part of chain 0, which
+feeds the lockup latch. The new first stage sits by the ``rst_n`` pin and
+came last in the ``host_clk`` walk. Commit cb0d07c moves a first stage off
+the end of every part of a chain in one clock. In the run that followed, the
+latch takes its D from ``doorbell.fifo.memory[7][8]``, read from the
+database after the clock tree. The 21 checks that had finished in the
+stopped run all passed, among them bench, coverage, mutants, equiv, lvs,
+slack, corners, gatesim, ir, drc and power; its flow gave +43.9 ps of setup
+at SS and +11.6 ps of hold at FF.
