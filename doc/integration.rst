@@ -9,14 +9,16 @@ Khovsgol-AQE interface note, and the floorplan and its figures in the
 Khovsgol-AQE specification.
 
 Release 1.3 keeps the ports, the outline, the pins and the power grid of
-release 1.2. The NIC sees two changes. Its timing views, netlists, SPEF
-and GDS are renewed (section View checks), with setup slack at SS down
-from +36.3 to +28.8 ps inside the block. An acknowledgment whose queue is
+release 1.2. The NIC sees three changes. Its timing views, netlists, SPEF
+and GDS are renewed (section View checks). An acknowledgment whose queue is
 not cached may now let up to eight later commands of its bank go first,
 so such a command can still see the ctail from before it, as the
 interface note's section Where requests meet states. The spread workload
 loses far fewer command cycles in the sustained state, though not none
-(run record 019).
+(run record 019). At a core reset ``db_ready`` is now low from the third
+``host_clk`` edge after ``rst_n`` falls, where it used to stay high for
+several more cycles and take doorbells that were then lost (run record
+020).
 
 Ports and budgets
 -----------------
@@ -127,7 +129,8 @@ Scan
    * - chains
      - 16, from ``scan_in[i]`` to ``scan_out[i]`` on the left edge
    * - length
-     - 1,952 or 1,953 flops, the ``host_clk`` flops at the head of chain 0
+     - 1,953 or 1,954 flops (31,260 in all, signoff-14), the ``host_clk``
+       flops at the head of chain 0
    * - lockup latch
      - one, at the junction of the ``host_clk`` and ``clk`` parts of chain 0,
        transparent while ``host_clk`` is low
@@ -353,8 +356,8 @@ pins have plain setup arcs, since the views hold no path-delay bounds.
 Inputs under case analysis (``scan_en``) and the reserved inputs that the
 block never reads have no arcs.
 
-The clock insertion of signoff-6 (run record 015) as the views give it, at zero slew on the
-clock pin:
+The clock insertion of signoff-14 (run record 020) as the views give it,
+for a rising edge at zero slew on the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -364,13 +367,13 @@ clock pin:
      - TT, min to max
      - FF, min to max
    * - ``clk``
-     - 276.4 to 317.6 ps
-     - 208.4 to 241.0 ps
-     - 167.9 to 198.8 ps
+     - 291.2 to 334.6 ps
+     - 212.2 to 251.7 ps
+     - 167.2 to 208.6 ps
    * - ``host_clk``
-     - 288.4 to 304.5 ps
-     - 212.7 to 224.0 ps
-     - 168.5 to 177.0 ps
+     - 292.1 to 307.8 ps
+     - 215.8 to 226.9 ps
+     - 170.8 to 179.1 ps
 
 Estimates
 ~~~~~~~~~

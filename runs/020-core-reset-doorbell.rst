@@ -86,6 +86,16 @@ With the change the bench passes 16 of 16 (``make bench``), and
 ``reset_core`` ends at cycle 4,719 with 121 doorbells. No other bench run
 changes.
 
+The same interlock at a host reset was read again. ``host_rst`` clears
+``db_ready`` on the third ``host_clk`` edge after ``host_rst_n`` falls, and
+the host side's ``writer_flush`` rises only after the flush request has
+crossed to ``clk`` and back, several cycles later, so no doorbell is taken
+while the write side flushes. A doorbell taken on that third edge itself is
+dropped by the hold register, which ``host_rst`` clears on the same edge;
+the interface note now counts that edge in the host reset's window. The
+bench's ``reset_host`` run checks ``db_ready`` low from 3 ``host_clk``
+periods after the fall.
+
 The flag's effect shows only when the two synchronizers resolve a cycle
 apart, which the bench's simulators never do, so no run tells it from its
 absence. A mutant that removes it would survive.
