@@ -30,7 +30,45 @@ read_sdc -mode functional $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-repair_routed_timing -skip_design -hold_margin $::env(HOLD_SLACK_MARGIN) \
+
+# PORT BUFFERS
+# Setup repair at global routing may fold the buffer of an input port into
+# the logic behind it (rsp_ready on the layout of run record 020), and
+# sign-off wants a buffer between each port and its logic. An input port
+# that drives anything but one buffer or inverter gets a buffer again, which
+# the repair below routes and keeps.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] != "INPUT" || $name in {clk host_clk} || $net == "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[$master getType] == "CORE" && [regexp {^(BUF|INV)x} [$master getName]]} {
+      continue
+    }
+  }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name port_buffer]
+  set_dont_touch [get_cells [$buffer getName]]
+  utl::info FLW 981 "Input port $name drove [llength $loads] loads with no buffer; buffered again by [$buffer getName]."
+}
+
+# The setup margin covers the driving cell's delay at the input ports, which
+# this timer leaves out and sign-off counts: about 14 ps on the path from
+# scan_in[0], which read +9.3 ps here and -2.2 ps at sign-off on the layout
+# of run record 020.
+repair_routed_timing -skip_design -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20 \
   -extract_args "-ext_model_file $::env(RCX_RULES)"
 global_connect
 write_db $::env(RESULTS_DIR)/5_2_eco.odb
