@@ -367,13 +367,13 @@ for a rising edge at zero slew on the clock pin:
      - TT, min to max
      - FF, min to max
    * - ``clk``
-     - 291.2 to 334.6 ps
-     - 212.2 to 251.7 ps
-     - 167.2 to 208.6 ps
+     - 319.4 to 365.8 ps
+     - 241.2 to 274.0 ps
+     - 194.8 to 225.2 ps
    * - ``host_clk``
-     - 292.1 to 307.8 ps
-     - 215.8 to 226.9 ps
-     - 170.8 to 179.1 ps
+     - 324.4 to 342.6 ps
+     - 239.0 to 251.3 ps
+     - 188.9 to 197.6 ps
 
 Estimates
 ~~~~~~~~~

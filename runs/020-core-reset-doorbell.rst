@@ -145,3 +145,36 @@ database after the clock tree. The 21 checks that had finished in the
 stopped run all passed, among them bench, coverage, mutants, equiv, lvs,
 slack, corners, gatesim, ir, drc and power; its flow gave +43.9 ps of setup
 at SS and +11.6 ps of hold at FF.
+
+The second record run and the routed repair stage
+-------------------------------------------------
+
+The second record run, of commit cb0d07c, started at 18:54 and was stopped
+at 19:40 once two checks had failed::
+
+    FAIL  electrical   12 of 13 items passed, 1160 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rsp_ready
+    FAIL  slack        35 of 36 items passed, 1173 s
+            fail setup/func/SS: -0.002241 ns (at least 0), scan_in[0] to doorbell.fifo.memory[3][4]$_DFFE_PP_/SI; 1 of 64475 endpoints miss, by 0.002241 ns in all
+
+The new scan order gave a different layout, as any change before
+placement does: +3.55 ps of setup at SS in the flow where the first run had
++43.9 ps. Read from its databases:
+
+- ``rsp_ready`` drove an inverter after placement and after the clock
+  tree, and five logic gates after global routing, whose setup repair had
+  rebuilt the cones behind the port.
+- The path from ``scan_in[0]`` to the first ``host_clk`` flop of chain 0
+  carries a 55 ps hold buffer for shift mode and is bounded by 909 ps in
+  functional mode. The router's timer read it at +9.34 ps, sign-off at
+  -2.24 ps: sign-off counts 14.1 ps of the input's driving cell at the
+  port, which the router's timer leaves out.
+
+Commit 7f07e0a changes the routed repair stage, which runs on the routed
+database before fill: each input port that drives anything but one buffer
+or inverter gets a buffer again (here ``rsp_ready`` alone), held from later
+changes, and the repair aims at 20 ps of setup slack. On the routed
+database of the stopped run the stage took two rounds (setup +3.78 to
++17.48 ps in its own timer, hold +11.4 ps), and ``signoff run --only
+slack,electrical`` on the result (23 minutes) passed 36 of 36 and 13 of 13,
+with setup +6.1 ps at SS on the ``scan_in[0]`` path and hold +11.4 ps at FF.
