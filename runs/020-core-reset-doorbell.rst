@@ -178,3 +178,19 @@ database of the stopped run the stage took two rounds (setup +3.78 to
 +17.48 ps in its own timer, hold +11.4 ps), and ``signoff run --only
 slack,electrical`` on the result (23 minutes) passed 36 of 36 and 13 of 13,
 with setup +6.1 ps at SS on the ``scan_in[0]`` path and hold +11.4 ps at FF.
+
+Run signoff-14
+--------------
+
+One whole ``make signoff SIGNOFF_CORES=8 FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit 7f07e0a with an empty
+build folder, started at 20:14. The flow gave the same DEF as the trial of
+the repair stage (md5 381fab9a): +17.45 ps of setup at SS and +11.43 ps of
+hold at FF in its own timer, 158,173 cells, 31,260 scan flops in 16 chains
+of 1,953 or 1,954. When last read at 23:08 these checks had passed and none
+had failed: size, design, bench, placement, structure, grid, coverage,
+crossings, equiv, lvs, macros, electrical, parasitics, slack, corners,
+power, gatesim, ir (VDD 4.29 mV, 0.61%; VSS 4.09 mV, 0.58%), rtl, routing,
+drc and mutants. The timing audit (clocks, sdc, constrained, exceptions),
+levels, goals, faults and the own checks were still to come, and their
+results are not recorded here. ``runs/signoff.csv`` was not renewed.

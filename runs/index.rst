@@ -357,3 +357,15 @@ A dash means the stage did not produce the figure.
      - 160,305
      - 25,120 (cells)
      - `019 <019-rate-under-bursts.rst>`__
+   * - signoff-14
+     - 7f07e0a
+     - 4
+     - whole make signoff --record from a clean checkout of RTL 261e81d with the routed repair stage of 7f07e0a, DEF md5 381fab9a; 22 checks passed and none failed when last read at 23:08 (timing audit, goals, faults and own checks not recorded)
+     - +6.1 (sign-off --only slack on the same DEF, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - drc pass
+     - 158,173 (flow)
+     - 24,862 (flow, cells)
+     - `020 <020-core-reset-doorbell.rst>`__

@@ -10,14 +10,14 @@ banks of six ECC-protected 256x64 SRAMs (24 macros).
 
 ![Routed layout](doc/images/aqe_layout.png)
 
-The picture shows the routed layout of run signoff-13 (commit 864e882, DEF md5 4220faa7) with
+The picture shows the routed layout of run signoff-14 (commit 7f07e0a, DEF md5 381fab9a) with
 cells (grey), macros (yellow) and the M7 supply straps. The notch for the host bridge is at the top right, the
 eight macro columns stand in pairs below the notch line, the command and
 response pins are on the left edge (cyan), the host write and
 acknowledgment pins on the bottom edge (red), and the doorbell pins on the
 notch's inner edges. `make picture` draws it.
 
-**Release 1.3 is not made yet, and no release is signed off. Its candidate is the RTL of commit 1639f48 with the layout of commit a883791. The record run signoff-13, a whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 864e882, gave SIGNOFF PASS, and every own check passed on the same layout, `make rate-seeds` included (no cycle lost on seeds 1 to 5). The release run with `--release` on that layout is still to be made. The spread workload still loses 19 cycles in the 6.16 million window cycles of the held-out seeds 21 to 60, against 364 for release 1.2, so one command a cycle is not yet kept on every spread traffic (`rate-held-out` in `signoff/pending`, run record 019). The RTL was frozen at commit c071823 and changed after the freeze at commit 1639f48, for the failing own check `rate-seeds` of runs signoff-11 and signoff-12. The figures below come from signoff-13.**
+**Release 1.3 is not made yet, and no release is signed off. Its candidate is now commit 7f07e0a: the rate rules of RTL 1639f48, the doorbell port's own host_clk synchronizer of the core reset (RTL 261e81d, run record 020), and two flow fixes that its layout needed. The record run signoff-14, a whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7f07e0a, had passed 22 checks, none failing, when this README was written (bench, coverage, crossings, equiv, lvs, electrical, slack, corners, gatesim, power, ir, rtl, routing, drc and mutants among them); the timing audit, goals, faults and the own checks had not finished, so its verdict is not recorded here. The release run with `--release` is still to be made. The spread workload still loses 19 cycles in the 6.16 million window cycles of the held-out seeds 21 to 60, against 364 for release 1.2, so one command a cycle is not yet kept on every spread traffic (`rate-held-out` in `signoff/pending`, run record 019). The RTL was frozen at commit c071823 and changed after the freeze at commit 1639f48, for the failing own check `rate-seeds` of runs signoff-11 and signoff-12, and at commit 261e81d, for the bench's `reset_core` run, which failed on the frozen doorbell port (record 020). The figures below come from signoff-14 unless a row names another run.**
 
 ## Releases
 
@@ -28,38 +28,42 @@ A release is named by its commit; the repository holds no release tags.
 | 1.0 | 44c6013 | signoff-8, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (record 015) | SIGNOFF FAIL on the two open rate goals alone (the release bars fail on any open item); every other check and every own check passed | first release: routed, timing closed at SS and FF, hand-off views checked |
 | 1.1 | db76cf5 | signoff-10, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-9 with `--record` on 32cff8a, the same design and DEF (record 017) | SIGNOFF FAIL on the two open rate goals alone; every other check, record included, and every own check passed | power grid for the block's 1% share of the static drop: VDD 8.16 to 3.87 mV, VSS 6.42 to 4.08 mV (record 016) |
 | 1.2 | 0baa62f | signoff-12, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-11 with `--record` on 413aef9, the same DEF (record 018) | SIGNOFF PASS, record and five planted faults included; every own check passed but `rate-seeds` (999 on the spread workload over seeds 1 to 5), so not signed off | rate measured in the sustained state; power activity over the stream's window; five planted faults; no RTL, constraint or flow change |
-| 1.3 (candidate) | not made; RTL 1639f48, layout a883791, figures 0ca76b7 | signoff-13, whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 864e882 (record 019); the release run is still to be made | SIGNOFF PASS, faults 7 of 7; every own check passed, `rate-seeds` included; held-out seeds still lose 19 cycles in 6.16 million | an acknowledgment refetch that waits alone yields to waiting commands up to eight times, and the most recently used pending entry is the victim when all are pending; outline kept at release 1.2's, two flow fixes (scan order after the tree, M6 reserve in global routing) |
+| 1.3 (candidate) | not made; RTL 261e81d, layout 7f07e0a, figures of signoff-14 still to be recorded | signoff-14, whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 7f07e0a (record 020), after signoff-13 on 864e882 (record 019); the release run is still to be made | 22 checks passed and none failed when the run was last read; verdict not recorded; held-out seeds still lose 19 cycles in 6.16 million | an acknowledgment refetch that waits alone yields to waiting commands up to eight times, and the most recently used pending entry is the victim when all are pending (record 019); `db_ready` low from the third `host_clk` edge after `rst_n` falls (record 020); outline kept at release 1.2's; flow fixes: scan order after the tree, M6 reserve in global routing, no chain part ending on a synchronizer's first stage, port buffers and a setup margin in the routed repair stage |
 
 No release is signed off. Releases 1.0 to 1.2 keep the routed database of
 their release runs (DEF md5 cad353a4 for 1.1 and 1.2). Release 1.3 will be
-the commit on which its release run is made, with the DEF of signoff-13.
+the commit on which its release run is made, with the DEF of signoff-14.
+The layout is one run of the flow from the RTL: its repair after detailed
+routing is a stage of the flow (`tools/route_eco.tcl`), and no ECO or metal
+change is kept outside the build.
 
 ## Targets and results
 
-Every figure comes from run signoff-13: one whole `make signoff` from a
-clean checkout of commit 864e882 with an empty build folder, sign-off 1.6d,
-and the own checks of the same run (run record 019). The rate over seeds
-comes from `make rate-monitor` on commit 1639f48's RTL (record 019).
+Every figure comes from run signoff-14: one whole `make signoff` from a
+clean checkout of commit 7f07e0a with an empty build folder, sign-off 1.6d,
+and the own checks of the same run (run record 020). The rate over seeds
+comes from `make rate-monitor` on commit 1639f48's RTL (record 019), whose
+bank logic RTL 261e81d keeps.
 
-| Target | Specification | Measured in signoff-13 |
+| Target | Specification | Measured in signoff-14 |
 |---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +28.8 ps at SS; hot-queue loop +29.0 ps, lookup +33.1 ps |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +35.2 ps at SS, +10.7 ps at FF, both modes |
-| Scan shift | 10 ns | setup +4.77 ns at SS, hold +10.7 ps at FF |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +6.1 ps at SS, on the path from `scan_in[0]` to the first `host_clk` flop of chain 0 under the 909 ps bound between the clocks; +17.3 ps inside `clk` |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +33.9 ps at SS, +11.4 ps at FF, both modes |
+| Scan shift | 10 ns | setup +4.80 ns at SS, hold +11.4 ps at FF |
 | Host clock | 1.0 ns, asynchronous | timed in both modes; crossings pass |
-| Clock tree | propagated, skew and slew bounded | clk skew 26.7 ps at the registers (own check, limit 30), insertion 353.8 ps; port skew 7.9 ps, clock slew 36.9 ps |
-| Port budgets | 365 / 455 / 450 ps | set in the constraints; slack and constrained pass |
-| Placed cells | about 80,000 | 160,305 after routing (137,810 synthesized) |
+| Clock tree | propagated, skew and slew bounded | clk skew 26.7 ps at the registers (own check, limit 30), insertion 353.8 ps; port skew 7.9 ps, clock slew 36.9 ps (signoff-13; not yet recorded for signoff-14) |
+| Port budgets | 365 / 455 / 450 ps | set in the constraints; slack passes (constrained not yet recorded for signoff-14) |
+| Placed cells | about 80,000 | 160,305 after routing (137,810 synthesized) (signoff-13; not yet recorded for signoff-14) |
 | Starting utilization | 63% | 63.6% of the L core at the floorplan, in release 1.2's outline |
-| Sustained rate, hot queue (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 commands and 1,000 acknowledgments on sign-off's seed and on seeds 1 to 60 |
-| Sustained rate, spread workload (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 and 1,000 on sign-off's seed and on seeds 1 to 5; 4 cycles lost over seeds 1 to 20 and 19 over seeds 21 to 60 in two builds, at most 3 a window, so 999 in a few windows (open, `rate-held-out`) |
-| Response rate from idle while the backlog fills (2,000 cycles, not the specified rate) | - | 999 on sign-off's seed, 998 at worst over seeds 1 to 5 |
-| Idle command-to-response latency | at most 9 cycles | 7 cycles |
-| Unapproved cells | 0 | 0 in the synthesized, scan and routed netlists |
-| SLVT share | at most 35% | 25.0% synthesized, 18.7% routed (of logic instances) |
-| Scan | 16 balanced chains | 16 chains of 1,953 or 1,954 flops, all pass the shift simulation |
-| Power at the workload, TT, over the stream's 2,000-cycle window | - | 161.48 mW: 122.61 mW in the macros (estimate: the SRAM model's 74.61 mW plus 2.0 mW a macro) |
-| Static IR drop | 2% per rail; the block's share 1% (7 mV) | 0.56% VDD (3.93 mV), 0.59% VSS (4.10 mV), from the M7 pins |
+| Sustained rate, hot queue (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 commands and 1,000 acknowledgments on sign-off's seed and on seeds 1 to 60 (signoff-13; not yet recorded for signoff-14) |
+| Sustained rate, spread workload (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 and 1,000 on sign-off's seed and on seeds 1 to 5; 4 cycles lost over seeds 1 to 20 and 19 over seeds 21 to 60 in two builds, at most 3 a window, so 999 in a few windows (open, `rate-held-out`) (signoff-13; not yet recorded for signoff-14) |
+| Response rate from idle while the backlog fills (2,000 cycles, not the specified rate) | - | 999 on sign-off's seed, 998 at worst over seeds 1 to 5 (signoff-13; not yet recorded for signoff-14) |
+| Idle command-to-response latency | at most 9 cycles | 7 cycles for `ENQ`, `DEQ`, `CFG_RD` and `STAT_RD` (bench); 9 for `CFG_WR` and `ECC_INJ` of tables 0 to 2, from a trace outside the bench's runs (record 020) |
+| Unapproved cells | 0 | 0 in the synthesized, scan and routed netlists (cell audit of signoff-13; not yet recorded for signoff-14) |
+| SLVT share | at most 35% | 25.0% synthesized, 18.7% routed (of logic instances) (signoff-13; not yet recorded for signoff-14) |
+| Scan | 16 balanced chains | 16 chains of 1,953 or 1,954 flops; the shift simulation passed on signoff-13's layout and is not yet recorded for signoff-14 |
+| Power at the workload, TT, over the stream's 2,000-cycle window | - | 161.48 mW: 122.61 mW in the macros (estimate: the SRAM model's 74.61 mW plus 2.0 mW a macro) (signoff-13; not yet recorded for signoff-14) |
+| Static IR drop | 2% per rail; the block's share 1% (7 mV) | 0.61% VDD (4.29 mV), 0.58% VSS (4.09 mV), from the M7 pins |
 | DRC | clean | pass: no marker outside the stock rules |
 | Outline | L, 325.080 x 232.200 um box | die area 75,483.6 um2, as release 1.2 |
 
@@ -69,25 +73,22 @@ four banks is the count nearer the estimate.
 
 ## What is closed and what is open
 
-Closed, on the layout of signoff-13 unless stated:
+Closed, on the layout of signoff-14 unless stated (the own checks of signoff-14 are not recorded; those of signoff-13 passed on the layout before):
 
 - The specification, interface, five design reviews and test plan (doc/),
   the Murphi models (`make model`, outside CI, with the refetch yield and
   its bound), the RTL at full size, the testbench and reference model.
-- Every sign-off check of signoff-13 passes, goals included: the sustained
-  rate of the spread workload and of the hot queue reads 1,000 on the
-  bench's own seed, and the die area equals release 1.2's. The run renewed
-  `runs/signoff.csv`. Seven planted faults each fail the bench, two of
-  them for the new bank rules.
-- Every own check passes on the same layout: floorplan and scan, flow,
-  equivalence, scan shift, reset X-check, clock gates, clock tree, cell
-  audit, abstract and Liberty (largest gap 1.00 ps against 2 ps), and
-  `make rate-seeds`.
+- The sign-off checks of signoff-14 that had finished all passed; the rest of that run is not recorded (see the status above). `runs/signoff.csv` still holds signoff-13's figures.
+- The doorbell port at a core reset: `db_ready` is low from the third
+  `host_clk` edge after `rst_n` falls until the walk ends. The bench's
+  `reset_core` run makes seven core resets, six of them in mid-traffic with
+  a doorbell offered in every `host_clk` cycle, and fails on the earlier
+  RTL at all seven (record 020).
 - The lost cycles of the spread workload: a monitor bound into the bench
   (`make rate-monitor`) names the cause of each over seeds 1 to 20 in two
   builds. Release 1.2 lost 149 there, release 1.3 loses 4, and on the
   held-out seeds 21 to 60 it loses 19 against 364 (record 019).
-- The static drop meets the 1% share on both rails (3.93 and 4.10 mV).
+- The static drop meets the 1% share on both rails (4.29 and 4.09 mV).
 
 Open, each listed in `signoff/pending`:
 
@@ -107,6 +108,13 @@ Open, each listed in `signoff/pending`:
 Known weaknesses, left as they are:
 
 - The release run of release 1.3 is not made.
+- The pending flag that keeps `db_ready` low between the core reset's two
+  synchronizers matters only when they resolve a cycle apart, which no
+  simulation shows; a mutant that removes it would survive (record 020).
+- The setup slack of +6.1 ps at SS is on the path from `scan_in[0]` to the
+  first `host_clk` flop of chain 0, between a shift-mode hold buffer and
+  the 909 ps bound between the clocks. The router's timer leaves out the
+  input's driving cell, so the routed repair keeps 20 ps of margin.
 - Review case T2: a warm queue in a bank whose entries are all pending is
   the newest pending entry when not in flight, and may be evicted and
   refetched more often than under the old order. No run measures such
