@@ -379,8 +379,9 @@ Estimates
 ~~~~~~~~~
 
 The SRAM has a typical-only model, which the block's timing also uses at
-SS and FF. No port of signoff-6 has a timed path to or from an SRAM, so no
-port arc of the views rests on that model. What does rest on it:
+SS and FF. On signoff-6 no port had a timed path to or from an SRAM, so no
+port arc of its views rested on that model. ``make views-check`` counts such
+figures for each layout; its count for signoff-14 is not recorded. What does rest on it:
 
 - paths into and out of the macros inside the block, which the views do
   not show, and the block's own sign-off slack on them,
