@@ -70,7 +70,8 @@ Clocks and resets
   notch's inner corner. Each is a single pin that feeds the block's own
   tree, so the NIC top balances to the pin and the block's insertion delay
   comes from its Liberty view.
-- ``host_clk`` is asynchronous to ``clk``. The crossings are inside the
+- ``host_clk`` is asynchronous to ``clk``, and its slowest period is given
+  in the interface note, section Resets. The crossings are inside the
   block, and its constraints bound every path between ``clk`` and
   ``host_clk``, in each direction, by a maximum delay of 909 ps and check no
   hold on them. The NIC top keeps that pair of maximum delay and hold

@@ -45,7 +45,8 @@ edge of its clock, and an output changes just after it.
      - in
      - 
      - notch, inner corner
-     - doorbell clock, asynchronous to ``clk``
+     - doorbell clock, asynchronous to ``clk``; slowest period under
+       `Resets`_
    * - ``host_rst_n``
      - 1
      - in
@@ -838,7 +839,10 @@ logic behind it is in reset.
   returned one a cycle and ``db_ready`` rises. If ``rst_n`` is first sampled
   high at the end of cycle 0, ``ack_valid`` is taken from cycle 258, and the
   first ``cmd_credit`` pulse is in cycle 259. ``db_ready`` rises 2 to 3
-  ``host_clk`` cycles after that pulse at the rated clocks. A command sent in
+  ``host_clk`` cycles after that pulse at the rated clocks. The ``host_clk``
+  period must be shorter than two ``clk`` periods (1.82 ns with ``clk`` at
+  909 ps). With a slower ``host_clk``, a core reset can leave ``db_ready``
+  low until the next host reset. A command sent in
   the cycle after the first ``cmd_credit`` pulse is accepted. Credits of commands
   freed while the 16 are being returned are counted and follow them one a
   cycle (see `Command link`_). The host domain keeps its state

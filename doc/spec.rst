@@ -229,7 +229,8 @@ Clocking
 - ``clk``, 909 ps (1.1 GHz), runs every unit but the host side of the
   doorbell. Its pin is at the middle of the left edge.
 - ``host_clk``, 1.0 ns, asynchronous to ``clk``, runs only the doorbell
-  capture and the write side of the doorbell FIFO.
+  capture and the write side of the doorbell FIFO. Its slowest period is
+  given in the interface note, section Resets.
 - The crossings are the doorbell FIFO (Gray-coded pointers through
   two-stage ``aqe_sync`` synchronizers), its flush handshakes after a reset,
   and the core reset pin, which has a synchronizer in each clock. The
