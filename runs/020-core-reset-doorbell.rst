@@ -194,3 +194,87 @@ power, gatesim, ir (VDD 4.29 mV, 0.61%; VSS 4.09 mV, 0.58%), rtl, routing,
 drc and mutants. The timing audit (clocks, sdc, constrained, exceptions),
 levels, goals, faults and the own checks were still to come, and their
 results are not recorded here. ``runs/signoff.csv`` was not renewed.
+
+Run signoff-15
+--------------
+
+One whole ``make signoff SIGNOFF_CORES=8 FLOW_THREADS=8
+SIGNOFF_FLAGS="--record --release"`` from a fresh clone of commit 82bfdb4
+with an empty build folder, started at 00:16 on the next day. The flow
+gave the same DEF again (md5 381fab9a). The sign-off command refused the
+two flags together ("SIGNOFF ERROR: CI and releases compare figures with
+the record; write it in a run of your own") and ran no check, so the run
+has no sign-off verdict. The own checks that ``make signoff`` runs after
+it ran on that DEF and all passed:
+
+- floorplan and flow checks: 63.3% of the L core at the floorplan, 16
+  chains of 1,953 to 1,954 flops, 0 router violations, setup +17.45 ps at
+  SS and hold +11.43 ps at FF in the flow's timer, in both modes;
+- equivalence of the routed netlist with the RTL: equivalent, in 47 s;
+- scan shift: 16 of 16 chains, one lockup latch, no mismatch;
+- reset X-check: 600 core and 546 host samples known;
+- clock gates: 60 in each bank, 95.3% of each bank's registers gated;
+- clock tree, from the routed SPEF at SS: ``clk`` skew 27.6 ps at the
+  registers (limit 30), insertion 360.5 to 388.2 ps (limit 455), the 24
+  macro clock pins from 367.4 to 388.2 ps; ``host_clk`` skew 7.7 ps,
+  insertion up to 379.3 ps;
+- cell audit: 134,927 logic cells synthesized, 20.6% SLVT, 158,173 in the
+  scan netlist, 19.4% SLVT, no unapproved cell;
+- views: the abstract passes, and the largest gap of a Liberty arc from
+  the block's own figure is 0.97 ps (earliest clock to output of
+  ``hw_data[467]`` at SS); at every corner 0 figures rest on a path
+  through an SRAM;
+- rate over seeds 1 to 5: 1,000 commands and acknowledgments a kcycle
+  sustained in every run, 998 at worst from idle, no cycle lost.
+
+Run signoff-16
+--------------
+
+``signoff run signoff/aqe.toml --only
+bench,size,placement,routing,slack,power --record -j 8`` in the same clone,
+on the same DEF, in 25 minutes: the six checks passed, and the run renewed
+the figures of these checks in ``runs/signoff.csv`` (committed as
+616db24): synthesized cells 134,927, cell area 24,862.4 um2, wire
+1.431 m, setup slack +6.1 ps, hold slack +11.4 ps, power 160.95 mW. The
+four figures of the timing audit (timed and excepted endpoints,
+exceptions and the sum of maximum delays) were not run and stay those of
+signoff-13; the design changed by three ``host_clk`` flops and no
+constraint line, so they are expected to lie within the record's 2%.
+
+Run signoff-17
+--------------
+
+One whole ``make signoff SIGNOFF_CORES=8 FLOW_THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit 616db24 with an
+empty build folder, started at 01:23; it took 3 hours and 27 minutes
+(12,390 s), of which the timing audit took 3 hours and 4 minutes. The flow
+gave the same DEF (md5 381fab9a). Verdict: SIGNOFF FAIL on ``record``
+alone. 28 checks passed, among them the seven planted faults that the
+release bars add, goals, slack, electrical, clocks, sdc, constrained,
+exceptions, crossings, drc, lvs, ir and gatesim; lock, frozen, antenna,
+rebuilt and levels had nothing to judge. ``record`` passed 23 of its 24
+items and failed on one:
+
+    excepted_endpoints: 252, recorded as 246 (within 0.02)
+
+The record compares counts of the timing audit exactly, not within 2%, so
+leaving the audit out of signoff-16 could not work: the excepted
+endpoints rose from signoff-13's 246 to 252, and timed endpoints from
+130,368 to 130,380. The other figures equal signoff-16's. Every own check
+that ``make signoff`` runs after sign-off passed again, with the figures
+of signoff-15.
+
+Figures of signoff-17 (SS unless named): setup +6.1 ps in ``func``
+(+135.2 ps at TT, +211.2 ps at FF), +4.797 ns in ``shift``; hold +11.4 ps
+at FF in both modes, +33.9 ps at SS in ``func`` and +24.5 ps in
+``shift``; port skew 11.9 ps for ``clk`` (limit 45.45) and 0.5 ps for
+``host_clk``; clock slew 40.4 ps at TT (limit 60); 158,173 placed cells,
+57.4% of the core; power 160.95 mW at TT over the stream window, of which
+122.61 mW in the macros (estimate); static drop VDD 4.29 mV (0.61%), VSS
+4.09 mV (0.58%); lines 99.76% and branches 99.73% covered; mutants 100%
+and control mutants 95%.
+
+A whole run with ``--record`` alone renews every figure, the audit's too;
+a release run on the committed file can follow it. Each takes about three
+and a half hours, so the two do not fit in one working session with the
+layout work before them.

@@ -369,3 +369,39 @@ A dash means the stage did not produce the figure.
      - 158,173 (flow)
      - 24,862 (flow, cells)
      - `020 <020-core-reset-doorbell.rst>`__
+   * - signoff-15
+     - 82bfdb4
+     - 4
+     - whole make signoff with --record and --release together from a clean checkout, DEF md5 381fab9a; sign-off refused the two flags (SIGNOFF ERROR) and ran no check; every own check passed
+     - +17.45 (flow, SS)
+     - 0
+     - +11.43 (flow, FF)
+     - 0
+     - 0 router violations
+     - 158,173 (flow)
+     - 24,862 (flow, cells)
+     - `020 <020-core-reset-doorbell.rst>`__
+   * - signoff-16
+     - 82bfdb4
+     - 4
+     - signoff --only bench,size,placement,routing,slack,power --record on signoff-15's DEF; six of six passed; runs/signoff.csv renewed without the audit's figures
+     - +6.1 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - -
+     - 158,173 (placed)
+     - 24,862 (cells)
+     - `020 <020-core-reset-doorbell.rst>`__
+   * - signoff-17
+     - 616db24
+     - 4
+     - whole make signoff --release from a clean checkout, DEF md5 381fab9a; SIGNOFF FAIL on record alone (excepted endpoints 252, recorded 246), 28 checks passed, faults 7 of 7; every own check passed
+     - +6.1 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - drc pass
+     - 158,173 (placed)
+     - 24,862 (cells)
+     - `020 <020-core-reset-doorbell.rst>`__
