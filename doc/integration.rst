@@ -9,7 +9,7 @@ Khovsgol-AQE interface note, and the floorplan and its figures in the
 Khovsgol-AQE specification.
 
 Release 1.3 keeps the ports, the outline, the pins and the power grid of
-release 1.2. The NIC sees three changes. Its timing views, netlists, SPEF
+release 1.2. The NIC sees four changes. Its timing views, netlists, SPEF
 and GDS are renewed (section View checks). An acknowledgment whose queue is
 not cached may now let up to eight later commands of its bank go first,
 so such a command can still see the ctail from before it, as the
@@ -380,9 +380,10 @@ Estimates
 ~~~~~~~~~
 
 The SRAM has a typical-only model, which the block's timing also uses at
-SS and FF. On signoff-6 no port had a timed path to or from an SRAM, so no
-port arc of its views rested on that model. ``make views-check`` counts such
-figures for each layout; its count for signoff-14 is not recorded. What does rest on it:
+SS and FF. ``make views-check`` counts the view figures that rest on a
+path through an SRAM; on the layout of release 1.3 (runs signoff-15 and
+signoff-17, DEF md5 381fab9a) it counts none at any corner, so no port arc
+of the views rests on that model. What does rest on it:
 
 - paths into and out of the macros inside the block, which the views do
   not show, and the block's own sign-off slack on them,
@@ -399,31 +400,31 @@ zero slew and a 5 fF load. A view arc may differ from the block's own
 figure by at most 2 ps. Release 1.3 has a new netlist and routed layout
 in the same outline, with the same pins, so its timing views, SPEF,
 netlists and GDS are renewed and its abstract keeps release 1.2's
-outline and pins. On its layout (run signoff-13, run record 019, DEF md5
-4220faa7) the abstract and the three Liberty views pass. The largest gap
-is 1.00 ps, the earliest clock to output of ``hw_data[380]`` at SS. The
-gaps by corner, view minus block, are those of ``make views-check`` in the
-same run:
+outline and pins. On its layout (run signoff-17, run record 020, DEF md5
+381fab9a) the abstract and the three Liberty views pass. The largest gap
+is 0.97 ps, the earliest clock to output of ``hw_data[467]`` at SS. The
+largest gaps by corner, view minus block, are those of ``make views-check``
+in the same run:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - setup, 1,218 arcs
+     - setup, 1,220 arcs
      - hold, 1,214 arcs
      - clock to output, 2,860 arcs (latest / earliest)
    * - SS
-     - +0.34 ps
-     - -0.32 ps
-     - +0.70 / -1.00 ps
+     - -0.17 ps
+     - -0.23 ps
+     - -0.88 / -0.97 ps
    * - TT
-     - +0.21 ps
-     - +0.20 ps
-     - +0.78 / -0.70 ps
+     - -0.21 ps
+     - +0.24 ps
+     - +0.94 / -0.74 ps
    * - FF
-     - -0.14 ps
-     - +0.15 ps
-     - +0.68 / -0.40 ps
+     - -0.18 ps
+     - +0.22 ps
+     - +0.77 / -0.53 ps
 
 The views are written with each input of a gate timed on its own, as
 sign-off's timer does. Before that setting, the hold arcs of ``rsp_ready``
@@ -440,7 +441,7 @@ routing above M7.
 
 The static drop limit is 2% per rail, and the drops of the two levels add.
 It is split evenly, 1% (7 mV) to each level. The block keeps to its share
-on both rails (run signoff-13, run record 019), so the NIC's grid has its
+on both rails (run signoff-17, run record 020), so the NIC's grid has its
 full 7 mV:
 
 .. list-table::
@@ -450,17 +451,17 @@ full 7 mV:
      - block, from its M7 pins down (measured)
      - NIC grid, down to the block's M7 pins
    * - VDD
-     - 3.93 mV (0.56%)
+     - 4.29 mV (0.61%)
      - 7 mV (1%)
    * - VSS
-     - 4.10 mV (0.59%)
+     - 4.09 mV (0.58%)
      - 7 mV (1%)
 
 The block's own check feeds the grid along the whole M7 straps, so the drop
 along M7 between the NIC's M8 landings falls in the NIC's share. The block
-draws 161.48 mW at the typical corner over the 2,000-cycle window of the
-workload test's stream, one command a cycle (run signoff-13, run record
-019):
+draws 160.95 mW at the typical corner over the 2,000-cycle window of the
+workload test's stream, one command a cycle (run signoff-17, run record
+020):
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +470,7 @@ workload test's stream, one command a cycle (run signoff-13, run record
      - power
      - how it is formed
    * - standard cells
-     - 38.87 mW
+     - 38.35 mW
      - cell Liberty at TT and the window's activity
    * - 24 SRAM macros
      - 122.61 mW (estimate)
