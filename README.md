@@ -10,14 +10,14 @@ banks of six ECC-protected 256x64 SRAMs (24 macros).
 
 ![Routed layout](doc/images/aqe_layout.png)
 
-The picture shows the routed layout of run signoff-14 (commit 7f07e0a, DEF md5 381fab9a) with
+The picture shows the routed layout of DEF md5 381fab9a, drawn in run signoff-14 (commit 7f07e0a), which runs signoff-15 to signoff-17 built again, with
 cells (grey), macros (yellow) and the M7 supply straps. The notch for the host bridge is at the top right, the
 eight macro columns stand in pairs below the notch line, the command and
 response pins are on the left edge (cyan), the host write and
 acknowledgment pins on the bottom edge (red), and the doorbell pins on the
 notch's inner edges. `make picture` draws it.
 
-**Release 1.3 is not made yet, and no release is signed off. Its candidate is now commit 7f07e0a: the rate rules of RTL 1639f48, the doorbell port's own host_clk synchronizer of the core reset (RTL 261e81d, run record 020), and two flow fixes that its layout needed. The record run signoff-14, a whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7f07e0a, had passed 22 checks, none failing, when this README was written (bench, coverage, crossings, equiv, lvs, electrical, slack, corners, gatesim, power, ir, rtl, routing, drc and mutants among them); the timing audit, goals, faults and the own checks had not finished, so its verdict is not recorded here. The release run with `--release` is still to be made. The spread workload still loses 19 cycles in the 6.16 million window cycles of the held-out seeds 21 to 60, against 364 for release 1.2, so one command a cycle is not yet kept on every spread traffic (`rate-held-out` in `signoff/pending`, run record 019). The RTL was frozen at commit c071823 and changed after the freeze at commit 1639f48, for the failing own check `rate-seeds` of runs signoff-11 and signoff-12, and at commit 261e81d, for the bench's `reset_core` run, which failed on the frozen doorbell port (record 020). The figures below come from signoff-14 unless a row names another run.**
+**No release is signed off, and release 1.3 is not made. Its candidate is commit 616db24: the rate rules of RTL 1639f48, the doorbell port's own host_clk synchronizer of the core reset (RTL 261e81d, run record 020), two flow fixes that its layout needed (7f07e0a), and `runs/signoff.csv` renewed by run signoff-16. Its release run signoff-17, a whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 616db24, ended in SIGNOFF FAIL on the record check alone: the timing audit counts 252 excepted endpoints, and `runs/signoff.csv` still holds signoff-13's 246, because signoff-16 renewed the figures with `--only` and left the audit out, and the record compares that count exactly. The other 28 checks passed, the seven planted faults and the goals among them, and every own check passed on the same layout (DEF md5 381fab9a). Closing it needs a whole run with `--record` (about 3.5 hours), then the release run. The spread workload still loses 19 cycles in the 6.16 million window cycles of the held-out seeds 21 to 60, against 364 for release 1.2, so one command a cycle is not yet kept on every spread traffic (`rate-held-out` in `signoff/pending`, run record 019). The RTL was frozen at commit c071823 and changed after the freeze at commit 1639f48, for the failing own check `rate-seeds` of runs signoff-11 and signoff-12, and at commit 261e81d, for the bench's `reset_core` run, which failed on the frozen doorbell port (record 020). The figures below come from signoff-17 unless a row names another run.**
 
 ## Releases
 
@@ -28,43 +28,45 @@ A release is named by its commit; the repository holds no release tags.
 | 1.0 | 44c6013 | signoff-8, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (record 015) | SIGNOFF FAIL on the two open rate goals alone (the release bars fail on any open item); every other check and every own check passed | first release: routed, timing closed at SS and FF, hand-off views checked |
 | 1.1 | db76cf5 | signoff-10, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-9 with `--record` on 32cff8a, the same design and DEF (record 017) | SIGNOFF FAIL on the two open rate goals alone; every other check, record included, and every own check passed | power grid for the block's 1% share of the static drop: VDD 8.16 to 3.87 mV, VSS 6.42 to 4.08 mV (record 016) |
 | 1.2 | 0baa62f | signoff-12, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-11 with `--record` on 413aef9, the same DEF (record 018) | SIGNOFF PASS, record and five planted faults included; every own check passed but `rate-seeds` (999 on the spread workload over seeds 1 to 5), so not signed off | rate measured in the sustained state; power activity over the stream's window; five planted faults; no RTL, constraint or flow change |
-| 1.3 (candidate) | not made; RTL 261e81d, layout 7f07e0a, figures of signoff-14 still to be recorded | signoff-14, whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 7f07e0a (record 020), after signoff-13 on 864e882 (record 019); the release run is still to be made | 22 checks passed and none failed when the run was last read; verdict not recorded; held-out seeds still lose 19 cycles in 6.16 million | an acknowledgment refetch that waits alone yields to waiting commands up to eight times, and the most recently used pending entry is the victim when all are pending (record 019); `db_ready` low from the third `host_clk` edge after `rst_n` falls (record 020); outline kept at release 1.2's; flow fixes: scan order after the tree, M6 reserve in global routing, no chain part ending on a synchronizer's first stage, port buffers and a setup margin in the routed repair stage |
+| 1.3 (candidate) | not made; candidate 616db24 (RTL 261e81d, layout 7f07e0a) | signoff-17, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 616db24, after signoff-16 with `--only` and `--record` on 82bfdb4, the same DEF 381fab9a (record 020) | SIGNOFF FAIL on record alone (excepted endpoints 252, recorded 246); 28 checks passed, faults 7 of 7; every own check passed; held-out seeds still lose 19 cycles in 6.16 million | an acknowledgment refetch that waits alone yields to waiting commands up to eight times, and the most recently used pending entry is the victim when all are pending (record 019); `db_ready` low from the third `host_clk` edge after `rst_n` falls (record 020); outline kept at release 1.2's; flow fixes: scan order after the tree, M6 reserve in global routing, no chain part ending on a synchronizer's first stage, port buffers and a setup margin in the routed repair stage |
 
 No release is signed off. Releases 1.0 to 1.2 keep the routed database of
 their release runs (DEF md5 cad353a4 for 1.1 and 1.2). Release 1.3 will be
-the commit on which its release run is made, with the DEF of signoff-14.
+the commit on which a release run passes, with DEF 381fab9a if the RTL and
+flow stay as they are.
 The layout is one run of the flow from the RTL: its repair after detailed
 routing is a stage of the flow (`tools/route_eco.tcl`), and no ECO or metal
 change is kept outside the build.
 
 ## Targets and results
 
-Every figure comes from run signoff-14: one whole `make signoff` from a
-clean checkout of commit 7f07e0a with an empty build folder, sign-off 1.6d,
-and the own checks of the same run (run record 020). The rate over seeds
+Every figure comes from run signoff-17: one whole `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 616db24 with an
+empty build folder, sign-off 1.6d, and the own checks of the same run (run
+record 020). The rate over seeds
 comes from `make rate-monitor` on commit 1639f48's RTL (record 019), whose
 bank logic RTL 261e81d keeps.
 
-| Target | Specification | Measured in signoff-14 |
+| Target | Specification | Measured in signoff-17 |
 |---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +6.1 ps at SS, on the path from `scan_in[0]` to the first `host_clk` flop of chain 0 under the 909 ps bound between the clocks; +17.3 ps inside `clk` |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +33.9 ps at SS, +11.4 ps at FF, both modes |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +6.1 ps at SS, on the path from `scan_in[0]` to the first `host_clk` flop of chain 0 under the 909 ps bound between the clocks; +17.3 ps inside `clk` (sign-off `--only slack` on the same DEF, record 020); outputs +90.8 ps |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +33.9 ps at SS and +11.4 ps at FF in `func`; +24.5 ps at SS and +11.4 ps at FF in `shift` |
 | Scan shift | 10 ns | setup +4.80 ns at SS, hold +11.4 ps at FF |
 | Host clock | 1.0 ns, asynchronous | timed in both modes; crossings pass |
-| Clock tree | propagated, skew and slew bounded | clk skew 26.7 ps at the registers (own check, limit 30), insertion 353.8 ps; port skew 7.9 ps, clock slew 36.9 ps (signoff-13; not yet recorded for signoff-14) |
-| Port budgets | 365 / 455 / 450 ps | set in the constraints; slack passes (constrained not yet recorded for signoff-14) |
-| Placed cells | about 80,000 | 160,305 after routing (137,810 synthesized) (signoff-13; not yet recorded for signoff-14) |
-| Starting utilization | 63% | 63.6% of the L core at the floorplan, in release 1.2's outline |
-| Sustained rate, hot queue (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 commands and 1,000 acknowledgments on sign-off's seed and on seeds 1 to 60 (signoff-13; not yet recorded for signoff-14) |
-| Sustained rate, spread workload (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 and 1,000 on sign-off's seed and on seeds 1 to 5; 4 cycles lost over seeds 1 to 20 and 19 over seeds 21 to 60 in two builds, at most 3 a window, so 999 in a few windows (open, `rate-held-out`) (signoff-13; not yet recorded for signoff-14) |
-| Response rate from idle while the backlog fills (2,000 cycles, not the specified rate) | - | 999 on sign-off's seed, 998 at worst over seeds 1 to 5 (signoff-13; not yet recorded for signoff-14) |
+| Clock tree | propagated, skew and slew bounded | clk skew 27.6 ps at the registers (own check, limit 30), insertion 360.5 to 388.2 ps; host_clk skew 7.7 ps; port skew 11.9 ps for clk (limit 45.45), clock slew 40.4 ps at TT (limit 60) |
+| Port budgets | 365 / 455 / 450 ps | set in the constraints; constrained, sdc and slack pass |
+| Placed cells | about 80,000 | 158,173 after routing (134,927 synthesized) |
+| Starting utilization | 63% | 63.3% of the L core at the floorplan (own check), in release 1.2's outline; 57.4% of the core in cells after routing (sign-off) |
+| Sustained rate, hot queue (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 commands and 1,000 acknowledgments on sign-off's seed and on seeds 1 to 5; on seeds 1 to 60 with `make rate-monitor` on RTL 1639f48 (record 019) |
+| Sustained rate, spread workload (50,000 cycles at the backlog of 16) | 1,000 per kcycle | 1,000 and 1,000 on sign-off's seed and on seeds 1 to 5; with `make rate-monitor` on RTL 1639f48, 4 cycles lost over seeds 1 to 20 and 19 over seeds 21 to 60 in two builds, at most 3 a window, so 999 in a few windows (open, `rate-held-out`, record 019) |
+| Response rate from idle while the backlog fills (2,000 cycles, not the specified rate) | - | 999 on sign-off's seed, 998 at worst over seeds 1 to 5 |
 | Idle command-to-response latency | at most 9 cycles | 7 cycles for `ENQ`, `DEQ`, `CFG_RD` and `STAT_RD` (bench); 9 for `CFG_WR` and `ECC_INJ` of tables 0 to 2, from a trace outside the bench's runs (record 020) |
-| Unapproved cells | 0 | 0 in the synthesized, scan and routed netlists (cell audit of signoff-13; not yet recorded for signoff-14) |
-| SLVT share | at most 35% | 25.0% synthesized, 18.7% routed (of logic instances) (signoff-13; not yet recorded for signoff-14) |
-| Scan | 16 balanced chains | 16 chains of 1,953 or 1,954 flops; the shift simulation passed on signoff-13's layout and is not yet recorded for signoff-14 |
-| Power at the workload, TT, over the stream's 2,000-cycle window | - | 161.48 mW: 122.61 mW in the macros (estimate: the SRAM model's 74.61 mW plus 2.0 mW a macro) (signoff-13; not yet recorded for signoff-14) |
+| Unapproved cells | 0 | 0 in the synthesized and routed netlists (own cell audit) |
+| SLVT share | at most 35% | 20.6% synthesized, 19.4% routed (of logic instances) |
+| Scan | 16 balanced chains | 16 chains of 1,953 or 1,954 flops (31,260), one lockup latch; the shift simulation passed on every chain |
+| Power at the workload, TT, over the stream's 2,000-cycle window | - | 160.95 mW: 122.61 mW in the macros (estimate: the SRAM model's 74.61 mW plus 2.0 mW a macro) |
 | Static IR drop | 2% per rail; the block's share 1% (7 mV) | 0.61% VDD (4.29 mV), 0.58% VSS (4.09 mV), from the M7 pins |
-| DRC | clean | pass: no marker outside the stock rules |
+| DRC | clean | pass: no marker outside the stock rules; 0 router violations |
 | Outline | L, 325.080 x 232.200 um box | die area 75,483.6 um2, as release 1.2 |
 
 The cell count is about twice the requirements' estimate (record 001).
@@ -73,12 +75,14 @@ four banks is the count nearer the estimate.
 
 ## What is closed and what is open
 
-Closed, on the layout of signoff-14 unless stated (the own checks of signoff-14 are not recorded; those of signoff-13 passed on the layout before):
+Closed, on the layout of signoff-17 (DEF md5 381fab9a) unless stated:
 
 - The specification, interface, five design reviews and test plan (doc/),
   the Murphi models (`make model`, outside CI, with the refetch yield and
   its bound), the RTL at full size, the testbench and reference model.
-- The sign-off checks of signoff-14 that had finished all passed; the rest of that run is not recorded (see the status above). `runs/signoff.csv` still holds signoff-13's figures.
+- Every sign-off check of signoff-17 but `record` passed under the release
+  bars: 28 checks, the seven planted faults and the goals among them, and
+  every own check of the same run passed.
 - The doorbell port at a core reset: `db_ready` is low from the third
   `host_clk` edge after `rst_n` falls until the walk ends. The bench's
   `reset_core` run makes seven core resets, six of them in mid-traffic with
@@ -89,6 +93,15 @@ Closed, on the layout of signoff-14 unless stated (the own checks of signoff-14 
   builds. Release 1.2 lost 149 there, release 1.3 loses 4, and on the
   held-out seeds 21 to 60 it loses 19 against 364 (record 019).
 - The static drop meets the 1% share on both rails (4.29 and 4.09 mV).
+
+Open:
+
+- record: signoff-17 failed the record check on the audit's count of
+  excepted endpoints (252 against 246), because `runs/signoff.csv` was
+  renewed by signoff-16 with `--only`, which left the timing audit out,
+  and the record compares that count exactly. A whole run with `--record`
+  renews it; it is not in `signoff/pending`, whose list is locked (record
+  020).
 
 Open, each listed in `signoff/pending`:
 
@@ -107,7 +120,7 @@ Open, each listed in `signoff/pending`:
 
 Known weaknesses, left as they are:
 
-- The release run of release 1.3 is not made.
+- No release run of release 1.3 has passed (see `record` above).
 - The pending flag that keeps `db_ready` low between the core reset's two
   synchronizers matters only when they resolve a cycle apart, which no
   simulation shows; a mutant that removes it would survive (record 020).
@@ -155,10 +168,11 @@ runs the scan shift, reset X-check and clock-gate checks.
 
 `make signoff` rebuilds everything from a clean checkout, runs the sign-off
 command on every check and then every own check on the same layout
-(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). It took 2 hours and
+(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the sign-off command
+refuses `--record` and `--release` together). It took 2 hours and
 35 minutes at eight cores in signoff-11, 2 hours and 42 minutes in
-signoff-12 and 2 hours and 53 minutes in signoff-13, most of it in
-sign-off's timing audit. The own checks include `make rate-seeds`, which runs the workload
+signoff-12, 2 hours and 53 minutes in signoff-13 and 3 hours and 27
+minutes in signoff-17, most of it in sign-off's timing audit. The own checks include `make rate-seeds`, which runs the workload
 and hot runs on seeds 1 to 5 and fails if a sustained rate is below 1,000
 per kcycle. Other targets: `make lib`,
 `make synth`, `make place`, `make final`, `make views`, `make views-check`,
