@@ -11,7 +11,7 @@ aqe,bench_sustained_cmd_per_kcycle,1000
 aqe,cell_area_um2,24862.4
 aqe,core_area_um2,73094.8
 aqe,die_area_um2,75483.6
-aqe,excepted_endpoints,246
+aqe,excepted_endpoints,252
 aqe,exceptions,14
 aqe,hold_slack_ns,0.011435
 aqe,max_delays_ns,11.909
@@ -19,5 +19,5 @@ aqe,period_ns,0.909
 aqe,power_mw,160.953
 aqe,setup_slack_ns,0.006139
 aqe,synth_cells,134927
-aqe,timed_endpoints,130368
+aqe,timed_endpoints,130380
 aqe,wire_length_um,1.43109e+06
