@@ -278,3 +278,34 @@ A whole run with ``--record`` alone renews every figure, the audit's too;
 a release run on the committed file can follow it. Each takes about three
 and a half hours, so the two do not fit in one working session with the
 layout work before them.
+
+Run signoff-18
+--------------
+
+One whole ``make signoff SIGNOFF_CORES=8 FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit 0396f3d with an empty
+build folder, started at 05:36; it took 3 hours and 0 minutes (10,811 s),
+of which the sign-off command took 2 hours and 41 minutes, and its timing
+audit ended 9,508 s after the command started. The flow gave the same DEF
+(md5 381fab9a). Verdict: SIGNOFF PASS, 28 checks passed; lock, frozen,
+antenna, rebuilt, levels and ``record`` had nothing to judge, the last
+because the run records. Faults passed 7 of 7 and goals 7 of 7. Every own
+check that ``make signoff`` runs after sign-off passed: floorplan, flow
+(setup +17.45 ps at SS, hold +11.43 ps at FF in the router's timer),
+equivalence, scan shift on 16 chains, reset X-check, clock gates and tree
+(``clk`` skew 27.6 ps, insertion up to 388.2 ps; ``host_clk`` skew 7.7 ps),
+cell audit, views and rate over seeds 1 to 5 (1,000 sustained in every
+run, 998 at worst from idle).
+
+The run renewed ``runs/signoff.csv`` (committed as 81188d5). Against the
+file of signoff-16 only the audit's counts changed: excepted endpoints 246
+to 252 and timed endpoints 130,368 to 130,380. Every other figure of the
+run equals signoff-17's, as the DEF does: setup +6.1 ps at SS in ``func``,
+hold +11.4 ps at FF, port skew 11.9 ps for ``clk``, clock slew 40.4 ps at
+TT, 158,173 placed cells, 160.95 mW, static drop VDD 4.29 mV and VSS
+4.09 mV.
+
+This is the sign-off of the changed design that this record owes: SIGNOFF
+PASS at every corner in both modes, with every own check passing on the
+same layout. The release run on the commit that holds the renewed file has
+not been made.

@@ -405,3 +405,15 @@ A dash means the stage did not produce the figure.
      - 158,173 (placed)
      - 24,862 (cells)
      - `020 <020-core-reset-doorbell.rst>`__
+   * - signoff-18
+     - 0396f3d
+     - 4
+     - whole make signoff --record from a clean checkout, DEF md5 381fab9a; SIGNOFF PASS, 28 checks passed, faults 7 of 7; every own check passed; runs/signoff.csv renewed with the audit's figures (81188d5)
+     - +6.1 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - drc pass
+     - 158,173 (placed)
+     - 24,862 (cells)
+     - `020 <020-core-reset-doorbell.rst>`__

@@ -10,14 +10,14 @@ banks of six ECC-protected 256x64 SRAMs (24 macros).
 
 ![Routed layout](doc/images/aqe_layout.png)
 
-The picture shows the routed layout of DEF md5 381fab9a, drawn in run signoff-14 (commit 7f07e0a), which runs signoff-15 to signoff-17 built again, with
+The picture shows the routed layout of DEF md5 381fab9a, drawn in run signoff-14 (commit 7f07e0a), which runs signoff-15 to signoff-18 built again, with
 cells (grey), macros (yellow) and the M7 supply straps. The notch for the host bridge is at the top right, the
 eight macro columns stand in pairs below the notch line, the command and
 response pins are on the left edge (cyan), the host write and
 acknowledgment pins on the bottom edge (red), and the doorbell pins on the
 notch's inner edges. `make picture` draws it.
 
-**No release is signed off, and release 1.3 is not made. Its candidate is commit 616db24: the rate rules of RTL 1639f48, the doorbell port's own host_clk synchronizer of the core reset (RTL 261e81d, run record 020), two flow fixes that its layout needed (7f07e0a), and `runs/signoff.csv` renewed by run signoff-16. Its release run signoff-17, a whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 616db24, ended in SIGNOFF FAIL on the record check alone: the timing audit counts 252 excepted endpoints, and `runs/signoff.csv` still holds signoff-13's 246, because signoff-16 renewed the figures with `--only` and left the audit out, and the record compares that count exactly. The other 28 checks passed, the seven planted faults and the goals among them, and every own check passed on the same layout (DEF md5 381fab9a). Closing it needs a whole run with `--record` (about 3.5 hours), then the release run. The spread workload still loses 19 cycles in the 6.16 million window cycles of the held-out seeds 21 to 60, against 364 for release 1.2, so one command a cycle is not yet kept on every spread traffic (`rate-held-out` in `signoff/pending`, run record 019). The RTL was frozen at commit c071823 and changed after the freeze at commit 1639f48, for the failing own check `rate-seeds` of runs signoff-11 and signoff-12, and at commit 261e81d, for the bench's `reset_core` run, which failed on the frozen doorbell port (record 020). The figures below come from signoff-17 unless a row names another run.**
+**The design of this checkout is signed off: run signoff-18, a whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 0396f3d, gave SIGNOFF PASS (28 checks passed, the seven planted faults and the goals among them), and every own check passed on the same layout (DEF md5 381fab9a). Commit 81188d5 commits the figures that it recorded in `runs/signoff.csv`. Release 1.3 is not made: its release run, a whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of this commit (about 3 hours), has not been run. The release run before it, signoff-17 on commit 616db24, failed on the record check alone, because the file then held an older count of the timing audit's excepted endpoints (246 against 252; record 020). The design holds the rate rules of RTL 1639f48, the doorbell port's own host_clk synchronizer of the core reset (RTL 261e81d, run record 020) and two flow fixes that its layout needed (7f07e0a). The spread workload still loses 19 cycles in the 6.16 million window cycles of the held-out seeds 21 to 60, against 364 for release 1.2, so one command a cycle is not yet kept on every spread traffic (`rate-held-out` in `signoff/pending`, run record 019). The RTL was frozen at commit c071823 and changed after the freeze at commit 1639f48, for the failing own check `rate-seeds` of runs signoff-11 and signoff-12, and at commit 261e81d, for the bench's `reset_core` run, which failed on the frozen doorbell port (record 020). The figures below come from signoff-18 unless a row names another run.**
 
 ## Releases
 
@@ -28,7 +28,7 @@ A release is named by its commit; the repository holds no release tags.
 | 1.0 | 44c6013 | signoff-8, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (record 015) | SIGNOFF FAIL on the two open rate goals alone (the release bars fail on any open item); every other check and every own check passed | first release: routed, timing closed at SS and FF, hand-off views checked |
 | 1.1 | db76cf5 | signoff-10, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-9 with `--record` on 32cff8a, the same design and DEF (record 017) | SIGNOFF FAIL on the two open rate goals alone; every other check, record included, and every own check passed | power grid for the block's 1% share of the static drop: VDD 8.16 to 3.87 mV, VSS 6.42 to 4.08 mV (record 016) |
 | 1.2 | 0baa62f | signoff-12, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, after signoff-11 with `--record` on 413aef9, the same DEF (record 018) | SIGNOFF PASS, record and five planted faults included; every own check passed but `rate-seeds` (999 on the spread workload over seeds 1 to 5), so not signed off | rate measured in the sustained state; power activity over the stream's window; five planted faults; no RTL, constraint or flow change |
-| 1.3 (candidate) | not made; candidate 616db24 (RTL 261e81d, layout 7f07e0a) | signoff-17, whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 616db24, after signoff-16 with `--only` and `--record` on 82bfdb4, the same DEF 381fab9a (record 020) | SIGNOFF FAIL on record alone (excepted endpoints 252, recorded 246); 28 checks passed, faults 7 of 7; every own check passed; held-out seeds still lose 19 cycles in 6.16 million | an acknowledgment refetch that waits alone yields to waiting commands up to eight times, and the most recently used pending entry is the victim when all are pending (record 019); `db_ready` low from the third `host_clk` edge after `rst_n` falls (record 020); outline kept at release 1.2's; flow fixes: scan order after the tree, M6 reserve in global routing, no chain part ending on a synchronizer's first stage, port buffers and a setup margin in the routed repair stage |
+| 1.3 (candidate) | not made; the release run is still to be made on this checkout (RTL 261e81d, layout 7f07e0a, figures of signoff-18 committed in 81188d5) | signoff-18, whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 0396f3d, DEF 381fab9a; before it, signoff-17 with `--release` on 616db24, the same DEF (record 020) | signoff-18: SIGNOFF PASS, 28 checks passed, faults 7 of 7, every own check passed; signoff-17: SIGNOFF FAIL on record alone (excepted endpoints 252, recorded 246); held-out seeds still lose 19 cycles in 6.16 million | an acknowledgment refetch that waits alone yields to waiting commands up to eight times, and the most recently used pending entry is the victim when all are pending (record 019); `db_ready` low from the third `host_clk` edge after `rst_n` falls (record 020); outline kept at release 1.2's; flow fixes: scan order after the tree, M6 reserve in global routing, no chain part ending on a synchronizer's first stage, port buffers and a setup margin in the routed repair stage |
 
 No release is signed off. Releases 1.0 to 1.2 keep the routed database of
 their release runs (DEF md5 cad353a4 for 1.1 and 1.2). Release 1.3 will be
@@ -40,14 +40,14 @@ change is kept outside the build.
 
 ## Targets and results
 
-Every figure comes from run signoff-17: one whole `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 616db24 with an
+Every figure comes from run signoff-18: one whole `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 0396f3d with an
 empty build folder, sign-off 1.6d, and the own checks of the same run (run
 record 020). The rate over seeds
 comes from `make rate-monitor` on commit 1639f48's RTL (record 019), whose
 bank logic RTL 261e81d keeps.
 
-| Target | Specification | Measured in signoff-17 |
+| Target | Specification | Measured in signoff-18 |
 |---|---|---|
 | Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack +6.1 ps at SS, on the path from `scan_in[0]` to the first `host_clk` flop of chain 0 under the 909 ps bound between the clocks; +17.3 ps inside `clk` (sign-off `--only slack` on the same DEF, record 020); outputs +90.8 ps |
 | Hold at SS and FF, 8 ps uncertainty | >= 0 | +33.9 ps at SS and +11.4 ps at FF in `func`; +24.5 ps at SS and +11.4 ps at FF in `shift` |
@@ -75,14 +75,15 @@ four banks is the count nearer the estimate.
 
 ## What is closed and what is open
 
-Closed, on the layout of signoff-17 (DEF md5 381fab9a) unless stated:
+Closed, on the layout of signoff-18 (DEF md5 381fab9a) unless stated:
 
 - The specification, interface, five design reviews and test plan (doc/),
   the Murphi models (`make model`, outside CI, with the refetch yield and
   its bound), the RTL at full size, the testbench and reference model.
-- Every sign-off check of signoff-17 but `record` passed under the release
-  bars: 28 checks, the seven planted faults and the goals among them, and
-  every own check of the same run passed.
+- Sign-off: signoff-18 gave SIGNOFF PASS, with 28 checks passed, the seven
+  planted faults and the goals among them (`record` is not judged in a run
+  that records), and every own check of the same run passed. Its figures
+  are committed in `runs/signoff.csv` (81188d5).
 - The doorbell port at a core reset: `db_ready` is low from the third
   `host_clk` edge after `rst_n` falls until the walk ends. The bench's
   `reset_core` run makes seven core resets, six of them in mid-traffic with
@@ -96,12 +97,10 @@ Closed, on the layout of signoff-17 (DEF md5 381fab9a) unless stated:
 
 Open:
 
-- record: signoff-17 failed the record check on the audit's count of
-  excepted endpoints (252 against 246), because `runs/signoff.csv` was
-  renewed by signoff-16 with `--only`, which left the timing audit out,
-  and the record compares that count exactly. A whole run with `--record`
-  renews it; it is not in `signoff/pending`, whose list is locked (record
-  020).
+- Release 1.3: its release run, a whole `make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout of this commit, has not
+  been run. signoff-17, the release run on commit 616db24, failed on the
+  record check alone; signoff-18 renewed the record (record 020).
 
 Open, each listed in `signoff/pending`:
 
@@ -120,7 +119,6 @@ Open, each listed in `signoff/pending`:
 
 Known weaknesses, left as they are:
 
-- No release run of release 1.3 has passed (see `record` above).
 - The pending flag that keeps `db_ready` low between the core reset's two
   synchronizers matters only when they resolve a cycle apart, which no
   simulation shows; a mutant that removes it would survive (record 020).
@@ -171,8 +169,9 @@ command on every check and then every own check on the same layout
 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the sign-off command
 refuses `--record` and `--release` together). It took 2 hours and
 35 minutes at eight cores in signoff-11, 2 hours and 42 minutes in
-signoff-12, 2 hours and 53 minutes in signoff-13 and 3 hours and 27
-minutes in signoff-17, most of it in sign-off's timing audit. The own checks include `make rate-seeds`, which runs the workload
+signoff-12, 2 hours and 53 minutes in signoff-13, 3 hours and 27
+minutes in signoff-17 and 3 hours and 0 minutes in signoff-18, most of it
+in sign-off's timing audit. The own checks include `make rate-seeds`, which runs the workload
 and hot runs on seeds 1 to 5 and fails if a sustained rate is below 1,000
 per kcycle. Other targets: `make lib`,
 `make synth`, `make place`, `make final`, `make views`, `make views-check`,
