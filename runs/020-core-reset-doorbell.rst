@@ -309,3 +309,13 @@ This is the sign-off of the changed design that this record owes: SIGNOFF
 PASS at every corner in both modes, with every own check passing on the
 same layout. The release run on the commit that holds the renewed file has
 not been made.
+
+Run signoff-19
+--------------
+
+A release run, ``signoff run signoff/aqe.toml --release -j 8`` in the
+clone of signoff-18 moved to commit 7c3f86b, on the layout that signoff-18
+built, started at 08:40. The timing audit started at 09:06, and the run was
+stopped unfinished at 11:28 at the end of the working session, with 22
+checks passed and none failed. It gives no verdict; release 1.3 is not
+made.

@@ -17,7 +17,7 @@ response pins are on the left edge (cyan), the host write and
 acknowledgment pins on the bottom edge (red), and the doorbell pins on the
 notch's inner edges. `make picture` draws it.
 
-**The design of this checkout is signed off: run signoff-18, a whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 0396f3d, gave SIGNOFF PASS (28 checks passed, the seven planted faults and the goals among them), and every own check passed on the same layout (DEF md5 381fab9a). Commit 81188d5 commits the figures that it recorded in `runs/signoff.csv`. Release 1.3 is not made: its release run, a whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of this commit (about 3 hours), has not been run. The release run before it, signoff-17 on commit 616db24, failed on the record check alone, because the file then held an older count of the timing audit's excepted endpoints (246 against 252; record 020). The design holds the rate rules of RTL 1639f48, the doorbell port's own host_clk synchronizer of the core reset (RTL 261e81d, run record 020) and two flow fixes that its layout needed (7f07e0a). The spread workload still loses 19 cycles in the 6.16 million window cycles of the held-out seeds 21 to 60, against 364 for release 1.2, so one command a cycle is not yet kept on every spread traffic (`rate-held-out` in `signoff/pending`, run record 019). The RTL was frozen at commit c071823 and changed after the freeze at commit 1639f48, for the failing own check `rate-seeds` of runs signoff-11 and signoff-12, and at commit 261e81d, for the bench's `reset_core` run, which failed on the frozen doorbell port (record 020). The figures below come from signoff-18 unless a row names another run.**
+**The design of this checkout is signed off: run signoff-18, a whole `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 0396f3d, gave SIGNOFF PASS (28 checks passed, the seven planted faults and the goals among them), and every own check passed on the same layout (DEF md5 381fab9a). Commit 81188d5 commits the figures that it recorded in `runs/signoff.csv`. Release 1.3 is not made: its release run has not finished. A `signoff run --release` on signoff-18's layout, started at commit 7c3f86b, was stopped unfinished in the timing audit by the end of the working session (record 020). The release run before it, signoff-17 on commit 616db24, failed on the record check alone, because the file then held an older count of the timing audit's excepted endpoints (246 against 252; record 020). The design holds the rate rules of RTL 1639f48, the doorbell port's own host_clk synchronizer of the core reset (RTL 261e81d, run record 020) and two flow fixes that its layout needed (7f07e0a). The spread workload still loses 19 cycles in the 6.16 million window cycles of the held-out seeds 21 to 60, against 364 for release 1.2, so one command a cycle is not yet kept on every spread traffic (`rate-held-out` in `signoff/pending`, run record 019). The RTL was frozen at commit c071823 and changed after the freeze at commit 1639f48, for the failing own check `rate-seeds` of runs signoff-11 and signoff-12, and at commit 261e81d, for the bench's `reset_core` run, which failed on the frozen doorbell port (record 020). The figures below come from signoff-18 unless a row names another run.**
 
 ## Releases
 
@@ -97,9 +97,9 @@ Closed, on the layout of signoff-18 (DEF md5 381fab9a) unless stated:
 
 Open:
 
-- Release 1.3: its release run, a whole `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout of this commit, has not
-  been run. signoff-17, the release run on commit 616db24, failed on the
+- Release 1.3: its release run has not finished. One on signoff-18's
+  layout at commit 7c3f86b was stopped in the timing audit by the end of
+  the working session. signoff-17, the release run on commit 616db24, failed on the
   record check alone; signoff-18 renewed the record (record 020).
 
 Open, each listed in `signoff/pending`:
